@@ -1,0 +1,194 @@
+Tethys-DEMUX interface
+======================
+
+This is what a user of ``tethys_demux`` sees at its ports and registers. The
+signal processing behind it is in :doc:`specification`.
+
+Parameters
+----------
+
+========= ======= ====================================================
+Name      Default Meaning
+========= ======= ====================================================
+TAPS      4       taps per polyphase branch, 3 to 5
+NODE      1       the block's node number on the register ring, 0 to 63
+========= ======= ====================================================
+
+Ports
+-----
+
+=================== ===== ===== =======================================================
+Port                Dir   Width Function
+=================== ===== ===== =======================================================
+clk                 in    1     core clock, 120 MHz
+rst_n               in    1     core reset, active low, asynchronous to clk
+smp_valid           in    1     a sample is on smp_rx, smp_i and smp_q
+smp_rx              in    2     receiver of the sample
+smp_i, smp_q        in    12    sample, two's complement
+chirp_start         in    1     one-cycle chirp strobe from the sequencer
+m_axis_tdata        out   64    stream word
+m_axis_tvalid       out   1     stream word valid
+m_axis_tlast        out   1     last word of a record
+m_axis_tready       in    1     stream consumer ready
+ring_clk            in    1     register ring clock, 25 MHz, asynchronous to clk
+ring_rst_n          in    1     ring reset, active low, asynchronous to ring_clk
+ring_in_data        in    8     ring byte from the previous node
+ring_in_frame       in    1     ring_in_data is a frame byte
+ring_out_data       out   8     ring byte to the next node
+ring_out_frame      out   1     ring_out_data is a frame byte
+test_mode           in    1     1 in scan test
+scan_en             in    1     scan shift enable
+scan_in             in    8     scan chain inputs
+scan_out            out   8     scan chain outputs, 0 in functional mode
+=================== ===== ===== =======================================================
+
+Samples
+-------
+
+A sample is taken in every ``clk`` cycle with ``smp_valid`` high. Receivers
+may come in any order, one sample a cycle at most. A receiver that is not
+enabled for the current chirp has its samples dropped, and so has every
+sample past a receiver's 1024th in a chirp. ``chirp_start`` is high for one
+cycle, at least one cycle ahead of the chirp's first sample. A sample in the
+strobe's own cycle belongs to the chirp that the strobe ends. At full load all
+four receivers deliver 1024 samples each, in 4096 cycles.
+
+No sample and no strobe is taken while the core is in reset, or in the two
+cycles after ``rst_n`` rises.
+
+Stream
+------
+
+The stream is AXI4-Stream. A word is transferred in a cycle with
+``m_axis_tvalid`` and ``m_axis_tready`` both high. While ``m_axis_tvalid`` is
+high and ``m_axis_tready`` low, the word and ``m_axis_tlast`` stay unchanged.
+``m_axis_tvalid`` is low during a core reset.
+
+Each complete, recorded chirp sends one record of 64 words per enabled channel.
+The channel of receiver r and kept band b (band index 0 to 3 for bands 1, 3, 5
+and 7) is ``4*r + b``. Records leave in ascending channel order, only for the
+receivers that were enabled for that chirp, and ``m_axis_tlast`` is high on
+word 63 of each record. Word w of a record holds:
+
+=========== ==================
+Bits        Content
+=========== ==================
+15:0        I of sample 2w
+31:16       Q of sample 2w
+47:32       I of sample 2w + 1
+63:48       Q of sample 2w + 1
+=========== ==================
+
+Chirps leave in the order in which they completed. A chirp is not streamed
+when it is short (a strobe came before every enabled receiver had delivered
+1024 samples), when it had no enabled receiver, or when both banks were busy
+as its first band sample reached the writer (an overrun). The short and
+overrun counters count these cases.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+A frame is seven bytes on ``ring_in_data`` with ``ring_in_frame`` high on each,
+and frames are separated by at least one idle byte.
+
+==== ===========================================================
+Byte Content
+==== ===========================================================
+0    bit 7 read, bit 6 accept, bits 5 to 0 node number
+1    register address, bits 15 to 8
+2    register address, bits 7 to 0
+3    data, bits 31 to 24
+4    data, bits 23 to 16
+5    data, bits 15 to 8
+6    data, bits 7 to 0
+==== ===========================================================
+
+The node forwards every byte and its frame bit one ``ring_clk`` cycle later.
+For a frame addressed to its node number, with the accept bit clear, the node
+sets the accept bit in the forwarded byte 0 if the core is ready and no
+access of this node is pending. The master sends frames with the accept bit
+clear, and a frame that comes back without it is sent again. An accepted
+write frame writes the data to the address. An accepted read frame reads the
+address, and the node replaces the frame's data bytes with the result of the
+previous read that it accepted. The first read after a core reset returns an
+undefined value. A frame that is refused is forwarded unchanged.
+
+The access starts when ``ring_in_frame`` falls after exactly seven bytes. A
+frame with fewer or more bytes is dropped, even if the accept bit went out.
+From the frame's last byte an access takes about nine ``ring_clk`` cycles,
+and a profile access can wait 24 more core cycles, about five ring cycles. A
+frame to this node that starts less than 17 bytes after the previous accepted
+one may be refused, which costs time but no data.
+
+What meets on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A ring access to a profile word and the datapath's read of the same macro
+  never share a cycle. The ring access waits for a free cycle, at most 24
+  cycles.
+* A profile that is rewritten during a chirp gives each sample whichever word
+  is in the macro when that sample reads it. Software should write profiles
+  between chirps.
+* A coefficient, weight or step written during a chirp takes effect at once,
+  for every sample that reaches the unit afterwards. Software should write them
+  between chirps.
+* Receiver enables written during a chirp take effect at the next strobe. The
+  stream of a chirp always uses the enables that were active for that chirp.
+* A chirp strobe while the streamer sends a bank changes nothing in that bank's
+  stream.
+* A read frame or a write frame that arrives while an access is pending is
+  refused, and the master sends it again.
+
+Resets
+~~~~~~
+
+* ``rst_n`` alone: the datapath stops within three ``clk`` cycles,
+  ``m_axis_tvalid`` falls, both banks are freed, the register file takes its
+  reset values and the counters clear. From the moment ``rst_n`` falls the
+  node refuses every frame for itself until the core is ready again, three
+  ``clk`` cycles after ``rst_n`` rises plus two ``ring_clk`` cycles. The ring
+  keeps forwarding frames for other nodes. An access that the core had
+  already started is performed once or not at all, and a read cut by the
+  reset leaves the read buffer unchanged.
+* ``ring_rst_n`` alone: ``ring_out_frame`` and ``ring_out_data`` are 0 from
+  the next ``ring_clk`` edge, and the datapath and the register file keep
+  running. After the release the node forwards and decodes nothing until
+  ``ring_in_frame`` has been low for one byte, so a frame cut by the reset is
+  neither forwarded nor performed. An access that the core had already started
+  is performed once.
+
+Registers
+---------
+
+Addresses are register numbers; every register is 32 bits. Reads of an
+unmapped address return 0, and writes to it are ignored. Writes to read-only
+registers are ignored, except where a write clears a counter.
+
+=============== ===================== ===== ========== ================================================
+Address         Name                  Type  Reset      Content
+=============== ===================== ===== ========== ================================================
+0x0000          ID                    RO    0x54440001 block identifier
+0x0001          RX_ENABLE             RW    0          bits 3:0 receiver enables, applied at the next strobe
+0x0002          CHIRP_CONTROL         RW    1          bit 0 restart: the next strobe loads the start phases, then clears it
+0x0003          COUPLING_ENABLE       RW    0          bits 15:0 subtract the profile of channel 15 to 0
+0x0004          STATUS                RO    0          bits 3:0 active enables, 5:4 bank 0 state, 7:6 bank 1 state
+0x0005          CHIRP_COUNT           RC    0          strobes since reset, 16 bits, wraps; a write clears it
+0x0006          SHORT_COUNT           RC    0          short chirps, 16 bits, saturates; a write clears it
+0x0007          OVERRUN_COUNT         RC    0          chirps without a free bank, 16 bits, saturates; a write clears it
+0x0100 + 8l + p COEFFICIENT           RW    0          bits 15:0 g_p[l], for l < TAPS
+0x0200 + 2ch    WEIGHT_A              RW    0          bits 15:0 A.i, 31:16 A.q of channel ch
+0x0201 + 2ch    WEIGHT_B              RW    0          bits 15:0 B.i, 31:16 B.q of channel ch
+0x0300 + b      OFFSET_STEP           RW    0          bits 23:0 DF of band b
+0x0304 + b      CHIRP_STEP            RW    0          bits 23:0 DP of band b
+0x0308 + b      START_PHASE           RW    0          bits 23:0 S of band b
+0x1000 + 128ch  PROFILE               RW    unknown    bits 15:0 K.i, 31:16 K.q of sample m of channel ch
++ m
+=============== ===================== ===== ========== ================================================
+
+Bank states in STATUS are 0 free, 1 writing, 2 full and 3 streaming. A counter
+that is written in the same cycle as it would count is cleared. The profile
+registers are the coupling macros, whose contents survive a core reset and are
+unknown at power-up.
