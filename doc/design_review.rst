@@ -1,0 +1,70 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, with only the
+requirements and the plan in hand. They worked concrete cases through it and
+reported the faults that they could show. A second reading of the plan found
+six more cases (S1 to S6). Every row below was settled in
+:doc:`specification` and :doc:`interface`, and names the test or run that
+covers it. Test names are runs of the top-level testbench (``+test=NAME``)
+unless they say otherwise.
+
+========= ========= ================================================= ================================================= ==========================================
+Case      Severity  Failing case                                      Fix                                               Covered by
+========= ========= ================================================= ================================================= ==========================================
+R1        serious   Subfilter taps ``h[8l+p]`` without the sign       ``g_p[l] = (-1)^l h[8l+p]`` held in the           model test ``test_band_separation`` and
+                    ``(-1)^l``: a tone at the centre of band 3 comes  coefficient registers, and the DFT kernel         its negative case with the sign removed
+                    out at 0.43 in bins 2 and 4 and zero in bin 3.    ``e^(+j2pi kp/8)`` written out.
+R2        serious   Strobe one cycle after the last sample: the phase A pending phase per band in chirp control, a   ``back_to_back``
+                    advances at once and the previous chirp's last    flag on each chirp's first vector, and the
+                    16 samples are rotated by an extra chirp step.    rotator takes the pending phase at that vector.
+R3        moderate  The chirp phase only ever advances, so the phase  A start phase per band and a restart bit that     ``back_to_back`` (two frames with a
+                    between transmitters differs in every frame.      the next strobe applies.                          restart, both bit-exact)
+R4        serious   Complete, short, complete: the third chirp takes  Bank states free, writing, full and streaming,    ``chirp_errors``
+                    a bank that the streamer has not read yet.        band samples tagged with their chirp, short
+                                                                      chirps' banks freed.
+R5        serious   The streamer reads the other bank only after a    A bank passes to the streamer as soon as its      ``workload`` (no strobe after the last
+                    strobe, so the last chirp before a pause is       chirp is complete.                                chirp)
+                    never sent.
+R6        serious   Enables changed between chirps: the streamer      Enables latched with each bank.                   ``enables``
+                    sends the older chirp with the new mask.
+R7        serious   Ring reset released in mid-frame: a data byte is  Ring outputs cleared at a ring clock edge, no     ``ring_reset``
+                    decoded as a header, and the fragment is          decoding or forwarding until an idle byte,
+                    forwarded.                                        frames under seven bytes dropped.
+R8        serious   The ring's copy of core-ready is still 1 for two  The copy is cleared directly by ``rst_n``.        ``core_reset``
+                    ring cycles after ``rst_n`` falls, so a frame is
+                    accepted by a core in reset.
+R9        moderate  A core reset clears the read result while the     The read-result register has no reset.            ``core_reset`` (read in flight)
+                    ring loads it.
+R10       serious   Falling-edge wrapper flops at the chain tails     Falling-edge flops at the chain heads, chains     scan shift simulation; port timing of
+                    lose a bit in each shift and miss the scan_out    ending on rising-edge flops by the south pins.    ``scan_out`` in both modes at sign-off
+                    budget.
+R11       moderate  The planned cell area was below the scan flops    Estimates corrected, die computed from the        ``runs/synthesis_taps.rst``;
+                    alone, so the die would start near 60%.          first synthesis, TAPS chosen from the counts.     ``make check-floorplan``
+R12       moderate  Stream registers at the far east edge get about   Every port register within 300 ps of its         clock report script; sign-off port
+                    2.2 ns of insertion delay.                        clock's mean arrival at both corners.             timing
+R13       moderate  Ungated wrapper registers clock every cycle at    Wrapper registers gated by the macro access.      power-ratio script on ``idle`` and
+                    idle, about 25% of full-load power.                                                                 ``workload``
+R14       moderate  A burst keeps the profile macros busy for 24      Burst bound 24 cycles, frames 17 bytes apart,     ``ring``
+                    cycles, and a frame 15 bytes behind is refused.   a refused frame is resent.
+S1        serious   Ready high one cycle in four with strobes every   A bank is given when the chirp's first band       ``backpressure`` (average rate, no
+                    4096 cycles: at the third strobe one bank still   sample reaches the writer, about 50 cycles after  chirp lost)
+                    streams and the other waits, so one chirp in      the strobe.
+                    three is lost.
+S2        serious   With ``x[8(m-l)-p]`` a vector completes on the    The input is indexed ``x[8(m-l)+7-p]``, so a      model tests; every bit-exact run
+                    chirp's first sample and mixes in the previous    vector completes on its eighth sample with all
+                    chirp, and eight vectors can meet a four-entry    entries from one chirp.
+                    FIFO.
+S3        serious   Chirps with no receiver enabled take both banks,  A chirp that delivers no vector takes no bank.    ``chirp_errors`` (disabled chirps, then a
+                    which never fill, and recording stops until                                                         normal one)
+                    reset.
+S4        serious   A short chirp's tail carries the same bank tag    The writer closes a chirp only at the next        ``chirp_errors`` (short chirp with its
+                    as the next chirp in that bank and can mark it    chirp's first band sample, and the tail lands in  tail in flight)
+                    full early.                                       its own bank.
+S5        serious   ``rst_n`` asserted during a profile write clears  Both edges of each reset are synchronized, and    ``core_reset`` (reset during a profile
+                    the address register before the falling-edge      SRAM address, data and mask registers have no     write, neighbours read back)
+                    copy and writes the sample elsewhere.             reset.
+S6        serious   An unsynchronized ring reset clears the output    Both edges of the ring reset are synchronized,    ``ring_reset`` (reset while forwarding)
+                    registers at different times, so a frame leaves   and the local accept state is taken from the
+                    with mixed bits.                                  forwarded accept bit.
+========= ========= ================================================= ================================================= ==========================================
