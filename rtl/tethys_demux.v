@@ -72,6 +72,7 @@ module tethys_demux #(
     tethys_chirp_ctrl u_chirp_ctrl (
         .clk            (clk),
         .reset_n        (core_reset_n),
+        .scan_en        (scan_en),
         .chirp_start    (chirp_start),
         .rx_enable      (rx_enable),
         .restart        (restart),
