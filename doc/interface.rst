@@ -39,7 +39,7 @@ ring_out_frame      out   1     ring_out_data is a frame byte
 test_mode           in    1     1 in scan test
 scan_en             in    1     scan shift enable
 scan_in             in    8     scan chain inputs
-scan_out            out   8     scan chain outputs, 0 in functional mode
+scan_out            out   8     scan chain outputs, the chains' last flops in functional mode
 =================== ===== ===== =======================================================
 
 Samples
@@ -154,7 +154,8 @@ Resets
   already started is performed once or not at all, and a read cut by the
   reset leaves the read buffer unchanged.
 * ``ring_rst_n`` alone: ``ring_out_frame`` and ``ring_out_data`` are 0 from
-  the next ``ring_clk`` edge, and the datapath and the register file keep
+  the third ``ring_clk`` edge after ``ring_rst_n`` falls, because the reset is
+  synchronized, and the datapath and the register file keep
   running. After the release the node forwards and decodes nothing until
   ``ring_in_frame`` has been low for one byte, so a frame cut by the reset is
   neither forwarded nor performed. An access that the core had already started

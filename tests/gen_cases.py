@@ -1,0 +1,717 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import math
+import os
+import random
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import tethys_model as tm  # noqa: E402
+
+SEED = 4177
+HEADER = "// Made by tests/gen_cases.py from model/tethys_model.py; regenerate, do not edit"
+
+POOL_LENGTH = 1021
+RECEIVERS = 4
+
+# Stimulus opcodes, shared with tethys_demux_tb.sv
+OP_END = 0
+OP_CYCLES = 1
+OP_READY = 3
+OP_RING = 4
+OP_ACTION = 5
+OP_JOIN = 6
+OP_DRAIN = 7
+OP_MARK = 8
+
+PATTERN_IDLE = 0
+PATTERN_ROUND = 1
+PATTERN_SPACED = 2
+PATTERN_BURST = 3
+
+RING_WRITE = 0
+RING_READ = 1
+
+MARK_WINDOW_START = 0
+MARK_WINDOW_END = 1
+MARK_SPAN_START = 2
+MARK_SPAN_END = 3
+
+# Actions coded in the testbench. The core-reset ones reset the model too.
+ACTION_CORE_TRAFFIC = 1
+ACTION_CORE_PROFILE = 2
+ACTION_CORE_FIRST = 3
+ACTION_RING_SWEEP = 11
+ACTION_RING_VERIFY = 12
+ACTION_RING_PROTOCOL = 20
+CORE_RESET_ACTIONS = (ACTION_CORE_TRAFFIC, ACTION_CORE_PROFILE, ACTION_CORE_FIRST)
+
+STREAM_MARKER = 0x8
+STREAM_END = 0xF
+
+# A bank given less than this long after the model freed one may already be
+# free in the model and not yet in the block, which runs up to about 60 cycles
+# behind it.
+MARGIN_AFTER_FREE = 128
+MARGIN_BEFORE_FREE = 64
+
+
+def rtl_taps():
+    text = open(os.path.join(ROOT, "rtl", "tethys_demux.v")).read()
+    found = re.search(r"parameter\s+TAPS\s*=\s*(\d+)", text)
+    if not found:
+        sys.exit("gen_cases: no TAPS parameter in rtl/tethys_demux.v")
+    return int(found.group(1))
+
+
+# Stimulus values
+
+def prototype(taps):
+    """Hamming-windowed lowpass of 8*taps taps, cut off at fs/16."""
+    length = 8 * taps
+    centre = (length - 1) / 2
+    cutoff = 1 / 16
+    h = []
+    for n in range(length):
+        t = n - centre
+        ideal = 2 * cutoff * (math.sin(2 * math.pi * cutoff * t) / (2 * math.pi * cutoff * t))
+        window = 0.54 - 0.46 * math.cos(2 * math.pi * n / (length - 1))
+        h.append(ideal * window)
+    return h
+
+
+def coefficients(taps):
+    """g_p[l] = (-1)^l h[8l+p] in Q15, scaled so no branch sum of |g| passes 2^15."""
+    h = prototype(taps)
+    largest = max(sum(abs(h[8 * l + p]) for l in range(taps)) for p in range(8))
+    scale = 32000 / largest
+    table = {}
+    for l in range(taps):
+        for p in range(8):
+            value = round((-1) ** l * h[8 * l + p] * scale)
+            if value == 0:
+                value = 1 if h[8 * l + p] >= 0 else -1
+            table[(l, p)] = value
+    for p in range(8):
+        assert sum(abs(table[(l, p)]) for l in range(taps)) <= 1 << 15
+    return table
+
+
+def sample_pool(rng):
+    """Per receiver: a tone in each transmitter band, guard-band leakage and noise."""
+    pool = []
+    for _ in range(RECEIVERS):
+        tones = []
+        for band in range(8):
+            centre = (band + 0.5) / 8
+            offset = rng.uniform(-0.035, 0.035)
+            amplitude = rng.uniform(280, 380) if band % 2 else rng.uniform(30, 70)
+            tones.append((centre + offset, amplitude, rng.uniform(0, 2 * math.pi)))
+        samples = []
+        for n in range(POOL_LENGTH):
+            i = rng.gauss(0, 40)
+            q = rng.gauss(0, 40)
+            for frequency, amplitude, phase in tones:
+                angle = 2 * math.pi * frequency * n + phase
+                i += amplitude * math.cos(angle)
+                q += amplitude * math.sin(angle)
+            samples.append((max(-2048, min(2047, round(i))), max(-2048, min(2047, round(q)))))
+        pool.append(samples)
+    return pool
+
+
+class Settings:
+    """One register configuration, shared by every case."""
+
+    def __init__(self, rng, taps):
+        self.taps = taps
+        self.coefficients = coefficients(taps)
+        self.weights = []
+        for _ in range(2 * 16):
+            parts = [rng.choice((-1, 1)) * rng.randrange(300, 2600) for _ in range(2)]
+            self.weights.append(tm.pack_sample(tuple(parts)))
+        self.offset_step = [rng.randrange(1 << 17, 1 << 20) for _ in range(4)]
+        self.chirp_step = [rng.randrange(1 << 20, 1 << 24) for _ in range(4)]
+        self.start_phase = [rng.randrange(1, 1 << 24) for _ in range(4)]
+        self.profile = [tm.pack_sample((rng.randrange(-3000, 3000), rng.randrange(-3000, 3000)))
+                        for _ in range(128)]
+
+    def writes(self, enables):
+        entries = [(tm.RX_ENABLE, enables)]
+        for (l, p), value in sorted(self.coefficients.items()):
+            entries.append((tm.COEFFICIENT + 8 * l + p, value & 0xFFFF))
+        for index, value in enumerate(self.weights):
+            entries.append((tm.WEIGHT_A + index, value))
+        for band in range(4):
+            entries.append((tm.OFFSET_STEP + band, self.offset_step[band]))
+            entries.append((tm.CHIRP_STEP + band, self.chirp_step[band]))
+            entries.append((tm.START_PHASE + band, self.start_phase[band]))
+        return entries
+
+
+def slot(pattern, mask, cycle):
+    """Receiver of a cycle within a CYCLES op, or None."""
+    if pattern == PATTERN_ROUND:
+        order = [r for r in range(RECEIVERS) if mask >> r & 1]
+        return order[cycle % len(order)]
+    if pattern == PATTERN_SPACED:
+        receiver = cycle % 4
+        return receiver if mask >> receiver & 1 else None
+    if pattern == PATTERN_BURST:
+        # Four vectors in four cycles, then two more 8 and 16 cycles later:
+        # the canceller stays busy for 24 cycles.
+        position = cycle % 96
+        half = position // 48
+        step = position % 48
+        if step < 32:
+            return step % 4
+        return 2 * half + (step - 32) // 8
+    return None
+
+
+class Case:
+    def __init__(self, name, settings, pool, limited=False):
+        self.name = name
+        self.settings = settings
+        self.pool = pool
+        self.limited = limited
+        self.model = tm.Demux(taps=settings.taps, unlimited_consumer=not limited)
+        self.ops = []
+        self.ring = []
+        self.markers = []
+        self.index = [0] * RECEIVERS
+        self.cycle = 0
+        self.ready_period = 1
+        self.ready_start = 0
+        self.events = []
+        self.exempt = []
+
+    # Ring entries
+
+    def _ring_entries(self, entries):
+        first = len(self.ring)
+        for kind, address, data, mask in entries:
+            self.ring.append((kind, address, data, mask))
+        return first, len(entries)
+
+    def ring_writes(self, writes, wait=True, strict=False):
+        if wait:
+            self._check_quiet()
+        entries = []
+        for address, data in writes:
+            self.model.write(address, data)
+            entries.append((RING_WRITE, address, data, 0))
+        first, count = self._ring_entries(entries)
+        self.ops.append(OP_RING << 60 | int(strict) << 49 | int(wait) << 48 | first << 16 | count)
+
+    def ring_reads(self, addresses, wait=True):
+        """Reads compared with the model's values now, so a read in the
+        background must see a register that holds still meanwhile."""
+        if wait:
+            self._check_quiet()
+        entries = []
+        for address in addresses:
+            value = self.model.read(address)
+            assert value is not None, f"{self.name}: read of unwritten profile {address:#x}"
+            entries.append((RING_READ, address, value, 0xFFFFFFFF))
+        first, count = self._ring_entries(entries)
+        self.ops.append(OP_RING << 60 | int(wait) << 48 | first << 16 | count)
+
+    def ring_mixed(self, entries):
+        """Writes and reads in order, all in the foreground."""
+        self._check_quiet()
+        listed = []
+        for kind, address, data in entries:
+            if kind == RING_WRITE:
+                self.model.write(address, data)
+                listed.append((RING_WRITE, address, data, 0))
+            else:
+                listed.append((RING_READ, address, self.model.read(address), 0xFFFFFFFF))
+        first, count = self._ring_entries(listed)
+        self.ops.append(OP_RING << 60 | 1 << 48 | first << 16 | count)
+
+    def _check_quiet(self):
+        # A foreground ring access takes an unknown number of cycles, which the
+        # model can only follow while no word waits for the consumer.
+        if self.limited:
+            assert self.model.consumed == len(self.model.stream), \
+                f"{self.name}: foreground ring access while words wait at cycle {self.cycle}"
+
+    def counter_reads(self):
+        self.ring_reads([tm.CHIRP_COUNT, tm.SHORT_COUNT, tm.OVERRUN_COUNT, tm.STATUS])
+
+    # Cycles
+
+    def _ready(self):
+        if self.ready_period == 0:
+            return False
+        return (self.cycle - self.ready_start) % self.ready_period == 0
+
+    def _watch(self, call, *arguments):
+        before = list(self.model.bank_state)
+        deciding = self.model.first_pending
+        result = call(*arguments)
+        if deciding and not self.model.first_pending:
+            self.events.append((self.cycle, "take" if self.model.recording else "overrun"))
+        for bank in (0, 1):
+            if before[bank] == tm.STREAMING and self.model.bank_state[bank] == tm.FREE:
+                self.events.append((self.cycle, "free"))
+        return result
+
+    def _tick(self, receiver, strobe):
+        if receiver is not None:
+            i, q = self.pool[receiver][self.index[receiver] % POOL_LENGTH]
+            self.index[receiver] += 1
+            self._watch(self.model.sample, receiver, i, q)
+        if strobe:
+            self._watch(self.model.strobe)
+        if self.limited and self._ready():
+            self._watch(self.model.consume, 1)
+        self.cycle += 1
+
+    def cycles(self, count, pattern=PATTERN_IDLE, mask=0, strobe_last=False):
+        for cycle in range(count):
+            self._tick(slot(pattern, mask, cycle), strobe_last and cycle == count - 1)
+        self.ops.append(OP_CYCLES << 60 | pattern << 56 | mask << 52 | int(strobe_last) << 48 | count)
+
+    def strobe(self):
+        self.cycles(1, strobe_last=True)
+
+    def idle(self, count):
+        self.cycles(count)
+
+    def chirp(self, count, mask, pattern=PATTERN_ROUND, strobe_last=False):
+        self.cycles(count, pattern, mask, strobe_last)
+
+    def ready(self, period):
+        self.ready_period = period
+        self.ready_start = self.cycle
+        self.ops.append(OP_READY << 60 | period)
+
+    def drain(self):
+        """Ready high until every word so far has been taken."""
+        self.ready_period = 1
+        self.ready_start = self.cycle
+        if self.limited:
+            # The block frees the bank before the drain ends, so this free
+            # races nothing.
+            self.model.consume(len(self.model.stream))
+        self.ops.append(OP_DRAIN << 60 | self._lines())
+
+    def action(self, number, background=False):
+        if number in CORE_RESET_ACTIONS:
+            self.model.reset()
+            self.markers.append(len(self.model.stream))
+            self.ready_period = 1
+            self.ready_start = self.cycle
+        self.ops.append(OP_ACTION << 60 | int(background) << 48 | number)
+
+    def join(self):
+        self.ops.append(OP_JOIN << 60)
+
+    def mark(self, number):
+        self.ops.append(OP_MARK << 60 | number)
+
+    def exempt_next_take(self):
+        """The next bank given may race a free, and the case expects no overrun."""
+        self.exempt.append(len(self.events))
+
+    # Output
+
+    def _lines(self):
+        return len(self.model.stream) + len(self.markers)
+
+    def check_margins(self):
+        if not self.limited:
+            return []
+        notes = []
+        frees = [cycle for cycle, kind in self.events if kind == "free"]
+        exempt = set()
+        for start in self.exempt:
+            takes = [position for position in range(start, len(self.events)) if self.events[position][1] == "take"]
+            if takes:
+                exempt.add(takes[0])
+        for position, (cycle, kind) in enumerate(self.events):
+            if kind not in ("take", "overrun"):
+                continue
+            for free in frees:
+                if free <= cycle and cycle - free < MARGIN_AFTER_FREE or \
+                        free > cycle and free - cycle < MARGIN_BEFORE_FREE:
+                    if position in exempt:
+                        notes.append(f"{self.name}: bank given at {cycle}, {cycle - free} cycles after a free")
+                        continue
+                    sys.exit(f"gen_cases: {self.name}: bank decision at cycle {cycle} is {cycle - free}"
+                             " cycles from a free, which the block may see differently")
+        return notes
+
+    def finish(self):
+        self.model.finish()
+        self.ops.append(OP_END << 60)
+        lines = []
+        markers = list(self.markers)
+        words = self.model.stream
+        for position in range(len(words) + 1):
+            while markers and markers[0] == position:
+                lines.append(f"{STREAM_MARKER:x}{0:016x}")
+                markers.pop(0)
+            if position < len(words):
+                data, last = words[position]
+                lines.append(f"{int(last):x}{data:016x}")
+        lines.append(f"{STREAM_END:x}{0:016x}")
+        return lines
+
+    def write(self, directory):
+        stream = self.finish()
+        os.makedirs(directory, exist_ok=True)
+        with open(os.path.join(directory, "stim.hex"), "w") as handle:
+            handle.write(HEADER + "\n")
+            for op in self.ops:
+                handle.write(f"{op:016x}\n")
+        with open(os.path.join(directory, "ring.hex"), "w") as handle:
+            handle.write(HEADER + "\n")
+            for kind, address, data, mask in self.ring:
+                handle.write(f"{kind:x}{address:04x}{data:08x}{mask:08x}\n")
+            handle.write(f"f{0:020x}\n")
+        with open(os.path.join(directory, "stream.hex"), "w") as handle:
+            handle.write(HEADER + "\n")
+            handle.write("\n".join(stream) + "\n")
+        return len(self.model.stream)
+
+
+# Cases
+
+def start(case, enables):
+    case.ring_writes(case.settings.writes(enables))
+    case.idle(32)
+
+
+def workload(case):
+    start(case, 0xF)
+    case.strobe()
+    case.mark(MARK_SPAN_START)
+    for number in range(4):
+        if number == 1:
+            case.mark(MARK_WINDOW_START)
+        case.chirp(4096, 0xF, strobe_last=number < 3)
+        if number == 1:
+            case.mark(MARK_WINDOW_END)
+    case.mark(MARK_SPAN_END)
+    case.drain()
+    case.counter_reads()
+
+
+def idle(case):
+    start(case, 0xF)
+    case.idle(64)
+    case.mark(MARK_WINDOW_START)
+    case.idle(4096)
+    case.mark(MARK_WINDOW_END)
+    case.counter_reads()
+
+
+def two_rx(case):
+    start(case, 0x3)
+    case.strobe()
+    for number in range(2):
+        if number == 1:
+            case.mark(MARK_WINDOW_START)
+        case.chirp(4096, 0x3, PATTERN_SPACED, strobe_last=number < 1)
+        if number == 1:
+            case.mark(MARK_WINDOW_END)
+    case.drain()
+    case.counter_reads()
+
+
+def back_to_back(case):
+    # Frame one is chirps A and B, frame two starts with C after a restart.
+    # Each strobe comes one cycle after the chirp's last sample.
+    start(case, 0xF)
+    case.strobe()
+    case.chirp(4096, 0xF)
+    case.strobe()
+    case.chirp(300, 0xF)
+    case.ring_writes([(tm.CHIRP_CONTROL, 1)], wait=False)
+    case.chirp(3796, 0xF)
+    case.strobe()
+    case.chirp(4096, 0xF)
+    case.strobe()
+    case.drain()
+    case.ring_reads([tm.CHIRP_CONTROL])
+    case.counter_reads()
+
+
+def chirp_errors(case):
+    start(case, 0x9)
+    case.ready(0)
+    case.strobe()
+
+    # Complete, short, complete, with the first still unread when the third
+    # starts. STATUS holds still while ready is low.
+    case.chirp(2048, 0x9, strobe_last=True)
+    case.chirp(300, 0x9)
+    case.ring_reads([tm.STATUS], wait=False)
+    case.chirp(700, 0x9, strobe_last=True)
+    case.chirp(300, 0x9)
+    case.ready(1)
+    case.chirp(1748, 0x9, strobe_last=True)
+
+    # A strobe with no samples, then two chirps with every receiver disabled
+    case.drain()
+    case.ring_writes([(tm.RX_ENABLE, 0)])
+    case.strobe()
+    case.chirp(600, 0x9, strobe_last=True)
+    case.chirp(200, 0x9)
+    case.ring_writes([(tm.RX_ENABLE, 0x9)], wait=False)
+    case.chirp(400, 0x9, strobe_last=True)
+    case.chirp(2048, 0x9, strobe_last=True)
+
+    # 1100 samples per receiver
+    case.chirp(2200, 0x9, strobe_last=True)
+
+    # Short chirps whose tails are in flight when the next chirp starts
+    case.chirp(1200, 0x9, strobe_last=True)
+    case.chirp(2048, 0x9, strobe_last=True)
+    case.chirp(1000, 0x9, strobe_last=True)
+    case.chirp(2048, 0x9, strobe_last=True)
+
+    # Overrun under long backpressure
+    case.drain()
+    case.ready(0)
+    case.chirp(2048, 0x9, strobe_last=True)
+    case.chirp(2048, 0x9, strobe_last=True)
+    case.chirp(300, 0x9)
+    case.ring_reads([tm.STATUS, tm.OVERRUN_COUNT], wait=False)
+    case.chirp(1748, 0x9, strobe_last=True)
+    case.chirp(300, 0x9)
+    case.ready(2)
+    case.chirp(2000, 0x9)
+    case.drain()
+
+    case.counter_reads()
+    case.ring_writes([(tm.CHIRP_COUNT, 0), (tm.SHORT_COUNT, 0), (tm.OVERRUN_COUNT, 0)])
+    case.counter_reads()
+
+
+def enables(case):
+    start(case, 0x3)
+    case.strobe()
+
+    # 0x3 for chirp one, 0xF for two, 0x5 for three, 0xF for four
+    case.chirp(500, 0xF)
+    case.ring_writes([(tm.RX_ENABLE, 0xF)], wait=False)
+    case.chirp(3596, 0xF, strobe_last=True)
+    case.ready(9)
+    case.chirp(1000, 0xF)
+    case.ring_writes([(tm.RX_ENABLE, 0x5)], wait=False)
+    case.chirp(3096, 0xF, strobe_last=True)
+    case.idle(200)
+    case.ready(4)
+    case.idle(600)
+    case.chirp(600, 0x5)
+    case.ring_writes([(tm.RX_ENABLE, 0xF)], wait=False)
+    case.chirp(1448, 0x5, strobe_last=True)
+    case.idle(2100)
+    case.ready(1)
+    case.chirp(4096, 0xF)
+    case.drain()
+    case.ring_reads([tm.RX_ENABLE])
+    case.counter_reads()
+
+
+def backpressure(case):
+    start(case, 0xF)
+    case.ready(0)
+    case.strobe()
+
+    # Ready low for a long stretch, then toggling every cycle
+    case.chirp(4096, 0xF, strobe_last=True)
+    case.chirp(1500, 0xF)
+    case.ready(2)
+    case.chirp(2596, 0xF, strobe_last=True)
+
+    # Ready one cycle in four at full load: the consumer just keeps up, and a
+    # bank comes free only about 30 cycles before the next chirp needs it.
+    case.ready(4)
+    for number in range(3):
+        if number >= 1:
+            case.exempt_next_take()
+        case.chirp(4096, 0xF, strobe_last=number < 2)
+    case.drain()
+    case.counter_reads()
+
+
+def reset_values(case):
+    """Every register except the profiles, as a core reset leaves it."""
+    addresses = list(range(tm.ID, tm.OVERRUN_COUNT + 1))
+    addresses += [tm.COEFFICIENT + 8 * l + p for l in range(case.settings.taps) for p in range(8)]
+    addresses += [tm.WEIGHT_A + index for index in range(32)]
+    addresses += list(range(tm.OFFSET_STEP, tm.START_PHASE + 4))
+    case.ring_reads(addresses)
+
+
+def ring(case):
+    settings = case.settings
+    taps = settings.taps
+    reset_values(case)
+    start(case, 0xF)
+
+    # Every register class, written and read back
+    checks = [(RING_READ, tm.ID, 0), (RING_WRITE, tm.ID, 0xFFFFFFFF), (RING_READ, tm.ID, 0)]
+    checks += [(RING_READ, tm.CHIRP_CONTROL, 0), (RING_WRITE, tm.CHIRP_CONTROL, 0),
+               (RING_READ, tm.CHIRP_CONTROL, 0), (RING_WRITE, tm.CHIRP_CONTROL, 0xFFFFFFFF),
+               (RING_READ, tm.CHIRP_CONTROL, 0)]
+    checks += [(RING_WRITE, tm.RX_ENABLE, 0xFFFFFFF5), (RING_READ, tm.RX_ENABLE, 0),
+               (RING_WRITE, tm.RX_ENABLE, 0xA), (RING_READ, tm.RX_ENABLE, 0)]
+    checks += [(RING_WRITE, tm.COUPLING_ENABLE, 0x1234A5C3), (RING_READ, tm.COUPLING_ENABLE, 0),
+               (RING_WRITE, tm.COUPLING_ENABLE, 0), (RING_READ, tm.COUPLING_ENABLE, 0)]
+    checks += [(RING_READ, tm.STATUS, 0), (RING_WRITE, tm.STATUS, 0xFFFFFFFF), (RING_READ, tm.STATUS, 0)]
+    for counter in (tm.CHIRP_COUNT, tm.SHORT_COUNT, tm.OVERRUN_COUNT):
+        checks += [(RING_READ, counter, 0), (RING_WRITE, counter, 0xFFFFFFFF), (RING_READ, counter, 0)]
+    checks += [(RING_READ, tm.COEFFICIENT + 8 * l + p, 0) for l in range(taps) for p in range(8)]
+    checks += [(RING_WRITE, tm.COEFFICIENT + 8 * (taps - 1) + 7, 0xFFFF8001),
+               (RING_READ, tm.COEFFICIENT + 8 * (taps - 1) + 7, 0)]
+    checks += [(RING_READ, tm.WEIGHT_A + index, 0) for index in range(32)]
+    checks += [(RING_READ, address, 0) for address in range(tm.OFFSET_STEP, tm.START_PHASE + 4)]
+    checks += [(RING_WRITE, tm.OFFSET_STEP + 2, 0xFF800001), (RING_READ, tm.OFFSET_STEP + 2, 0)]
+    profile = [(tm.PROFILE + 128 * 0 + 6, 0x7FFF8000), (tm.PROFILE + 128 * 0 + 7, 0x00010FFF),
+               (tm.PROFILE + 128 * 9 + 126, 0xC0DE1234), (tm.PROFILE + 128 * 15 + 127, 0x5A5AA5A5)]
+    checks += [(RING_WRITE, address, data) for address, data in profile]
+    checks += [(RING_READ, address, 0) for address, _ in profile]
+
+    # Unmapped addresses read 0 and take no write
+    unmapped = [0x0008, 0x00FF, 0x0100 + 8 * taps, 0x01FF, 0x0220, 0x02FF, 0x030C, 0x0FFF,
+                0x1800, 0x2000, 0x8001, 0xFFFF]
+    checks += [(RING_WRITE, address, 0xFFFFFFFF) for address in unmapped]
+    checks += [(RING_READ, address, 0) for address in unmapped]
+    checks += [(RING_READ, tm.COEFFICIENT, 0), (RING_READ, tm.PROFILE + 6, 0), (RING_READ, tm.RX_ENABLE, 0)]
+    case.ring_mixed(checks)
+
+    # Frame handling that the ring entries cannot express
+    case.action(ACTION_RING_PROTOCOL)
+
+    # Profile of channel 5 written during bursty short chirps with every
+    # channel's subtraction on. Each frame must be taken at 17 bytes.
+    case.ring_writes(settings.writes(0xF) + [(tm.CHIRP_CONTROL, 1)])
+    case.ring_writes([(tm.COUPLING_ENABLE, 0xFFFF)])
+    for channel in range(16):
+        for m in range(128):
+            if case.model.profile[128 * channel + m] is None:
+                # Only the model gets these, so that it can run the short
+                # chirps, whose records never leave the block.
+                case.model.write(tm.PROFILE + 128 * channel + m, 0)
+    case.strobe()
+    case.ring_writes([(tm.PROFILE + 128 * 5 + m, settings.profile[m]) for m in range(128)],
+                     wait=False, strict=True)
+    for _ in range(3):
+        case.chirp(4000, 0xF, PATTERN_BURST, strobe_last=True)
+    case.join()
+
+    # Channel 5 subtracted, bit-exact
+    case.ring_writes([(tm.COUPLING_ENABLE, 1 << 5), (tm.RX_ENABLE, 0x2)])
+    case.strobe()
+    case.chirp(1024, 0x2)
+    case.drain()
+    case.ring_reads([tm.PROFILE + 128 * 5 + m for m in (0, 1, 64, 127)])
+    case.counter_reads()
+
+
+def scratch_initial(channel, m):
+    """Profile words that the testbench sequences start from."""
+    return 0x5CA00000 + 256 * channel + m
+
+
+def scratch_writes(words):
+    return [(tm.PROFILE + 128 * channel + m, scratch_initial(channel, m)) for channel, m in words]
+
+
+def core_reset(case):
+    start(case, 0x3)
+    words = [(15, m) for m in range(16)]
+    for target in range(40, 80, 5):
+        words += [(15, target), (15, target ^ 1), (15, target - 1), (15, target + 2), (14, target), (7, target)]
+    case.ring_writes(scratch_writes(words))
+    case.strobe()
+    case.chirp(2048, 0x3, strobe_last=True)
+    case.ready(4)
+    case.chirp(600, 0x3)
+    case.action(ACTION_CORE_TRAFFIC)
+    case.action(ACTION_CORE_PROFILE)
+    case.action(ACTION_CORE_FIRST)
+
+    # Configured again after the resets
+    reset_values(case)
+    start(case, 0x3)
+    case.strobe()
+    case.chirp(2048, 0x3)
+    case.drain()
+    case.counter_reads()
+
+
+def ring_reset(case):
+    start(case, 0x3)
+    words = [(14, m) for m in list(range(13)) + [16] + list(range(40, 46))]
+    case.ring_writes(scratch_writes(words))
+    case.strobe()
+    case.action(ACTION_RING_SWEEP, background=True)
+    case.chirp(2048, 0x3, strobe_last=True)
+    case.chirp(2048, 0x3, strobe_last=True)
+    case.chirp(2048, 0x3)
+    case.join()
+    case.drain()
+    case.action(ACTION_RING_VERIFY)
+    case.ring_reads([tm.RX_ENABLE, tm.COEFFICIENT + 3])
+    case.counter_reads()
+
+
+CASES = [
+    ("workload", workload, False),
+    ("idle", idle, False),
+    ("two_rx", two_rx, False),
+    ("back_to_back", back_to_back, False),
+    ("chirp_errors", chirp_errors, True),
+    ("enables", enables, True),
+    ("backpressure", backpressure, True),
+    ("ring", ring, False),
+    ("core_reset", core_reset, False),
+    ("ring_reset", ring_reset, False),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+
+    taps = rtl_taps()
+    rng = random.Random(SEED)
+    settings = Settings(rng, taps)
+    pool = sample_pool(rng)
+
+    os.makedirs(arguments.out, exist_ok=True)
+    with open(os.path.join(arguments.out, "samples.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        for receiver in range(RECEIVERS):
+            for i, q in pool[receiver]:
+                handle.write(f"{q & 0xFFF:03x}{i & 0xFFF:03x}\n")
+
+    for name, build, limited in CASES:
+        case = Case(name, settings, pool, limited)
+        build(case)
+        notes = case.check_margins()
+        words = case.write(os.path.join(arguments.out, name))
+        if not arguments.quiet:
+            counters = case.model.counters
+            print(f"{name:13s} {case.cycle:6d} cycles {words:5d} words  chirp {counters['chirp']}"
+                  f" short {counters['short']} overrun {counters['overrun']}")
+            for note in notes:
+                print("  note:", note)
+
+
+if __name__ == "__main__":
+    main()

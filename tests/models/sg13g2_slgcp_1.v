@@ -1,0 +1,17 @@
+// Behavioural clock-gate cell for simulation
+module sg13g2_slgcp_1 (
+    output wire GCLK,
+    input  wire GATE,
+    input  wire CLK,
+    input  wire SCE
+);
+
+    reg enable_latched;
+
+    always @(*)
+        if (!CLK)
+            enable_latched = GATE | SCE;
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
