@@ -45,17 +45,13 @@ module tethys_record_writer (
 
     // Close the short chirp
     wire open_chirp = p_valid & p_first;
-    reg [3:0] closed_state;
-
-    always @* begin
-        closed_state = bank_state;
-        if (open_chirp & recording)
-            closed_state[2*current_bank +: 2] = FREE;
-    end
+    wire close_short = open_chirp & recording;
+    wire [1:0] closed_0 = close_short & ~current_bank ? FREE : bank_state[1:0];
+    wire [1:0] closed_1 = close_short & current_bank ? FREE : bank_state[3:2];
 
     // Open the new chirp
-    wire free_0 = closed_state[1:0] == FREE;
-    wire free_1 = closed_state[3:2] == FREE;
+    wire free_0 = closed_0 == FREE;
+    wire free_1 = closed_1 == FREE;
     wire allocate = open_chirp & (free_0 | free_1);
     wire new_bank = ~free_0;
 
@@ -64,19 +60,36 @@ module tethys_record_writer (
     wire write_bank = open_chirp ? new_bank : current_bank;
 
     // Bank states
-    reg [3:0] state_next;
+    // Each bank is written out alone, because variable part-selects on the
+    // left of these assignments were read differently by two of our tools.
+    reg [1:0] next_0;
+    reg [1:0] next_1;
 
     always @* begin
-        state_next = closed_state;
-        if (allocate)
-            state_next[2*write_bank +: 2] = WRITING;
-        if (write_sample & p_last)
-            state_next[2*write_bank +: 2] = FULL;
-        if (st_take)
-            state_next[2*st_bank +: 2] = STREAMING;
-        if (st_release)
-            state_next[2*st_bank +: 2] = FREE;
+        next_0 = closed_0;
+        if (allocate & ~write_bank)
+            next_0 = WRITING;
+        if (write_sample & p_last & ~write_bank)
+            next_0 = FULL;
+        if (st_take & ~st_bank)
+            next_0 = STREAMING;
+        if (st_release & ~st_bank)
+            next_0 = FREE;
     end
+
+    always @* begin
+        next_1 = closed_1;
+        if (allocate & write_bank)
+            next_1 = WRITING;
+        if (write_sample & p_last & write_bank)
+            next_1 = FULL;
+        if (st_take & st_bank)
+            next_1 = STREAMING;
+        if (st_release & st_bank)
+            next_1 = FREE;
+    end
+
+    wire [3:0] state_next = {next_1, next_0};
 
     wire full_0 = state_next[1:0] == FULL;
     wire full_1 = state_next[3:2] == FULL;
@@ -100,10 +113,14 @@ module tethys_record_writer (
             if (p_valid)
                 recording <= chirp_recorded & ~p_last;
 
-            if (allocate) begin
+            if (allocate)
                 current_bank <= new_bank;
-                bank_enables[4*new_bank +: 4] <= active_enables;
-            end
+
+            if (allocate & ~new_bank)
+                bank_enables[3:0] <= active_enables;
+
+            if (allocate & new_bank)
+                bank_enables[7:4] <= active_enables;
         end
     end
 
