@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/tethys_demux.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -1,6 +1,6 @@
 // Tethys-DEMUX receive band demultiplexer
 module tethys_demux #(
-    parameter TAPS = 4,
+    parameter TAPS = 3,
     parameter [5:0] NODE = 6'd1
 ) (
     input  wire        clk,
