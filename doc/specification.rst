@@ -36,7 +36,9 @@ Signal processing
 We follow the polyphase FFT demultiplexer of *Design and Implementation of a
 Group Demultiplexer for Satellite Applications* (section 3.3.2, and the
 implementation in chapter 5) with N = 8 branches and L taps per branch. L is
-the RTL parameter ``TAPS``. It was planned at 4 and may be 3 to 5.
+the RTL parameter ``TAPS``. It was planned at 4 and may be 3 to 5. The first
+synthesis set it to 3, the count nearest the planned size
+(``runs/synthesis_taps.rst``).
 
 Samples and histories
 ~~~~~~~~~~~~~~~~~~~~~
@@ -263,12 +265,12 @@ Unit           Job                                                    Cycles
 ============== ====================================================== ======
 Input          port registers, receiver filter, counts, flags         2
 History        shift register per receiver, tap select and zeroing    1
-Polyphase      L products per part, sum, rounding, phase offset       5
+Polyphase      L products per part, sum, rounding, phase offset       4
 FFT            vector register per receiver, three radix-2 stages     3
-Canceller      four-vector FIFO, one kept band a cycle                3 + wait
+Canceller      four-vector FIFO, one kept band a cycle                4 + wait
 Rotator        phase, table, complex product                          4
-Coupling       profile read and subtraction                           3
-Writer         bank and address, macro write                          2
+Coupling       profile read and subtraction                           4
+Writer         bank and address, macro request                        1
 ============== ====================================================== ======
 
 With round-robin input the vectors of all four receivers complete in four
@@ -281,9 +283,9 @@ and the canceller can stay busy for 24 cycles in a row.
 
 The last band sample of a chirp must be written within 60 cycles of the
 chirp's last input sample, because the range-FFT engine starts on the next
-chirp boundary. The planned stages add up to 23 cycles plus the FIFO wait of
-up to 12, and band 3 leaves the canceller 3 cycles after band 0, so the bound
-holds with about 20 cycles to spare. An assertion in the record writer checks
+chirp boundary. The stages add up to 23 cycles plus the FIFO wait of up to
+12, and band 3 leaves the canceller 3 cycles after band 0, so the bound holds
+with about 20 cycles to spare. An assertion in the record writer checks
 it on every chirp.
 
 Memories

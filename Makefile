@@ -1,0 +1,167 @@
+# Tethys-DEMUX build
+
+# Taps per polyphase branch, empty for the RTL's default
+TAPS ?=
+BUILD := build
+RTL := $(sort $(wildcard rtl/*.v))
+
+include tools/tools.mk
+
+.PHONY: all synth synth-taps eqcheck equivalence-scan equivalence-placed floorplan place images ci-flow check-floorplan check-floorplan-fails FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Stage inputs
+# A stage's sum file changes only when the content of its inputs does, so a
+# stage reruns after a real change and not after a new date alone.
+define sum
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a layout script with its log
+define layout
+	@mkdir -p $(@D)
+	$(ROUTER) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+FLOW_COMMON := flow/config.tcl flow/timing.tcl constraints/func.sdc
+
+# Synthesis
+synth: $(BUILD)/synth/tethys_demux.v $(BUILD)/synth/cell_counts.txt
+
+$(BUILD)/synth/inputs.sum: FORCE
+	$(call sum,$(RTL) constraints/func.sdc tools/synth.tcl,TAPS=$(TAPS))
+
+$(BUILD)/synth/tethys_demux.v: $(BUILD)/synth/inputs.sum
+	$(SYNTHESIS) $(BUILD)/synth $(TAPS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+
+$(BUILD)/synth/cell_counts.txt: $(BUILD)/synth/tethys_demux.v flow/count_cells.tcl
+	NETLIST=$< CELL_COUNTS=$@ $(ROUTER) flow/count_cells.tcl > $(BUILD)/synth/cell_counts.log 2>&1 || { tail -20 $(BUILD)/synth/cell_counts.log; exit 1; }
+
+# Trial synthesis of 3, 4 and 5 taps per branch, for the size record
+synth-taps:
+	@for taps in 3 4 5; do \
+		mkdir -p $(BUILD)/synth/taps$$taps; \
+		$(SYNTHESIS) $(BUILD)/synth/taps$$taps $$taps > $(BUILD)/synth/taps$$taps/synth.log 2>&1 || exit 1; \
+		NETLIST=$(BUILD)/synth/taps$$taps/tethys_demux.v CELL_COUNTS=$(BUILD)/synth/taps$$taps/cell_counts.txt \
+			$(ROUTER) flow/count_cells.tcl > $(BUILD)/synth/taps$$taps/cell_counts.log 2>&1 || exit 1; \
+		echo "TAPS=$$taps"; cat $(BUILD)/synth/taps$$taps/cell_counts.txt; \
+	done
+
+# Equivalence with the RTL
+eqcheck: $(BUILD)/synth/tethys_demux.v
+	$(call prove,synth,$<,)
+
+equivalence-scan: $(BUILD)/place/2_stitch.v
+	$(call prove,scan,$<,$(FUNCTIONAL_MODE))
+
+equivalence-placed: $(BUILD)/place/4_repair.v
+	$(call prove,placed,$<,$(FUNCTIONAL_MODE))
+
+# Floorplan: outline, macros, pins, scan flops and power grid
+floorplan: $(BUILD)/floorplan/tethys_demux.odb
+
+$(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/tethys_demux.v FORCE
+	$(call sum,$(BUILD)/synth/tethys_demux.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl)
+
+$(BUILD)/floorplan/tethys_demux.odb: $(BUILD)/floorplan/inputs.sum
+	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+
+# Placement: global, scan stitching, detailed, repair
+place: $(BUILD)/place/4_repair.odb $(BUILD)/place/timing_func.rpt $(BUILD)/place/timing_shift.rpt
+
+$(BUILD)/place/1_global.sum: $(BUILD)/floorplan/tethys_demux.odb FORCE
+	$(call sum,$(BUILD)/floorplan/tethys_demux.odb $(FLOW_COMMON) flow/global_place.tcl)
+
+$(BUILD)/place/1_global.odb: $(BUILD)/place/1_global.sum
+	$(call layout,flow/global_place.tcl,$(BUILD)/place/1_global.log)
+
+$(BUILD)/place/2_stitch.sum: $(BUILD)/place/1_global.odb FORCE
+	$(call sum,$(BUILD)/place/1_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl)
+
+$(BUILD)/place/2_stitch.odb $(BUILD)/place/2_stitch.v &: $(BUILD)/place/2_stitch.sum
+	$(call layout,flow/scan_stitch.tcl,$(BUILD)/place/2_stitch.log)
+
+$(BUILD)/place/3_detail.sum: $(BUILD)/place/2_stitch.odb FORCE
+	$(call sum,$(BUILD)/place/2_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl)
+
+$(BUILD)/place/3_detail.odb: $(BUILD)/place/3_detail.sum
+	$(call layout,flow/detail_place.tcl,$(BUILD)/place/3_detail.log)
+
+$(BUILD)/place/4_repair.sum: $(BUILD)/place/3_detail.odb FORCE
+	$(call sum,$(BUILD)/place/3_detail.odb $(FLOW_COMMON) flow/repair.tcl)
+
+$(BUILD)/place/4_repair.odb $(BUILD)/place/4_repair.v &: $(BUILD)/place/4_repair.sum
+	$(call layout,flow/repair.tcl,$(BUILD)/place/4_repair.log)
+
+$(BUILD)/place/timing_%.rpt: $(BUILD)/place/4_repair.odb constraints/%.sdc flow/report_timing.tcl
+	TIMING_MODE=$* $(ROUTER) flow/report_timing.tcl > $(BUILD)/place/timing_$*.log 2>&1 || { tail -20 $(BUILD)/place/timing_$*.log; exit 1; }
+
+# Layout pictures
+images: $(BUILD)/floorplan/tethys_demux.odb $(BUILD)/place/4_repair.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/floorplan/tethys_demux.def LAYOUT_IMAGE=$(BUILD)/floorplan/floorplan.png \
+		openroad -threads $(TOOL_THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/floorplan/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/place/4_repair.def LAYOUT_IMAGE=$(BUILD)/place/placement.png \
+		openroad -threads $(TOOL_THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1
+
+# Layout checks for every landing
+# The flow runs through global placement and scan stitching, and the cells are
+# legalized so that check_placement can judge them. Any unmatched SDC object,
+# unconstrained endpoint, illegal placement or open supply fails the target,
+# and so does a miss of the floorplan and scan targets or of equivalence.
+ci-flow: $(BUILD)/place/3_detail.odb equivalence-scan
+	$(ROUTER) flow/checks.tcl > $(BUILD)/place/checks.log 2>&1 || { tail -20 $(BUILD)/place/checks.log; exit 1; }
+	@tail -1 $(BUILD)/place/checks.log
+	CHECK_DEF=$(BUILD)/place/3_detail.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt \
+		$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/place/check_detail.log 2>&1 \
+		|| { grep FAIL $(BUILD)/place/check_detail.log; tail -1 $(BUILD)/place/check_detail.log; exit 1; }
+	@tail -1 $(BUILD)/place/check_detail.log
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/place/4_repair.odb
+	CHECK_DEF=$(BUILD)/place/4_repair.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt \
+		$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/place/check_floorplan.log 2>&1 \
+		|| { grep FAIL $(BUILD)/place/check_floorplan.log; tail -1 $(BUILD)/place/check_floorplan.log; exit 1; }
+	@tail -1 $(BUILD)/place/check_floorplan.log
+
+# The check must fail on an outline that is 10% too narrow, and for that
+# reason, not because it could not run
+check-floorplan-fails: $(BUILD)/place/4_repair.odb
+	@mkdir -p $(BUILD)/check
+	awk '/^DIEAREA/ { $$7 = int($$7 * 0.9) } { print }' $(BUILD)/place/4_repair.def > $(BUILD)/check/narrow.def
+	@if CHECK_DEF=$(BUILD)/check/narrow.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt \
+		$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/check/narrow.log 2>&1; then \
+		echo "check-floorplan-fails: a wrong outline passed"; exit 1; fi
+	@grep -q "^FAIL aspect" $(BUILD)/check/narrow.log \
+		|| { tail -5 $(BUILD)/check/narrow.log; echo "check-floorplan-fails: the check failed for another reason"; exit 1; }
+	@grep -h FAIL $(BUILD)/check/narrow.log
+
+# Tests
+include tests/bench.mk
+include tools/simulation.mk
+
+PYTHON ?= python3
+SIGNOFF = signoff run signoff/tethys_demux.toml
+SIGNOFF_CORES ?= 4
+
+.PHONY: test model-test signoff-function signoff-early ci
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+test: model-test cases bench
+
+# Sign-off groups for every landing, each in its own folder
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/place/3_detail.odb
+	$(SIGNOFF) --early $(BUILD)/place/3_detail.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+# Continuous integration
+ci: test signoff-function ci-flow check-floorplan-fails signoff-early
+
+FORCE:

@@ -1,0 +1,94 @@
+# tethys_demux, functional mode
+
+# Clocks
+set core_period 8.333
+set ring_period 40.0
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
+
+# Test pins
+# Scan is off in this mode, so the chains shift nothing and scan_out reads 0.
+set_case_analysis 0 [get_ports test_mode]
+# Clock gates follow their functional enables while scan_en is low.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.050 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port delays count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Samples, west edge
+set_input_delay {*}$core_clock -max 3.3 [get_ports {smp_valid smp_rx[*] smp_i[*] smp_q[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {smp_valid smp_rx[*] smp_i[*] smp_q[*]}]
+
+# Chirp strobe, north edge
+set_input_delay {*}$core_clock -max 4.2 [get_ports chirp_start]
+set_input_delay {*}$core_clock -min 0.0 [get_ports chirp_start]
+
+# Stream, east edge
+set_input_delay {*}$core_clock -max 5.4 [get_ports m_axis_tready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports m_axis_tready]
+set_output_delay {*}$core_clock -max 5.4 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+
+# Register ring, north edge
+set_input_delay {*}$ring_clock -max 18.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_in_data[*] ring_in_frame}]
+set_output_delay {*}$ring_clock -max 18.0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
+
+# Test ports, south edge
+# Chains 0 to 6 run on clk and chain 7 on ring_clk, so each scan port is
+# timed against the clock of its own chain.
+set core_window [expr {0.4 * $core_period}]
+set ring_window [expr {0.4 * $ring_period}]
+set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_clock -max $core_window $core_test_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_test_inputs
+set_output_delay {*}$core_clock -max $core_window $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$ring_clock -max $ring_window [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -max $ring_window [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# Scan inputs
+# scan_in reaches only the scan inputs of the chain heads, which every flop
+# ignores while scan_en is low, so it has no setup check in this mode. The
+# heads are falling-edge flops, which would leave it a third of a cycle.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Resets
+# The reset pins are asynchronous and have no budget of their own. The
+# zero delays only give them a clock, and the bound below times them.
+set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
+# Both resets are asserted asynchronously and released through synchronizers
+# (passed straight through in test mode), so their paths get one core period
+# as a bound and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring and core crossings
+# The ring handshake is a four-phase crossing. Address, data and read result
+# stay still while the synchronized request or acknowledge is seen, so these
+# paths only need to settle within one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The two clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
