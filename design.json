@@ -66,7 +66,9 @@
       "+test=backpressure",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=test_mode",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,7 +39,7 @@ ring_out_frame      out   1     ring_out_data is a frame byte
 test_mode           in    1     1 in scan test
 scan_en             in    1     scan shift enable
 scan_in             in    8     scan chain inputs
-scan_out            out   8     scan chain outputs, the chains' last flops in functional mode
+scan_out            out   8     scan chain outputs, 0 while test_mode is low
 =================== ===== ===== =======================================================
 
 Samples

@@ -182,19 +182,21 @@ module tethys_record_writer (
     // Last band sample within 60 cycles of the chirp's last input sample.
     // input_last comes two cycles after that sample was at the ports, so the
     // bound seen here is 58. Only the assertion reads the counter.
-    reg [5:0] last_latency;
+    // The count stops at 126, and 127 means that no chirp has ended since
+    // reset, so a flop state from before the first reset is not judged.
+    reg [6:0] last_latency;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n)
-            last_latency <= 6'd63;
+            last_latency <= 7'd127;
         else if (input_last)
-            last_latency <= 6'd1;
-        else if (last_latency != 6'd63)
-            last_latency <= last_latency + 6'd1;
+            last_latency <= 7'd1;
+        else if (last_latency < 7'd126)
+            last_latency <= last_latency + 7'd1;
     end
 
     always @(posedge clk)
-        if (p_valid & p_last)
-            assert (last_latency <= 6'd58);
+        if (p_valid & p_last & (last_latency != 7'd127))
+            assert (last_latency <= 7'd58);
 
 endmodule

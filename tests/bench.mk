@@ -6,7 +6,8 @@ BENCH_SEED ?= 1
 VERILATOR ?= verilator
 PYTHON ?= python3
 
-BENCH_RUNS := workload idle two_rx back_to_back chirp_errors enables backpressure ring core_reset ring_reset
+BENCH_RUNS := workload idle two_rx back_to_back chirp_errors enables backpressure ring core_reset ring_reset \
+              test_mode saturation
 
 BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_SRAM := $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \

@@ -22,6 +22,7 @@ RECEIVERS = 4
 # Stimulus opcodes, shared with tethys_demux_tb.sv
 OP_END = 0
 OP_CYCLES = 1
+OP_RESET = 2
 OP_READY = 3
 OP_RING = 4
 OP_ACTION = 5
@@ -33,6 +34,7 @@ PATTERN_IDLE = 0
 PATTERN_ROUND = 1
 PATTERN_SPACED = 2
 PATTERN_BURST = 3
+PATTERN_STROBES = 4
 
 RING_WRITE = 0
 RING_READ = 1
@@ -46,10 +48,11 @@ MARK_SPAN_END = 3
 ACTION_CORE_TRAFFIC = 1
 ACTION_CORE_PROFILE = 2
 ACTION_CORE_FIRST = 3
+ACTION_TEST_MODE = 4
 ACTION_RING_SWEEP = 11
 ACTION_RING_VERIFY = 12
 ACTION_RING_PROTOCOL = 20
-CORE_RESET_ACTIONS = (ACTION_CORE_TRAFFIC, ACTION_CORE_PROFILE, ACTION_CORE_FIRST)
+CORE_RESET_ACTIONS = (ACTION_CORE_TRAFFIC, ACTION_CORE_PROFILE, ACTION_CORE_FIRST, ACTION_TEST_MODE)
 
 STREAM_MARKER = 0x8
 STREAM_END = 0xF
@@ -59,6 +62,16 @@ STREAM_END = 0xF
 # behind it.
 MARGIN_AFTER_FREE = 128
 MARGIN_BEFORE_FREE = 64
+
+# Cycles into a round-robin chirp at which the reset sweep asserts rst_n. The
+# first vector completes at the input in cycle 28, and the last of the four
+# first vectors leaves the writer about 40 cycles after it completes in cycle 31.
+RESET_SWEEP_FIRST = 26
+RESET_SWEEP_LAST = 78
+
+# Weights and the coupled channel of the saturation case
+SATURATION_WEIGHTS = ((-32000, 9000), (-26000, -20000), (30000, -16000), (-20000, 27000))
+SATURATION_CHANNEL = 6
 
 
 def rtl_taps():
@@ -123,6 +136,56 @@ def sample_pool(rng):
             samples.append((max(-2048, min(2047, round(i))), max(-2048, min(2047, round(q)))))
         pool.append(samples)
     return pool
+
+
+def full_scale_pool():
+    """Per receiver: blocks of full-scale values of both signs on I and Q, and
+    tones at band centres clipped to full scale. With taps of alternating sign
+    the polyphase sums line up, so every stage saturates in both directions."""
+    rng = random.Random(SEED + 1)
+    top = 2047
+    bottom = -2048
+
+    def level(positive):
+        return top if positive else bottom
+
+    def tone(band, n, amplitude, phase):
+        angle = 2 * math.pi * (2 * band + 1) / 16 * n + phase
+        return (max(bottom, min(top, round(amplitude * math.cos(angle)))),
+                max(bottom, min(top, round(amplitude * math.sin(angle)))))
+
+    pool = []
+    for receiver in range(RECEIVERS):
+        samples = []
+        for n in range(POOL_LENGTH):
+            segment = (n // 128 + 2 * receiver) % 8
+            block = (n // 8) % 2 == 0
+            if segment == 0:
+                samples.append((level(block), level(block)))
+            elif segment == 1:
+                samples.append((level(block), level(not block)))
+            elif segment == 2:
+                samples.append(tone(receiver, n, 2900, 0))
+            elif segment == 3:
+                samples.append(tone((receiver + 2) % 8, n, 2900, math.pi / 2))
+            elif segment == 4:
+                samples.append((level(rng.random() < 0.5), level(rng.random() < 0.5)))
+            elif segment == 5:
+                samples.append(tone((2 * receiver + 1) % 8, n, 4000, math.pi / 4))
+            elif segment == 6:
+                samples.append(tone((2 * receiver + 3) % 8, n, 2500, -math.pi / 3))
+            else:
+                samples.append(tone((receiver + 5) % 8, n, 1500, 1.0))
+        pool.append(samples)
+    return pool
+
+
+def write_pool(path, pool):
+    with open(path, "w") as handle:
+        handle.write(HEADER + "\n")
+        for receiver in range(RECEIVERS):
+            for i, q in pool[receiver]:
+                handle.write(f"{q & 0xFFF:03x}{i & 0xFFF:03x}\n")
 
 
 class Settings:
@@ -190,6 +253,7 @@ class Case:
         self.ready_start = 0
         self.events = []
         self.exempt = []
+        self.own_pool = False
 
     # Ring entries
 
@@ -276,8 +340,13 @@ class Case:
 
     def cycles(self, count, pattern=PATTERN_IDLE, mask=0, strobe_last=False):
         for cycle in range(count):
-            self._tick(slot(pattern, mask, cycle), strobe_last and cycle == count - 1)
+            strobe = strobe_last and cycle == count - 1 or pattern == PATTERN_STROBES and cycle % 2 == 1
+            self._tick(slot(pattern, mask, cycle), strobe)
         self.ops.append(OP_CYCLES << 60 | pattern << 56 | mask << 52 | int(strobe_last) << 48 | count)
+
+    def strobes(self, count):
+        """count strobes, one every second cycle, with no samples."""
+        self.cycles(2 * count, PATTERN_STROBES)
 
     def strobe(self):
         self.cycles(1, strobe_last=True)
@@ -302,6 +371,18 @@ class Case:
             # races nothing.
             self.model.consume(len(self.model.stream))
         self.ops.append(OP_DRAIN << 60 | self._lines())
+
+    def core_reset(self, cycles):
+        """rst_n low for cycles clk cycles after one idle cycle, then three
+        idle cycles."""
+        self._tick(None, False)
+        self.model.reset()
+        self.markers.append(len(self.model.stream))
+        self.ready_period = 1
+        self.ready_start = self.cycle
+        for _ in range(cycles + 3):
+            self._tick(None, False)
+        self.ops.append(OP_RESET << 60 | cycles)
 
     def action(self, number, background=False):
         if number in CORE_RESET_ACTIONS:
@@ -380,6 +461,8 @@ class Case:
         with open(os.path.join(directory, "stream.hex"), "w") as handle:
             handle.write(HEADER + "\n")
             handle.write("\n".join(stream) + "\n")
+        if self.own_pool:
+            write_pool(os.path.join(directory, "samples.hex"), self.pool)
         return len(self.model.stream)
 
 
@@ -490,6 +573,19 @@ def chirp_errors(case):
     case.chirp(300, 0x9)
     case.ready(2)
     case.chirp(2000, 0x9)
+    case.drain()
+
+    # At full rate each chirp takes the bank that is not streaming. STATUS is
+    # read once the other bank has been sent and freed.
+    case.ready(1)
+    case.strobe()
+    case.chirp(2048, 0x9, strobe_last=True)
+    case.chirp(1000, 0x9)
+    case.ring_reads([tm.STATUS], wait=False)
+    case.chirp(1048, 0x9, strobe_last=True)
+    case.chirp(1000, 0x9)
+    case.ring_reads([tm.STATUS], wait=False)
+    case.chirp(1048, 0x9)
     case.drain()
 
     case.counter_reads()
@@ -650,6 +746,143 @@ def core_reset(case):
     case.chirp(2048, 0x3)
     case.drain()
     case.counter_reads()
+    reset_sweep(case)
+
+
+def reset_sweep(case):
+    """rst_n in each cycle from the first vector's completion at the input
+    until the first vectors of all four receivers are written, then a
+    chirp that must stream bit-exact from the cleared core."""
+    coefficients = [(tm.COEFFICIENT + p, case.settings.coefficients[(0, p)] & 0xFFFF) for p in range(8)]
+    case.ring_writes([(tm.RX_ENABLE, 0xF)])
+    for offset in range(RESET_SWEEP_FIRST, RESET_SWEEP_LAST + 1):
+        case.strobe()
+        case.chirp(offset, 0xF)
+        case.core_reset(3)
+        case.ring_reads([tm.STATUS])
+        case.ring_writes([(tm.RX_ENABLE, 0x1)] + coefficients)
+        case.strobe()
+        case.chirp(1024, 0x1)
+        case.ring_writes([(tm.RX_ENABLE, 0xF)])
+        case.drain()
+    case.counter_reads()
+
+
+def test_mode(case):
+    # The first chirp streams when both resets act in test mode
+    start(case, 0xF)
+    case.strobe()
+    case.chirp(4096, 0xF)
+    case.idle(200)
+    case.action(ACTION_TEST_MODE)
+
+    start(case, 0x3)
+    case.strobe()
+    case.chirp(2048, 0x3)
+    case.drain()
+    case.ring_reads([tm.RX_ENABLE, tm.COEFFICIENT + 5, tm.START_PHASE + 2])
+    case.counter_reads()
+
+
+def saturation(case):
+    # CHIRP_COUNT sets bit 15 and wraps, SHORT_COUNT saturates. Each strobe
+    # ends a chirp of an enabled receiver that had no samples.
+    case.ring_writes([(tm.RX_ENABLE, 0x1)])
+    for count in (32767, 2, 32766, 1, 2):
+        case.strobes(count)
+        case.counter_reads()
+    case.ring_writes([(tm.CHIRP_COUNT, 0), (tm.SHORT_COUNT, 0)])
+    case.counter_reads()
+
+    # Full-scale samples through taps whose magnitudes add up to about 2.7
+    # times full scale, large weights and a full-scale profile on one channel
+    case.pool = full_scale_pool()
+    case.own_pool = True
+    taps = case.settings.taps
+    writes = [(tm.RX_ENABLE, 0xF)]
+    for l in range(taps):
+        for p in range(8):
+            writes.append((tm.COEFFICIENT + 8 * l + p, ((-1) ** l * (30000 - 1000 * l - 100 * p)) & 0xFFFF))
+    for channel in range(16):
+        a = SATURATION_WEIGHTS[channel % 4]
+        b = SATURATION_WEIGHTS[(channel + 1) % 4]
+        writes.append((tm.WEIGHT_A + 2 * channel, tm.pack_sample(a)))
+        writes.append((tm.WEIGHT_B + 2 * channel, tm.pack_sample((b[1], -b[0]))))
+    for band in range(4):
+        writes.append((tm.OFFSET_STEP + band, case.settings.offset_step[band]))
+        writes.append((tm.START_PHASE + band, case.settings.start_phase[band]))
+    writes.append((tm.CHIRP_CONTROL, 1))
+    case.ring_writes(writes)
+    profile = [tm.pack_sample((32767 if m // 2 % 2 else -32768, -32768 if m // 3 % 2 else 32767)) for m in range(128)]
+    case.ring_writes([(tm.PROFILE + 128 * SATURATION_CHANNEL + m, profile[m]) for m in range(128)])
+    case.ring_writes([(tm.COUPLING_ENABLE, 1 << SATURATION_CHANNEL)])
+    case.strobe()
+    case.chirp(4096, 0xF)
+    check_saturation(case)
+    case.drain()
+    case.counter_reads()
+
+
+def check_saturation(case):
+    """Walks the model's stages over the chirp just run and fails unless
+    every stage saturates both parts in both directions."""
+    model = case.model
+    taps = case.settings.taps
+    seen = set()
+
+    def note(stage, value, high):
+        for part in (0, 1):
+            if value[part] > high:
+                seen.add((stage, part, 1))
+            if value[part] < -high - 1:
+                seen.add((stage, part, -1))
+
+    for receiver in range(RECEIVERS):
+        first = case.index[receiver] - tm.CHIRP_SAMPLES
+        samples = [case.pool[receiver][(first + n) % POOL_LENGTH] for n in range(tm.CHIRP_SAMPLES)]
+        history = [(0, 0)] * (8 * (taps - 1))
+        branches = [None] * 8
+        for n, sample in enumerate(samples):
+            p = 7 - n % 8
+            values = tm.history_taps(history, sample, n, taps)
+            total = [sum(g * x[part] for g, x in zip(model.coefficients[p], values)) for part in (0, 1)]
+            note("polyphase", [tm.rnd(part, 11) for part in total], 32767)
+            product = tm.multiply(tm.rs(total, 11, 16), tm.PHASE_OFFSET[p])
+            note("phase offset", [tm.rnd(part, 15) for part in product], 32767)
+            branches[p] = tm.rs(product, 15, 16)
+            tm.shift_history(history, sample)
+            if p != 0:
+                continue
+            m = n // 8
+            for k in range(8):
+                total = [0, 0]
+                for q in range(8):
+                    product = tm.multiply(branches[q], tm.TWIDDLE[k * q % 8])
+                    total = [total[0] + product[0], total[1] + product[1]]
+                note("fft", [tm.rnd(part, 16) for part in total], 131071)
+            bins = tm.sign_correct(tm.fft8(branches), m)
+            for band in range(4):
+                channel = 4 * receiver + band
+                k = 2 * band + 1
+                lower = tm.multiply(model.weight_a[channel], bins[k - 1])
+                upper = tm.multiply(model.weight_b[channel], bins[(k + 1) % 8])
+                error = [(bins[k][part] << 15) - lower[part] - upper[part] for part in (0, 1)]
+                note("canceller", [tm.rnd(part, 15) for part in error], 131071)
+                value = tm.rs(error, 15, 18)
+                phase = tm.rotator_phase(model.rotator_start[band], m, model.offset_step[band])
+                sine, cosine = tm.sine_cosine(tm.rotator_index(phase))
+                rotated = (value[0] * cosine + value[1] * sine, value[1] * cosine - value[0] * sine)
+                note("rotator", [tm.rnd(part, 17) for part in rotated], 32767)
+                if channel == SATURATION_CHANNEL:
+                    y = tm.rs(rotated, 17, 16)
+                    profile = model.profile[128 * channel + m]
+                    note("coupling", (y[0] - profile[0], y[1] - profile[1]), 32767)
+
+    stages = ("polyphase", "phase offset", "fft", "canceller", "rotator", "coupling")
+    missing = [f"{stage} {'IQ'[part]} {'+' if sign > 0 else '-'}" for stage in stages for part in (0, 1)
+               for sign in (1, -1) if (stage, part, sign) not in seen]
+    if missing:
+        sys.exit(f"gen_cases: {case.name}: no saturation at " + ", ".join(missing))
 
 
 def ring_reset(case):
@@ -679,6 +912,8 @@ CASES = [
     ("ring", ring, False),
     ("core_reset", core_reset, False),
     ("ring_reset", ring_reset, False),
+    ("test_mode", test_mode, False),
+    ("saturation", saturation, False),
 ]
 
 
@@ -694,11 +929,7 @@ def main():
     pool = sample_pool(rng)
 
     os.makedirs(arguments.out, exist_ok=True)
-    with open(os.path.join(arguments.out, "samples.hex"), "w") as handle:
-        handle.write(HEADER + "\n")
-        for receiver in range(RECEIVERS):
-            for i, q in pool[receiver]:
-                handle.write(f"{q & 0xFFF:03x}{i & 0xFFF:03x}\n")
+    write_pool(os.path.join(arguments.out, "samples.hex"), pool)
 
     for name, build, limited in CASES:
         case = Case(name, settings, pool, limited)

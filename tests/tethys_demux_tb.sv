@@ -7,10 +7,11 @@ module tethys_demux_tb;
     localparam logic [31:0] ID_VALUE = 32'h5444_0001;
     localparam real RING_PERIOD = 40.0;
     localparam int POOL_LENGTH = 1021;
-    localparam real WATCHDOG_NS = 1.5e6;
+    localparam real WATCHDOG_NS = 4.0e6;
 
     localparam logic [3:0] OP_END = 4'd0;
     localparam logic [3:0] OP_CYCLES = 4'd1;
+    localparam logic [3:0] OP_RESET = 4'd2;
     localparam logic [3:0] OP_READY = 4'd3;
     localparam logic [3:0] OP_RING = 4'd4;
     localparam logic [3:0] OP_ACTION = 4'd5;
@@ -21,6 +22,7 @@ module tethys_demux_tb;
     localparam logic [3:0] PATTERN_ROUND = 4'd1;
     localparam logic [3:0] PATTERN_SPACED = 4'd2;
     localparam logic [3:0] PATTERN_BURST = 4'd3;
+    localparam logic [3:0] PATTERN_STROBES = 4'd4;
 
     localparam logic [3:0] RING_WRITE = 4'd0;
     localparam logic [3:0] RING_READ = 4'd1;
@@ -57,6 +59,8 @@ module tethys_demux_tb;
     logic        m_axis_tready = 1'b0;
     logic [7:0]  ring_in_data = 8'd0;
     logic        ring_in_frame = 1'b0;
+    logic        test_mode = 1'b0;
+    logic        scan_en = 1'b0;
     wire  [63:0] m_axis_tdata;
     wire         m_axis_tvalid;
     wire         m_axis_tlast;
@@ -82,8 +86,8 @@ module tethys_demux_tb;
         .ring_in_frame  (ring_in_frame),
         .ring_out_data  (ring_out_data),
         .ring_out_frame (ring_out_frame),
-        .test_mode      (1'b0),
-        .scan_en        (1'b0),
+        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .scan_in        (8'd0),
         .scan_out       (scan_out)
     );
@@ -170,6 +174,8 @@ module tethys_demux_tb;
         if (checking) begin
             if (!rst_n && reset_edges >= 3 && m_axis_tvalid)
                 fail("m_axis_tvalid high three cycles into a core reset");
+            if (test_mode && !rst_n && reset_edges >= 1 && m_axis_tvalid)
+                fail("m_axis_tvalid high after a clk edge of a core reset in test mode");
 
             if (hold_valid && rst_n && reset_edges == 0) begin
                 if (m_axis_tvalid !== 1'b1)
@@ -269,7 +275,7 @@ module tethys_demux_tb;
         logic strobe;
         for (int position = 0; position < count; position++) begin
             receiver = slot(pattern, mask, position);
-            strobe = strobe_last && position == count - 1;
+            strobe = strobe_last && position == count - 1 || pattern == PATTERN_STROBES && position % 2 == 1;
             if (strobe && !ring_settled())
                 fail("a register write was still in flight at a chirp strobe");
             if (strobe)
@@ -279,6 +285,19 @@ module tethys_demux_tb;
             else
                 next_cycle(1'b0, 2'd0, 24'd0, strobe);
         end
+    endtask
+
+    // rst_n low for `cycles` clk cycles with the inputs idle, then idle
+    // until the core takes samples again
+    task automatic core_reset_cycles(input int cycles);
+        segment_skipped = 1'b0;
+        ready_period = 1;
+        ready_count = 0;
+        next_cycle(1'b0, 2'd0, 24'd0, 1'b0);
+        core_reset_fall();
+        idle_cycles(cycles);
+        core_reset_rise();
+        idle_cycles(3);
     endtask
 
     task automatic drain(input int target);
@@ -324,6 +343,10 @@ module tethys_demux_tb;
                     return;
                 OP_CYCLES:
                     run_cycles(op[59:56], op[55:52], op[48], int'(op[31:0]));
+                OP_RESET: begin
+                    wait_background();
+                    core_reset_cycles(int'(op[31:0]));
+                end
                 OP_READY: begin
                     ready_period = int'(op[31:0]);
                     ready_count = 0;
@@ -413,7 +436,10 @@ module tethys_demux_tb;
         $readmemh({directory, "stim.hex"}, ops);
         $readmemh({directory, "ring.hex"}, ring_entries);
         $readmemh({directory, "stream.hex"}, expected);
-        $readmemh("tests/cases/samples.hex", samples);
+        if (file_exists({directory, "samples.hex"}))
+            $readmemh({directory, "samples.hex"}, samples);
+        else
+            $readmemh("tests/cases/samples.hex", samples);
     endtask
 
     // Main sequence

@@ -3,6 +3,7 @@
     localparam int ACTION_CORE_TRAFFIC = 1;
     localparam int ACTION_CORE_PROFILE = 2;
     localparam int ACTION_CORE_FIRST = 3;
+    localparam int ACTION_TEST_MODE = 4;
     localparam int ACTION_RING_SWEEP = 11;
     localparam int ACTION_RING_VERIFY = 12;
     localparam int ACTION_RING_PROTOCOL = 20;
@@ -297,6 +298,25 @@
         end
     endtask
 
+    // Scan capture mode (scan_en stays low): both reset pins pass the
+    // synchronizers, and rst_n falls while a record streams
+    task automatic action_test_mode();
+        wait_ring_edges(1);
+        test_mode = 1'b1;
+        note("test_mode rises");
+        wait_ring_edges(1);
+        if (m_axis_tvalid !== 1'b1)
+            fail("no word on the stream when rst_n falls in test mode");
+        core_reset_fall();
+        ring_reset_fall();
+        wait_ring_edges(4);
+        @(negedge clk);
+        core_reset_rise();
+        @(negedge ring_clk);
+        ring_reset_rise();
+        wait_ring_edges(2);
+    endtask
+
     // Ring resets while the datapath streams: release at every byte of a
     // frame (R7), assertion while forwarding (case 6), and an access in the
     // first cycles after the release
@@ -466,7 +486,8 @@
     task automatic run_action(input int number);
         note($sformatf("action %0d", number));
         // Each core-reset round ends one stream segment
-        if (number == ACTION_CORE_TRAFFIC || number == ACTION_CORE_PROFILE || number == ACTION_CORE_FIRST) begin
+        if (number == ACTION_CORE_TRAFFIC || number == ACTION_CORE_PROFILE || number == ACTION_CORE_FIRST
+                || number == ACTION_TEST_MODE) begin
             segment_skipped = 1'b0;
             ready_period = 1;
             ready_count = 0;
@@ -478,6 +499,8 @@
                 action_core_profile();
             ACTION_CORE_FIRST:
                 action_core_first();
+            ACTION_TEST_MODE:
+                action_test_mode();
             ACTION_RING_SWEEP:
                 action_ring_sweep();
             ACTION_RING_VERIFY:
