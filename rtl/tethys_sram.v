@@ -22,10 +22,12 @@ module tethys_sram (
     reg [31:0] macro_data;
 
     // The gate stays open for one edge after the last access, so the macro
-    // enable clears itself without a reset.
+    // enables clear themselves without a reset. The read bit keeps it open
+    // too, because a read bit left from power-up would otherwise hold the
+    // capture gate open until the macro's first access.
     tethys_clock_gate u_request_gate (
         .clk         (clock_inverted),
-        .enable      (enable | macro_enable),
+        .enable      (enable | macro_enable | macro_read),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );

@@ -226,7 +226,14 @@ module tethys_streamer (
 
     always @(posedge output_clk)
         if (load_output)
-            {m_axis_tlast, m_axis_tdata} <= skid_valid ? skid_word : head;
+            m_axis_tdata <= skid_valid ? skid_word[63:0] : head[63:0];
+
+    // tlast is reset so that no control output is unknown after reset
+    always @(posedge output_clk or negedge reset_n)
+        if (!reset_n)
+            m_axis_tlast <= 1'b0;
+        else if (load_output)
+            m_axis_tlast <= skid_valid ? skid_word[64] : head[64];
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
