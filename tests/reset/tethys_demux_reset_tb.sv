@@ -88,7 +88,7 @@ module tethys_demux_reset_tb;
         checking = 1'b0;
 
         for (int index = 0; index < 4; index++)
-            $display("RESET %-14s unknown in %0d of %0d samples", names[index], unknown[index], samples);
+            $display("RESET %s unknown in %0d of %0d samples", names[index], unknown[index], samples);
         $display("RESET m_axis_tdata %s, ring_out_data %s at the end", $isunknown(m_axis_tdata) ? "unknown" : "known",
                  $isunknown(ring_out_data) ? "unknown" : "known");
         if (unknown[0] + unknown[1] + unknown[2] + unknown[3] != 0) begin

@@ -1,0 +1,153 @@
+# Netlist and layout checks that sign-off does not make
+
+# Design under check: the placed and repaired netlist unless given
+CHECK_NETLIST ?= $(BUILD)/place/4_repair.v
+CHECK_LAYOUT ?= $(BUILD)/place/4_repair.odb
+CHECK_CHAINS ?= $(BUILD)/place/scan_chains.txt
+CHECK_SPEF ?=
+CHECK_SPEF_SLOW ?= $(CHECK_SPEF)
+CHECK_SPEF_FAST ?= $(CHECK_SPEF)
+CHECK_SDC ?= constraints/func.sdc
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_JOBS ?= 2
+
+# Bars
+SCAN_CLOCKS = clk clk clk clk clk clk clk ring_clk
+CLOCK_LIMIT_PS = 300
+POWER_BARS = idle=15 two_rx=60
+POWER_GATE_LIMIT_PCT = 1
+
+PYTHON ?= python3
+VERILATOR ?= verilator
+
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_LIBERTY = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_GATE_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_SRAM_MODELS = $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_CLOCK_GATE_MODEL = tests/models/sg13g2_slgcp_1.v
+
+# The macro model runs its plain behaviour with FUNCTIONAL, and registers
+# start from random values as in the gate-level bench runs.
+CHECK_VERILATOR = $(VERILATOR) --binary --timing -j $(CHECK_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	--timescale 1ns/1ps --x-initial unique --x-assign unique +define+FUNCTIONAL
+
+.PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails power-ratio power-ratio-fails \
+	clock-report clock-report-fails check-kit
+
+check-kit:
+	@test -n "$(PDK_ROOT)" || { echo "checks: PDK_ROOT is not set"; exit 1; }
+
+# Cell models for the two-state simulator
+# They come from the Liberty functions of the cells the netlist uses. The
+# clock gate keeps its hand-written latch model.
+$(CHECK_DIR)/cells.v: $(CHECK_NETLIST) tests/scan/cell_models.py $(CHECK_CLOCK_GATE_MODEL) | check-kit
+	@mkdir -p $(@D)
+	$(PYTHON) tests/scan/cell_models.py --liberty $(CHECK_LIBERTY) --netlist $(CHECK_NETLIST) \
+		--model $(CHECK_CLOCK_GATE_MODEL) --out $@
+
+# Scan bench: $(call scan_bench,NETLIST,FOLDER)
+define scan_bench
+	@mkdir -p $(2)
+	$(CHECK_VERILATOR) --top-module tethys_demux_scan_tb --Mdir $(2)/obj -o Vtethys_demux_scan_tb \
+		$(CHECK_SRAM_MODELS) $(CHECK_DIR)/cells.v $(CHECK_CLOCK_GATE_MODEL) $(1) tests/scan/tethys_demux_scan_tb.sv \
+		> $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py check --chains $(CHECK_CHAINS) --liberty $(CHECK_LIBERTY) \
+	--clocks $(SCAN_CLOCKS)
+
+# Scan shift through every chain
+$(CHECK_DIR)/scan/obj/Vtethys_demux_scan_tb: $(CHECK_NETLIST) $(CHECK_DIR)/cells.v tests/scan/tethys_demux_scan_tb.sv
+	$(call scan_bench,$(CHECK_NETLIST),$(CHECK_DIR)/scan)
+
+scan-shift: $(CHECK_DIR)/scan/obj/Vtethys_demux_scan_tb $(CHECK_CHAINS)
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --simulation $< --out-dir $(CHECK_DIR)/scan/run
+
+# The check must fail on a chain with one scan input tied low
+scan-shift-fails: $(CHECK_DIR)/cells.v $(CHECK_CHAINS)
+	@mkdir -p $(CHECK_DIR)/scan_broken
+	$(PYTHON) scripts/scan_shift.py break --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --chain 3 \
+		--out $(CHECK_DIR)/scan_broken/netlist.v
+	$(call scan_bench,$(CHECK_DIR)/scan_broken/netlist.v,$(CHECK_DIR)/scan_broken)
+	@if $(SCAN_SHIFT) --netlist $(CHECK_DIR)/scan_broken/netlist.v \
+		--simulation $(CHECK_DIR)/scan_broken/obj/Vtethys_demux_scan_tb --out-dir $(CHECK_DIR)/scan_broken/run \
+		> $(CHECK_DIR)/scan_broken/check.log 2>&1; then \
+		cat $(CHECK_DIR)/scan_broken/check.log; echo "scan-shift-fails: a broken chain passed"; exit 1; fi
+	@grep "^FAIL chain 3" $(CHECK_DIR)/scan_broken/check.log || { cat $(CHECK_DIR)/scan_broken/check.log; \
+		echo "scan-shift-fails: the check failed, but not on chain 3"; exit 1; }
+
+# Control outputs after reset, in four states
+RESET_XCHECK = $(PYTHON) scripts/reset_xcheck.py check --simulator "$(FOUR_STATE_SIM)" \
+	--bench tests/reset/tethys_demux_reset_tb.sv --top tethys_demux_reset_tb \
+	--models $(CHECK_GATE_MODELS) $(CHECK_SRAM_MODELS) --define FUNCTIONAL
+
+reset-xcheck: $(CHECK_NETLIST) | check-kit
+	@test -n "$(FOUR_STATE_SIM)" || { echo "reset-xcheck: FOUR_STATE_SIM is not set"; exit 1; }
+	$(RESET_XCHECK) --netlist $(CHECK_NETLIST) --out-dir $(CHECK_DIR)/reset
+
+# The check must fail when the register behind m_axis_tvalid has no reset
+reset-xcheck-fails: $(CHECK_NETLIST) | check-kit
+	@test -n "$(FOUR_STATE_SIM)" || { echo "reset-xcheck-fails: FOUR_STATE_SIM is not set"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/reset_broken
+	$(PYTHON) scripts/reset_xcheck.py break --netlist $(CHECK_NETLIST) --liberty $(CHECK_LIBERTY) \
+		--port m_axis_tvalid --out $(CHECK_DIR)/reset_broken/netlist.v
+	@if $(RESET_XCHECK) --netlist $(CHECK_DIR)/reset_broken/netlist.v --out-dir $(CHECK_DIR)/reset_broken \
+		> $(CHECK_DIR)/reset_broken/check.log 2>&1; then \
+		cat $(CHECK_DIR)/reset_broken/check.log; echo "reset-xcheck-fails: a register without reset passed"; exit 1; fi
+	@grep "^RESET X m_axis_tvalid" $(CHECK_DIR)/reset_broken/check.log || { cat $(CHECK_DIR)/reset_broken/check.log; \
+		echo "reset-xcheck-fails: the check failed, but not on m_axis_tvalid"; exit 1; }
+
+# Power ratios from the testbench's activity on the netlist
+$(CHECK_DIR)/power/obj/Vtethys_demux_power: $(CHECK_NETLIST) $(CHECK_DIR)/cells.v tests/power/tethys_demux_power.sv \
+		tests/tethys_demux_tb.sv $(wildcard tests/*.svh)
+	@mkdir -p $(CHECK_DIR)/power
+	$(CHECK_VERILATOR) --trace-vcd --trace-underscore -Itests --top-module tethys_demux_power \
+		--Mdir $(CHECK_DIR)/power/obj -o Vtethys_demux_power \
+		$(CHECK_SRAM_MODELS) $(CHECK_DIR)/cells.v $(CHECK_CLOCK_GATE_MODEL) $(CHECK_NETLIST) \
+		tests/tethys_demux_tb.sv tests/power/tethys_demux_power.sv \
+		> $(CHECK_DIR)/power/build.log 2>&1 || { tail -20 $(CHECK_DIR)/power/build.log; exit 1; }
+
+$(CHECK_DIR)/power/measured: $(CHECK_DIR)/power/obj/Vtethys_demux_power $(CHECK_LAYOUT) $(CHECK_SDC) \
+		scripts/power_ratio.py scripts/power_ratio.tcl $(wildcard tests/cases/*/*.hex) $(CHECK_SPEF)
+	@rm -f $@
+	$(PYTHON) scripts/power_ratio.py measure --simulation $< --router "$(ROUTER)" --script scripts/power_ratio.tcl \
+		--layout $(CHECK_LAYOUT) --spef "$(CHECK_SPEF)" --sdc $(CHECK_SDC) --scope tethys_demux_power/bench/dut \
+		--runs workload idle two_rx --out-dir $(CHECK_DIR)/power/runs
+	@touch $@
+
+POWER_JUDGE = $(PYTHON) scripts/power_ratio.py judge --out-dir $(CHECK_DIR)/power/runs --reference workload \
+	--gate-run idle --gate-limit $(POWER_GATE_LIMIT_PCT)
+
+power-ratio: $(CHECK_DIR)/power/measured
+	$(POWER_JUDGE) $(addprefix --bar ,$(POWER_BARS))
+
+# The judgement must fail with bars of 0%
+power-ratio-fails: $(CHECK_DIR)/power/measured
+	@if $(POWER_JUDGE) --bar idle=0 --bar two_rx=0 > $(CHECK_DIR)/power/fails.log 2>&1; then \
+		cat $(CHECK_DIR)/power/fails.log; echo "power-ratio-fails: bars of 0% passed"; exit 1; fi
+	@grep "^FAIL" $(CHECK_DIR)/power/fails.log
+
+# Clock arrival at both corners: $(call clock_report,CORNER,SPEF,LIMIT_PS,REPORT)
+define clock_report
+	CLOCK_CORNER=$(1) CLOCK_SPEF="$(2)" CLOCK_LIMIT_PS=$(3) CLOCK_REPORT=$(4) CLOCK_LAYOUT=$(CHECK_LAYOUT) \
+		CLOCK_SDC=$(CHECK_SDC) $(ROUTER) scripts/clock_report.tcl > $(basename $(4)).log 2>&1
+endef
+
+clock-report: $(CHECK_LAYOUT) $(CHECK_SDC) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_FAST)
+	@mkdir -p $(CHECK_DIR)/clock
+	@status=0; \
+	$(call clock_report,slow,$(CHECK_SPEF_SLOW),$(CLOCK_LIMIT_PS),$(CHECK_DIR)/clock/slow.rpt) || status=1; \
+	$(call clock_report,fast,$(CHECK_SPEF_FAST),$(CLOCK_LIMIT_PS),$(CHECK_DIR)/clock/fast.rpt) || status=1; \
+	cat $(CHECK_DIR)/clock/slow.rpt $(CHECK_DIR)/clock/fast.rpt 2>/dev/null; \
+	if [ $$status -ne 0 ]; then tail -q -n 1 $(CHECK_DIR)/clock/slow.log $(CHECK_DIR)/clock/fast.log; \
+		echo "clock-report: FAIL"; exit 1; fi; \
+	echo "clock-report: PASS"
+
+# The check must fail with a limit of 1 ps
+clock-report-fails: $(CHECK_LAYOUT) $(CHECK_SDC) $(CHECK_SPEF_SLOW)
+	@mkdir -p $(CHECK_DIR)/clock_fails
+	@if $(call clock_report,slow,$(CHECK_SPEF_SLOW),1,$(CHECK_DIR)/clock_fails/slow.rpt); then \
+		cat $(CHECK_DIR)/clock_fails/slow.rpt; echo "clock-report-fails: a limit of 1 ps passed"; exit 1; fi
+	@grep "^FAIL .* port registers on" $(CHECK_DIR)/clock_fails/slow.rpt || { tail -5 $(CHECK_DIR)/clock_fails/slow.log; \
+		echo "clock-report-fails: the report failed, but not on the port registers"; exit 1; }
