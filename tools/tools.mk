@@ -39,3 +39,7 @@ define prove
 		|| { tail -5 eqcheck.out; echo "eqcheck: $(1) netlist not proven equal to the RTL"; exit 1; }
 	@grep -h "Verdict" $(EQUIVALENCE_DIR)/$(1)/eqcheck.out
 endef
+
+# Steps of the layout that use laypnr's own commands
+export LAYOUT_HOOKS := tools/hooks
+LAYOUT_HOOK_FILES := $(sort $(wildcard tools/hooks/*.tcl))
