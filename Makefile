@@ -7,10 +7,11 @@ RTL := $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
 
-.PHONY: all synth synth-taps eqcheck equivalence-scan equivalence-placed floorplan place images ci-flow check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth synth-taps equivalence equivalence-scan equivalence-placed floorplan place images ci-flow check-floorplan check-floorplan-fails FORCE
+.PHONY: cts route final gds picture views
 .DELETE_ON_ERROR:
 
-all: place
+all: views
 
 # Stage inputs
 # A stage's sum file changes only when the content of its inputs does, so a
@@ -52,7 +53,7 @@ synth-taps:
 	done
 
 # Equivalence with the RTL
-eqcheck: $(BUILD)/synth/tethys_demux.v
+equivalence: $(BUILD)/synth/tethys_demux.v
 	$(call prove,synth,$<,)
 
 equivalence-scan: $(BUILD)/place/2_stitch.v
@@ -100,6 +101,90 @@ $(BUILD)/place/4_repair.odb $(BUILD)/place/4_repair.v &: $(BUILD)/place/4_repair
 $(BUILD)/place/timing_%.rpt: $(BUILD)/place/4_repair.odb constraints/%.sdc flow/report_timing.tcl
 	TIMING_MODE=$* $(ROUTER) flow/report_timing.tcl > $(BUILD)/place/timing_$*.log 2>&1 || { tail -20 $(BUILD)/place/timing_$*.log; exit 1; }
 
+# Clock trees, then setup and hold repair on propagated clocks
+TREE_COMMON := $(FLOW_COMMON) flow/config_route.tcl flow/timing_tree.tcl constraints/shift.sdc
+
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/cts.sum: $(BUILD)/place/4_repair.odb FORCE
+	$(call sum,$(BUILD)/place/4_repair.odb $(TREE_COMMON) flow/cts.tcl $(LAYOUT_HOOK_FILES))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/cts.sum
+	$(call layout,flow/cts.tcl,$(BUILD)/cts/cts.log)
+
+# Routing: global route with repair and antennas, filler cells and detailed
+# route, then repair on the extracted routes
+route: $(BUILD)/route/3_repair.odb
+
+$(BUILD)/route/1_global.sum: $(BUILD)/cts/cts.odb FORCE
+	$(call sum,$(BUILD)/cts/cts.odb $(TREE_COMMON) flow/global_route.tcl)
+
+$(BUILD)/route/1_global.odb: $(BUILD)/route/1_global.sum
+	$(call layout,flow/global_route.tcl,$(BUILD)/route/1_global.log)
+
+$(BUILD)/route/2_detail.sum: $(BUILD)/route/1_global.odb FORCE
+	$(call sum,$(BUILD)/route/1_global.odb $(TREE_COMMON) flow/detail_route.tcl)
+
+$(BUILD)/route/2_detail.odb: $(BUILD)/route/2_detail.sum
+	$(call layout,flow/detail_route.tcl,$(BUILD)/route/2_detail.log)
+
+$(BUILD)/route/3_repair.sum: $(BUILD)/route/2_detail.odb FORCE
+	$(call sum,$(BUILD)/route/2_detail.odb $(TREE_COMMON) flow/route_repair.tcl $(LAYOUT_HOOK_FILES))
+
+$(BUILD)/route/3_repair.odb: $(BUILD)/route/3_repair.sum
+	$(call layout,flow/route_repair.tcl,$(BUILD)/route/3_repair.log)
+
+# Final layout, netlist and parasitics, with timing for each mode and corner
+FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/final/timing_$(mode)_$(corner).rpt))
+
+final: $(BUILD)/final/tethys_demux.def $(FINAL_TIMING)
+
+$(BUILD)/final/final.sum: $(BUILD)/route/3_repair.odb FORCE
+	$(call sum,$(BUILD)/route/3_repair.odb flow/config.tcl flow/config_route.tcl flow/final.tcl)
+
+$(BUILD)/final/tethys_demux.odb $(BUILD)/final/tethys_demux.def $(BUILD)/final/tethys_demux.v &: $(BUILD)/final/final.sum
+	$(call layout,flow/final.tcl,$(BUILD)/final/final.log)
+
+$(BUILD)/final/timing_%.rpt: $(BUILD)/final/tethys_demux.odb flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc
+	TIMING_STAGE=final TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+		$(ROUTER) flow/report_timing.tcl > $(BUILD)/final/timing_$*.log 2>&1 || { tail -20 $(BUILD)/final/timing_$*.log; exit 1; }
+	@head -5 $@
+
+# Stream out with KLayout, which reads the cells and macros from the kit
+KLAYOUT_PYTHON ?= python3
+
+gds: $(BUILD)/final/tethys_demux.gds
+
+$(BUILD)/final/tethys_demux.gds: $(BUILD)/final/tethys_demux.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $< $@ > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/final/gds.log
+
+# Picture of the routed block for the README
+picture: doc/layout.png
+
+$(BUILD)/final/layout.png: $(BUILD)/final/tethys_demux.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_WIDTH=900 \
+		openroad -threads $(TOOL_THREADS) -no_splash -exit flow/image.tcl > $(BUILD)/final/image.log 2>&1
+
+# The committed copy is cut to 48 colours, which keeps it near 120 kB
+doc/layout.png: $(BUILD)/final/layout.png
+	convert $< -colors 48 PNG8:$@
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+VIEWS := $(BUILD)/views/tethys_demux.gds $(BUILD)/views/tethys_demux_slow.lib $(BUILD)/views/tethys_demux_fast.lib
+
+views: $(VIEWS)
+
+$(BUILD)/views/tethys_demux.gds: $(BUILD)/final/tethys_demux.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each corner's model is written in a session of its own, because with both
+# corners loaded the fast model takes the slow clock-to-output times.
+$(BUILD)/views/tethys_demux_%.lib: $(BUILD)/final/tethys_demux.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(ROUTER) flow/views.tcl > $(BUILD)/views/views_$*.log 2>&1 || { tail -20 $(BUILD)/views/views_$*.log; exit 1; }
+
 # Layout pictures
 images: $(BUILD)/floorplan/tethys_demux.odb $(BUILD)/place/4_repair.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/floorplan/tethys_demux.def LAYOUT_IMAGE=$(BUILD)/floorplan/floorplan.png \
@@ -142,12 +227,13 @@ check-floorplan-fails: $(BUILD)/place/4_repair.odb
 # Tests
 include tests/bench.mk
 include tools/simulation.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 SIGNOFF = signoff run signoff/tethys_demux.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: test model-test signoff-function signoff-early ci
+.PHONY: test model-test signoff-function signoff-early ci signoff final-checks
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -163,5 +249,18 @@ signoff-early: $(BUILD)/place/3_detail.odb
 
 # Continuous integration
 ci: test signoff-function ci-flow check-floorplan-fails signoff-early
+
+# The project's own checks on the routed layout
+FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final/tethys_demux.v CHECK_LAYOUT=$(BUILD)/final/tethys_demux.odb \
+	CHECK_SPEF=$(BUILD)/final/tethys_demux_nominal.spef CHECK_SPEF_SLOW=$(BUILD)/final/tethys_demux_slow.spef \
+	CHECK_SPEF_FAST=$(BUILD)/final/tethys_demux_fast.spef
+
+final-checks: final
+	$(MAKE) scan-shift reset-xcheck clock-report power-ratio $(FINAL_CHECKS)
+
+# Everything from a clean checkout to GDS, the whole sign-off and our checks
+signoff: final gds views
+	$(SIGNOFF) -j 8 --out $(BUILD)/signoff/full
+	$(MAKE) final-checks
 
 FORCE:

@@ -119,8 +119,11 @@ joined to the TopMetal1 straps above. We keep Metal5 straps off the rows: they
 would run parallel to the rails and cut the rails' via stacks to TopMetal1
 beside them.
 
-Signals are routed on Metal2 to Metal5. Metal1 holds the cells' pins and the
-rails.
+Sign-off reads a static drop of 0.06% (0.70 mV) on VDD and 0.05% (0.64 mV) on
+VSS at the workload's power, against the specification's 3% per rail. It feeds
+each net at every TopMetal1 strap, which are the block's pins, so the figure is
+the block's own share. The chip's drop from its feed points to these straps
+comes on top.
 
 Scan
 ----
@@ -140,6 +143,98 @@ ring flops lie by the north pins.
 
 ``build/place/scan_chains.txt`` lists every chain in shift order, from
 ``scan_in`` to ``scan_out``.
+
+Clock structure
+---------------
+
+Each clock has one buffered tree from its pin on the north edge. The tree of
+``clk`` reaches every flop, the ``A_CLK`` pins of the six macros and the
+inputs of the 167 clock gates of the RTL. Behind each gate a subtree of its
+own drives the gated flops. The falling-edge wrapper registers sit behind
+``g_*[*].u_macro``'s clock inverter and request gate, so they are sinks of
+the same tree and are balanced with the rest. The tree of ``ring_clk``
+drives the 102 flops of the ring node by the north pins.
+
+Liberty limits fanout to eight on clock nets too, so no tree buffer drives more
+than eight sinks, and the tree builder's skew is bounded at 0.2 ns. A leaf
+cluster spans at most 100 um, so that none reaches across a macro strip, which
+with its keep-outs is 221 um high. The flow then checks every clock net against
+the fanout limit and splits any that is over it. None was. Before the tree is
+built, each output port that logic drives directly gets a buffer of its own.
+These are the AND gates that end the scan chains, and sign-off asks for a
+buffer at every switching port.
+
+================================ =============== ============
+Figure                           ``clk``         ``ring_clk``
+================================ =============== ============
+Sinks                            9,253           102
+Tree buffers                     2,683           29
+Levels                           11 to 13        5
+Mean latency, slow corner        2.25 ns         0.83 ns
+Skew by the tree builder         119 ps          9 ps
+Skew after routing, slow corner  0.49 ns         11 ps
+Port registers from their mean   114 ps          6 ps
+================================ =============== ============
+
+The routed skew is much larger than the tree builder's estimate. Its wires
+cross the macro strips straight, but no vertical layer crosses a macro, so the
+router leads those nets round the ends of the strips or through the 10 um gap
+between two macros. In the final layout 12 clock nets grow by 100 to 465 um
+that way, among them upper levels of the ``clk`` tree and the roots of gated
+subtrees in the canceller, whose flops lie on both sides of the profile strip.
+We tried the clock nets on Metal4 and Metal5 alone (worse, 0.94 ns at global
+route) and a rebalancing of the routed tree (0.75 ns, with clock edges over 250
+ps), and kept neither. The skew is paid with hold delay, about 1,400 cells,
+most of them between neighbouring scan flops on different gated branches.
+
+The port registers stay close to the mean arrival, because they sit at the
+edges of the west and east strips, away from the strip crossings. The routed
+figures in the table come from ``scripts/clock_report.tcl`` on sign-off's
+parasitics of the final layout.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, with Metal1 used only to reach the
+cells' pins. TopMetal1 carries the power grid and nothing else, and nothing is
+drawn on TopMetal2. The tracks follow the cells' grid, 0.48 um apart on the
+vertical layers and 0.42 um on the horizontal ones.
+
+Global routing takes 35% of the capacity off Metal2, 25% off Metal3 and 15%
+off Metal4 and Metal5, so that the detailed router finds room at the cells'
+pins. With 65% and 50% on the two lower layers the canceller in the south band
+overflowed by 597 tracks, and with 45% and 35% by 32. At the chosen values
+the die uses 22% of its routing, and the tightest spot is the mouth of the gap
+between the two profile macros. A few gcell edges there stay over the reduced
+capacity (4 to 32 tracks in the last runs), with free tracks below it.
+
+Repair follows the stages:
+
+=============== ==============================================================
+Stage           Repair
+=============== ==============================================================
+Clock tree      setup at the slow corner, hold at both corners without margin
+Global route    capacitance and slew with 20% in hand, setup with 0.1 ns,
+                hold, then antenna diodes
+Detailed route  filler cells first, then the route, with bridges against
+                antennas
+Extracted       limits with 20% in hand, setup with 0.3 ns and hold with
+                0.12 ns, on an extraction with the LEF's resistances
+=============== ==============================================================
+
+The margins after routing are large because the kit's extraction rules have a
+single nominal corner. Sign-off times the slow corner with 12% more wire
+capacitance and the fast one with 12% less, and it reads more resistance than
+the rules give (1.6 times as much on one clock net round the profile strip). On
+the long nets round the macro strips that moved setup by up to 0.45 ns and hold
+by up to 0.09 ns. The repair after routing therefore extracts with the
+technology LEF's resistances, which read those nets a little slower than
+sign-off, and keeps the margins above. The hand-off SPEF files come from one
+nominal extraction with the kit's rules, with the capacitance unit scaled to
+1.12 and 0.88 as sign-off does. Hold is padded with delay cells and buffers of
+size 4 and up, which took half the cells of a padding with the smallest
+buffers. The filler cells are plain fill, because decap cells break rule M1.b
+next to routed Metal1.
 
 Checks
 ------

@@ -394,6 +394,21 @@ both by the east pins, and the output register reaches the pins through
 buffers alone. The FIFO ahead of them is refilled from the previous cycle's
 registered handshake, so ready never reaches it.
 
+Size
+----
+
+The plan expected about 32,000 standard cells as placed and 0.8 mm² of cell
+area. The first synthesis counted 51,642 cells at three taps, 55,415 at four
+and 58,125 at five, so the block is built with three taps, the setting
+nearest the plan (``runs/synthesis_taps.rst``). The excess lies in the
+canceller (twice its estimate, because its eight 16 by 18 bit products a
+cycle take about 10,000 cells in this library), the rotator, the FFT and the
+register file, not in the taps. We therefore correct the planned size to
+about 52,000 synthesized cells, 1.0 mm² with scan flops, and about 62,000
+cells as routed, with clock tree and repair buffers. The die grows with it to
+2400.96 by 1500.66 um (:doc:`floorplan`). No function was removed to reach
+a size.
+
 Throughput
 ----------
 

@@ -7,5 +7,6 @@ read_lef $macro_lef
 read_def $::env(LAYOUT_DEF)
 
 # Cells and macros, then the power grid over them
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_IMAGE)
-save_image -width 2400 -display_option {Nets/Power true} -display_option {Nets/Ground true} [file rootname $::env(LAYOUT_IMAGE)]_grid.png
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 2400}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_IMAGE)
+save_image -width $width -display_option {Nets/Power true} -display_option {Nets/Ground true} [file rootname $::env(LAYOUT_IMAGE)]_grid.png

@@ -25,3 +25,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_request", "u_regs.ring_ack", "u_regs.core_ready"]
+reason = "request, acknowledge and core-ready levels of the ring handshake, each through two flops of tethys_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_address", "u_ring.ring_wdata", "u_ring.ring_write"]
+reason = "ring registers held while the request is high; the core uses them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_rdata"]
+to = ["u_ring.read_buffer"]
+reason = "read result held while the acknowledge is high; the ring loads it only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both reset pins are synchronized on both edges in their own domain, and rst_n also clears the ring's core-ready copy"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass their synchronizers, and the tester holds them high while it shifts"

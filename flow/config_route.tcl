@@ -1,0 +1,61 @@
+# Layout settings behind placement, by stage
+
+source flow/config.tcl
+
+# Kit
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/${macro_master}_fast_1p32V_m55C.lib]
+
+# Ports
+set port_buffer sg13g2_buf_4
+
+# Clock trees
+# Liberty's fanout limit of 8 holds on clock nets too.
+set clock_fanout 8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_skew 0.20
+set clock_leaf_buffer sg13g2_buf_4
+# A leaf cluster may not span a macro strip, which with its keep-outs is
+# 221 um high. One that did left a clock edge of 228 ps at the far flop.
+set clock_cluster_diameter 100
+
+# Hold repair
+# The skew across the macro strips asks up to 0.5 ns of delay on some scan
+# paths. Hold is padded with delay cells and larger buffers alone, because
+# chains of the smallest buffers took twice the cells.
+set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+# Routing
+set route_setup_margin 0.10
+# Sign-off reads the slow corner with 12% more capacitance than the repairs
+# on the nominal extraction, so loads and edges keep that much in hand.
+set route_cap_margin 20
+set route_slew_margin 20
+set layer_adjustments {Metal2 0.35 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+# Plain fill only, because decap cells break rule M1.b next to routed Metal1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair on extracted routes
+# The kit's extraction rules give one nominal corner, and sign-off times the
+# slow corner with 12% more capacitance and the fast one with 12% less. It
+# also reads more resistance (1.6 times the rules' on one clock net round the
+# profile strip). On the long nets round the macro strips that moved setup by
+# up to 0.45 ns and hold by up to 0.09 ns, so the repair keeps margins.
+set routed_setup_margin 0.30
+set routed_hold_margin 0.12
+set rules_file $platform_dir/rcx_patterns.rules
+
+# Tool hooks
+# A stage may hand a step to a script of the layout tool's own, from the
+# folder LAYOUT_HOOKS. Without one, the stage runs its plain command where it
+# has one.
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} { return 0 }
+    set script [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {![file exists $script]} { return 0 }
+    uplevel #0 [list source $script]
+    return 1
+}

@@ -1,0 +1,111 @@
+# Clock trees, then timing repair on propagated clocks
+
+source flow/config_route.tcl
+set out_dir $build_dir/cts
+file mkdir $out_dir
+read_db $build_dir/place/4_repair.odb
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+source flow/timing.tcl
+estimate_parasitics -placement
+
+# Output buffers
+# The AND gates that end the scan chains drive their pins directly, because
+# port buffering leaves out outputs that case analysis holds. Every output
+# driven by logic gets a buffer of its own.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    foreach iterm [[$port getNet] getITerms] {
+        if {![$iterm isOutputSignal] || [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [[$port getNet] getName]] -buffer_name port_buffer -net_name port_net]
+        set_dont_touch $buffer
+    }
+}
+detailed_placement
+
+# Trees for clk and ring_clk
+# The sinks are the flops, the macros' A_CLK pins and the flops behind the
+# clock gates and the wrappers' inverted clocks, all in one balanced tree
+# for each clock.
+if {![run_hook clock_tree]} {
+    clock_tree_synthesis -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_cluster_diameter \
+        -buf_list $clock_buffers
+}
+
+# Clock nets over the fanout limit
+# A gated clock of ten flops or fewer can be left without a tree. Its loads
+# are split by location into groups of eight, each behind a buffer of its own.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set clock_nets {}
+set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} continue
+        if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+}
+set split_nets 0
+foreach net $clock_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] $iterm]
+    }
+    if {[llength $loads] <= $clock_fanout} continue
+    set loads [lmap item [lsort -real -index 0 $loads] { lindex $item 1 }]
+    set groups [expr {([llength $loads] + $clock_fanout - 1) / $clock_fanout}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $loads] / $groups}]
+        set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+        set pins [get_pins [lmap iterm [lrange $loads $first $last] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+        insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $pins -buffer_name clock_split -net_name clock_split
+    }
+    incr split_nets
+}
+puts "clock: $split_nets nets split to the fanout limit"
+detailed_placement
+
+# Constraints on the built trees
+# Port delays now count from the mean arrival at the port registers, so the
+# constraints are read again.
+estimate_parasitics -placement
+source flow/timing_tree.tcl
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -format end -group_path_count 5 > $out_dir/1_tree_setup.rpt
+report_checks -path_delay min -scenes fast -format end -group_path_count 5 > $out_dir/1_tree_hold.rpt
+
+# Setup at the slow corner, hold at both
+# Hold is repaired here without a margin, because the routed clock nets
+# move the skew far more. The margin is kept after routing.
+repair_timing -setup -skip_pin_swap
+set_dont_use $hold_dont_use
+repair_timing -hold
+unset_dont_use $hold_dont_use
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_design_area
+report_wns
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $out_dir/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $out_dir/cts_paths.rpt
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
+write_verilog $out_dir/cts.v

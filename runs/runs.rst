@@ -1,0 +1,58 @@
+Runs
+====
+
+Every layout run of the block from the clock tree on, in order. Runs 1 to 10
+start from the placed database of commit 16601e3 (``TAPS`` = 3). Runs 11 and
+12 start from the RTL of commit 5932ee5, which the flow synthesized and
+placed again with unchanged placement scripts. The stage scripts of each run
+were those of the work tree at the time, committed later. The die is 2400.96 by 1500.66 um in every run. Cells count every
+instance but the macros and the filler cells. Utilization counts cells and
+macros over the core.
+
+Slacks are worst and total negative slack in ns, from the flow's own reports
+on the extracted routes (nominal extraction with the capacitance scaled to
+1.12 at the slow corner and 0.88 at the fast one), or at global route where
+the run stopped there. Figures marked (s) are sign-off's. Hold is the worst
+hold slack at the fast corner, in either mode. Overflow counts tracks over
+the reduced global-routing capacity, in every run with free tracks below it.
+DRC counts the detailed router's markers.
+
+=== ===== ======= ========= ====== ===== =============== ============ ============ ============ ========== ======== ===
+Run Date  Commit  Reached   Cells  Util. func slow       func fast    shift slow   shift fast   Hold       Overflow DRC
+=== ===== ======= ========= ====== ===== =============== ============ ============ ============ ========== ======== ===
+1   12-20 16601e3 global    n/a    57.2% -0.26/-2.14     n/a          n/a          n/a          -0.37      541      n/a
+2   12-20 16601e3 global    n/a    57.4% -0.19/-0.92     n/a          n/a          n/a          -0.29      32       n/a
+3   12-20 16601e3 global    n/a    57.0% 0.00/0          n/a          n/a          n/a          -0.41      79       n/a
+4   12-20 16601e3 extracted 62,028 57.4% +0.11/0         +2.04/0      -0.04/-0.04  +3.39/0      +0.07      6        0
+5   12-20 16601e3 extracted 61,629 57.4% -0.05/-0.09     +1.73/0      +0.76/0      +3.38/0      +0.08      5        0
+                                         -0.22/-2.60 (s)                                        +0.03 (s)
+6   12-20 16601e3 extracted n/a    57.3% -0.30/-3.13     +1.83/0      n/a          n/a          +0.06      6        0
+                                         -0.36/-5.21 (s)                                        -0.03 (s)
+7   12-20 16601e3 extracted 64,311 57.9% +0.21/0         +1.91/0      +1.42/0      +3.40/0      +0.14      7        0
+8   12-20 16601e3 extracted 63,073 57.9% +0.21/0         +1.81/0      +1.38/0      +3.38/0      +0.13      11       0
+                                         +0.21/0 (s)                                            +0.10 (s)
+9   12-20 16601e3 extracted 62,274 57.7% +0.13/0         +1.80/0      +0.43/0      +3.37/0      +0.13      4        0
+10  12-20 16601e3 signoff   62,282 57.7% +0.13/0         +1.80/0      +0.42/0      +3.37/0      +0.13      4        0
+                                         -0.05/-0.12 (s)                                        +0.11 (s)
+11  12-20 5932ee5 extracted 61,666 57.4% +0.21/0         +1.76/0      +1.26/0      +3.38/0      +0.13      9        0
+                                         +0.25/0 (s)                                            +0.12 (s)
+12  12-20 5932ee5 signoff   62,623 57.7% +0.11/0         +1.87/0      +0.89/0      +3.43/0      +0.13      32       0
+                                         +0.29/0 (s)                                            +0.12 (s)
+=== ===== ======= ========= ====== ===== =============== ============ ============ ============ ========== ======== ===
+
+The runs at global route give the slack before the repair at that stage, and
+the overflow after it. Only the logs of runs 1, 2, 3 and 6 were kept, so their
+cell counts are missing and their utilization is that of global route. Run 4
+was counted at global route, which is also its final count.
+
+============================ ==================================================
+Record                       Runs
+============================ ==================================================
+``route_congestion.rst``     1 and 2: capacity of the lower layers
+``clock_detours.rst``        2 and 3: clock skew from nets round the macro strips
+``route_timing.rst``         4 to 6: reset in test mode, port buffers, sign-off
+                             reading slower than the flow
+``route_repair.rst``         7 to 12: repair on extracted routes, the cell
+                             ceiling, limits at the slow corner, leaf clusters
+``signoff_full.rst``         10 and 12: the whole sign-off
+============================ ==================================================
