@@ -173,7 +173,7 @@ Levels                           11 to 13        5
 Mean latency, slow corner        2.25 ns         0.83 ns
 Skew by the tree builder         119 ps          9 ps
 Skew after routing, slow corner  0.49 ns         11 ps
-Port registers from their mean   114 ps          6 ps
+Port registers from their mean   118 ps          5 ps
 ================================ =============== ============
 
 The routed skew is much larger than the tree builder's estimate. Its wires
@@ -189,8 +189,8 @@ most of them between neighbouring scan flops on different gated branches.
 
 The port registers stay close to the mean arrival, because they sit at the
 edges of the west and east strips, away from the strip crossings. The routed
-figures in the table come from ``scripts/clock_report.tcl`` on sign-off's
-parasitics of the final layout.
+figures in the table are sign-off's, in functional mode at the slow corner.
+At the fast corner the port registers lie within 74 ps of their mean.
 
 Routing
 -------

@@ -52,8 +52,8 @@ Worst hold before repair         -0.29 ns   -0.41 ns   -0.32 ns
 The skew is left as it is and paid for with hold delay, which the repairs after
 global route and after extraction add. The port registers are not affected,
 because they lie at the west and east edges, away from the strip crossings.
-Sign-off found every one within 114 ps of its clock's mean arrival,
-against 300 ps in the plan and 500 ps in sign-off's own limit. What stays open
-is the cause. A tree that crossed the strips only at their ends, or a placement
-that kept each gated group on one side of the profile strip, would remove most
-of the hold cells.
+Sign-off found every one within 118 ps of its clock's mean arrival in
+functional mode, against 300 ps in the plan and 500 ps in sign-off's own limit.
+What stays open is the cause. A tree that crossed the strips only at their
+ends, or a placement that kept each gated group on one side of the profile
+strip, would remove most of the hold cells.

@@ -1,7 +1,7 @@
 Global route capacity (runs 1 and 2)
 ====================================
 
-The first global route took the layer adjustments that had served other IHP
+The first global route took the layer adjustments that are common for large IHP
 blocks: 65% of the capacity off Metal2, 50% off Metal3 and 15% off Metal4 and
 Metal5. It ended with 597 tracks over the reduced capacity before repair and
 541 after, on Metal2 mostly:
@@ -13,10 +13,9 @@ Metal5. It ended with 597 tracks over the reduced capacity before repair and
    Metal3          417901        135378           32.39%             1 /  0 / 12
    Metal4          691446        142798           20.65%             0 /  3 / 85
    Total          2247269        560021           24.92%             2 / 12 / 597
-   [INFO GRT-9011] Tightest area (1454.4, 662.4) (1483.2, 691.2) um: 126% of what
-   detailed routing can fill; 0.2% of the die is above 100%.
 
-The die as a whole uses a quarter of its routing. The overflow sits in the
+The die as a whole uses a quarter of its routing, and 0.2% of it was asked for
+more than the detailed router can fill. The overflow sits in the
 canceller, whose 15,000 cells are packed into the middle of the south band
 below the profile strip, and in the mouth of the gap between the two profile
 macros above it. Metal2 there reaches the pins of densely placed cells and

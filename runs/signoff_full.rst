@@ -54,23 +54,44 @@ By then the configuration also listed the clock-domain crossings.
 
 .. code-block:: text
 
-   @FULL2_LINES@
+   PASS  crossings    7 of 7 items passed, 220 s
+   PASS  slack        39 of 39 items passed, 312 s
+   PASS  clocks       16 of 16 items passed, 529 s
+   PASS  ir           2 of 2 items passed, 757 s
+   PASS  lvs          10 of 10 items passed, 1310 s
+   PASS  drc          3 of 3 items passed, 4387 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tethys_demux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 ==================================== ============ ============ ===========
 Figure                               Run 10       Run 12       Limit
 ==================================== ============ ============ ===========
-Placed cells                         62,282       @F_CELLS@    64,000
-Utilization                          57.7%        @F_UTIL@
-Setup slack, func, slow              -0.052 ns    @F_SETUP@    0
-Setup slack, shift, slow             +0.308 ns    @F_SSETUP@   0
-Hold slack, fast                     +0.108 ns    @F_HOLD@     0
-Clock skew, ``clk``                  0.79 ns      @F_SKEW@
-Port registers from their mean       136 ps       @F_PORT@     500 ps
-Clock edge at the registers (typ.)   65 ps        @F_SLEW@     150 ps
-Static IR drop                       0.063%       @F_IR@       3%
-Power, workload                      29.8 mW      @F_POWER@
-Wire length                          4.11 m       @F_WIRE@
-DRC markers, router markers          0, 0         @F_DRC@      0
+Placed cells                         62,282       62,623       64,000
+Utilization                          57.7%        57.7%
+Setup slack, func, slow              -0.052 ns    +0.289 ns    0
+Setup slack, shift, slow             +0.308 ns    +0.938 ns    0
+Hold slack, fast                     +0.108 ns    +0.119 ns    0
+Clock skew, ``clk``                  0.79 ns      0.49 ns
+Port registers, func, slow           130 ps       118 ps       500 ps
+Clock edge at the registers (typ.)   65 ps        58 ps        150 ps
+Static IR drop                       0.063%       0.058%       3%
+Power, workload                      29.8 mW      29.7 mW
+Wire length                          4.11 m       3.93 m
+DRC markers, router markers          0, 0         0, 0         0
 ==================================== ============ ============ ===========
 
-@FULL2_TEXT@
+Every check passed. The run took 73 minutes, 66 of them in DRC with the
+extra rules, and wrote ``runs/signoff.csv`` with the figures that later runs
+are held to. The port skew above is that of functional mode at the slow
+corner. In shift mode the falling-edge heads of the scan chains count as port
+registers too, and the worst of them lies 220 ps from the mean, against a
+limit of 1.2 ns there.
+
+What is left for the block itself is margin, not a miss. The worst setup path
+(+0.29 ns) is now in the polyphase bank, from ``u_polyphase.branch_q[6]`` to
+``u_polyphase.imaginary_part[16]``, and the worst hold path (+0.12 ns at the
+fast corner) runs between two gated branches of the canceller's FIFO. The
+cell count is 2% under the ceiling, and some 1,400 of the cells are hold
+delay, most of it owed to the clock nets round the profile strip
+(``clock_detours.rst``). Density was not checked, and the SRAMs are
+black boxes to DRC and LVS, as the kit gives them.
