@@ -80,6 +80,7 @@ tools, their versions and the steps each one runs are listed in
 | [doc/specification.rst](doc/specification.rst) | the block's specification, bit-exact |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, ring frames, resets |
 | [doc/floorplan.rst](doc/floorplan.rst) | outline, strips, pins, grid and clocks |
+| [doc/integration.rst](doc/integration.rst) | hand-off views and what the SoC top needs |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the tests that cover them |
 | [runs/runs.rst](runs/runs.rst) | the table of layout and sign-off runs |
 | [model/README.rst](model/README.rst) | the reference model |
