@@ -285,7 +285,7 @@ PYTHON ?= python3
 SIGNOFF = signoff run signoff/tethys_demux.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: test model-test signoff-function signoff-early ci signoff final-checks
+.PHONY: test model-test signoff-function signoff-early ci signoff final-checks power-breakdown
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -317,6 +317,15 @@ SIGNOFF_FLAGS ?=
 
 signoff: final gds views equivalence-placed equivalence-clock
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
-	$(MAKE) final-checks check-floorplan views-readback
+	$(MAKE) final-checks check-floorplan views-readback power-breakdown
+
+# Sign-off's workload power by class and unit, from the folder of a whole run
+BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff/full
+
+power-breakdown: $(BREAKDOWN_SIGNOFF)/power/instances.tsv scripts/power_breakdown.tcl
+	BREAKDOWN_SIGNOFF=$(BREAKDOWN_SIGNOFF) BREAKDOWN_REPORT=$(BREAKDOWN_SIGNOFF)/power_breakdown.txt \
+		openroad -threads $(TOOL_THREADS) -no_splash -exit scripts/power_breakdown.tcl \
+		> $(BREAKDOWN_SIGNOFF)/power_breakdown.log 2>&1 || { tail -5 $(BREAKDOWN_SIGNOFF)/power_breakdown.log; exit 1; }
+	@cat $(BREAKDOWN_SIGNOFF)/power_breakdown.txt
 
 FORCE:
