@@ -207,9 +207,11 @@ doc/layout.png: $(BUILD)/final/tethys_demux.def flow/picture.py
 runs/clock_routes.png: $(BUILD)/final/tethys_demux.def flow/picture.py
 	$(PYTHON) flow/picture.py --clocks --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/clocks.ppm --png $@
 
-# Hand-off views: GDS, LEF and netlist, Liberty and SPEF for each corner, SDC for each mode
+# Hand-off views: GDS, LEF and netlist, SPEF for each corner, Liberty for
+# each mode and corner, SDC for each mode
 VIEW_DIR := $(BUILD)/views
-VIEWS := $(addprefix $(VIEW_DIR)/tethys_demux,.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(VIEW_DIR)/tethys_demux,.gds .lef .v _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib \
+	_slow.spef _fast.spef _func.sdc _shift.sdc)
 VIEW_INPUTS := $(BUILD)/final/tethys_demux.odb flow/config.tcl flow/config_route.tcl flow/parasitics.tcl flow/views.tcl
 
 views: $(VIEWS)
@@ -232,6 +234,10 @@ $(VIEW_DIR)/tethys_demux_slow.lib $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_DIR)
 
 $(VIEW_DIR)/tethys_demux_fast.lib $(VIEW_DIR)/tethys_demux_fast.spef &: $(VIEW_INPUTS) constraints/func.sdc
 	$(call view,VIEW_CORNER=fast,fast)
+
+# Shift models, one corner a session as well
+$(VIEW_DIR)/tethys_demux_shift_%.lib: $(VIEW_DIR)/tethys_demux_%.spef $(VIEW_INPUTS) constraints/shift.sdc
+	$(call view,VIEW_CORNER=$* VIEW_MODE=shift,shift_$*)
 
 $(VIEW_DIR)/tethys_demux_%.sdc: $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_INPUTS) constraints/%.sdc
 	$(call view,VIEW_MODE=$*,$*)

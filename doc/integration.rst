@@ -8,7 +8,9 @@ connect and test it. The ports, registers and ring protocol are in
 
 The figures come from run 22, the layout of commit 65a8e32, and were read
 from its build folder. The few that could not be measured again on that
-layout are marked as run 12's.
+layout are marked as run 12's. The shift-mode models were first made on a
+build of commit dcbcc46, whose functional read-back gave run 22's figures to
+the picosecond, and their figures are marked as that build's.
 
 Views
 -----
@@ -24,6 +26,8 @@ File                            Content and use
 ``tethys_demux.lef``            abstract with pins and obstructions, for placing and routing the top
 ``tethys_demux_slow.lib``       timing model at slow_1p08V_125C, functional mode
 ``tethys_demux_fast.lib``       timing model at fast_1p32V_m40C, functional mode
+``tethys_demux_shift_slow.lib`` timing model at slow_1p08V_125C, scan shift
+``tethys_demux_shift_fast.lib`` timing model at fast_1p32V_m40C, scan shift
 ``tethys_demux.v``              routed netlist with the scan chains, for flat timing and simulation
 ``tethys_demux_slow.spef``      parasitics of that netlist at the slow corner, read at the top with
                                 ``read_spef -path`` and the instance name
@@ -37,12 +41,48 @@ File                            Content and use
 Timing models
 ~~~~~~~~~~~~~
 
-Each model was written in a session with only its own corner loaded, from the
-functional constraints without ``set_driving_cell``. The models hold the
-functional mode only, so ``scan_out`` has no arcs in them. Scan shift is
-timed at the top with the netlist, the SPEF and ``tethys_demux_shift.sdc``.
-The models also leave out exceptions given with ``-through`` or ``-to`` on
-inner pins, so they can be slightly pessimistic.
+There is one model for each mode and corner. All four hold the cell
+``tethys_demux``, so the top reads exactly one of them in each of its timing
+sessions:
+
+=============================== ====== ====== ============= =================================
+Model                           Mode   Corner Constraints   ``test_mode`` and ``scan_en``
+=============================== ====== ====== ============= =================================
+``tethys_demux_slow.lib``       func   slow   ``func.sdc``  0
+``tethys_demux_fast.lib``       func   fast   ``func.sdc``  0
+``tethys_demux_shift_slow.lib`` shift  slow   ``shift.sdc`` 1
+``tethys_demux_shift_fast.lib`` shift  fast   ``shift.sdc`` 1
+=============================== ====== ====== ============= =================================
+
+Each model was written in a session with only its own corner loaded, from
+its mode's constraints without ``set_driving_cell``. The router's model
+writer times one set of constraints and has no notion of modes, and the two
+modes disagree on the test pins and on ``scan_in``, so a model that held
+both would need hand-edited Liberty. We keep a model for each mode instead.
+The models leave out exceptions given with ``-through`` or ``-to`` on inner
+pins, so they can be slightly pessimistic.
+
+In the functional models ``scan_out`` has no arcs, because it reads 0 while
+``test_mode`` is low, and ``scan_in`` has hold checks only. The shift models
+hold the scan ports and every data port within the tester's window of
+``constraints/shift.sdc``. Their scan arcs are:
+
+=============================== ========================================================
+Ports                           Arcs in the shift models
+=============================== ========================================================
+``scan_in[0]`` to ``[6]``       setup and hold to the falling edge of ``clk``, since the
+                                chains start with the falling-edge SRAM wrapper registers
+``scan_in[7]``                  setup and hold to the rising edge of ``ring_clk``
+``scan_out[0]`` to ``[6]``      clock-to-output from the rising edge of ``clk``
+``scan_out[7]``                 clock-to-output from the rising edge of ``ring_clk``
+``test_mode``, ``scan_en``      none, since the shift constraints hold both at 1
+=============================== ========================================================
+
+The top's shift session therefore sets the same case analysis on the two
+test pins. Their own changes, between shift and capture or into functional
+use, are not timed through any model. The chip should treat them as
+static, as the block does. ``scan_en`` presents 0.34 pF at the slow corner (a long wire
+to three buffers), which the chip's driver must allow for.
 
 The setup and hold checks of a model already hold the block's 5% derates,
 but its clock-to-output arcs and its clock tree path arcs hold none (found on
@@ -62,7 +102,8 @@ timers take different ones for output budgets (see Checks on the models), so
 both are given. On run 22 the router
 chose ``u_fft.even_i[0][10]`` for ``clk`` at the slow corner,
 ``u_history.g_line[0].entries_q[15]`` at the fast corner, and
-``u_ring.read_buffer[15]`` and ``[28]`` for ``ring_clk``. Their arrivals, from
+``u_ring.read_buffer[15]`` and ``[28]`` for ``ring_clk``. In shift mode it
+chose the same registers on the build of dcbcc46. Their arrivals, from
 ``make views-readback`` (``build/checks/readback/flat_*.tsv``), are:
 
 =========== ========== ========== ==========
@@ -84,14 +125,20 @@ then reads as follows, and every other port follows the same pattern.
    set_output_delay -clock clk -max [expr {5.4 - 1.905}] [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
    set_output_delay -clock clk -min [expr {0.0 - 2.106}] [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
 
+In shift the same arrivals apply to the 16 ns window, for example
+``set_input_delay -clock clk -max [expr {16.0 + 2.106}]`` on ``scan_in[0]``
+to ``[6]``.
+
 The block's own timing also credits each output path with the clock path
 that its register shares with the reference register. That credit can't exist
 at the top, where the neighbour's register is outside the block. On run 22 the
 router's flat timing credits up to 0.10 ns on the stream outputs and 0.05 ns
 on the ring outputs at the slow corner, and 0.04 ns and 0.02 ns at the fast
-corner, so the top reads those ports that much tighter. Sign-off may choose
-another reference register and credit a little more (78 ps more on the stream
-in run 12).
+corner, so the top reads those ports that much tighter. In shift mode
+``scan_out[0]`` to ``[6]`` lose up to 0.085 ns at the slow corner and
+0.044 ns at the fast corner in the same way (build of dcbcc46). Sign-off may
+choose another reference register and credit a little more (78 ps more on
+the stream in run 12).
 
 Parasitics
 ~~~~~~~~~~
@@ -117,17 +164,21 @@ Checks on the models
 
 ``make views-readback`` reads the views back as the top reads them. A top
 netlist holds ``tethys_demux`` as its only instance and passes every port
-through. One session for each corner reads the LEF and that corner's model,
-applies the budgets of ``constraints/func.sdc`` to the top's ports as above,
-and times every sample, chirp, ready, stream and ring port for setup and hold.
-Each figure is compared with flat timing of the same port (the routed
-netlist, the corner's SPEF and ``constraints/func.sdc``), less the credit
-described above, and must agree within 25 ps. When ``READBACK_SIGNOFF`` names
-a sign-off run of the same layout, the check also times sign-off's worst path
-of each port again within 0.1 ns of sign-off's figure, and holds the clock
-arrival at the reference register within 3% of sign-off's. ``make
-views-readback-fails`` shows that the check fails on the fast model read at
-the slow corner.
+through. One session for each mode and corner reads the LEF and the model of
+that mode and corner, applies the budgets of the mode's constraints to the
+top's ports as above, and times every sample, chirp, ready, stream and ring
+port for setup and hold, and in shift mode every ``scan_in`` and
+``scan_out`` as well. Each figure is compared with flat timing of the same
+port (the routed netlist, the corner's SPEF and the mode's constraints),
+less the credit described above, and must agree within 25 ps. A port that
+has a path in flat timing but none through the views fails too. When
+``READBACK_SIGNOFF`` names a sign-off run of the same layout, the check also
+times sign-off's worst path of each port again within 0.1 ns of sign-off's
+figure, and holds the clock arrival at the reference register within 3% of
+sign-off's. ``make views-readback-fails`` shows that the check fails on the
+fast model read at the slow corner, and ``make views-readback-shift-fails``
+that it fails on a slow shift model with the ``scan_out[3]`` arcs 50 ps late
+and the setup arc of ``scan_in[7]`` removed.
 
 On the views of run 22 every port figure agreed with flat timing within 9 ps
 at the slow corner and 5 ps at the fast corner. Against run 22's own
@@ -140,6 +191,32 @@ early clock arrival and credits the clock path that the output register
 shares with it, while sign-off's timer takes the late arrival and credits
 nothing. This miss is listed in ``signoff/pending`` and in
 ``runs/views_readback.rst``.
+
+The shift models of the build of dcbcc46 agreed with flat timing within
+9 ps at the slow corner and 5 ps at the fast corner, and within 7 ps and
+4 ps on the scan ports alone. Against a sign-off timing run of that layout
+the fast corner passed. At the slow corner ``scan_out[0]`` to ``[6]`` missed
+by up to 0.16 ns, besides the stream outputs, for the same reason as the
+stream, since their budget counts from the same reference register. The
+ring chain's ``scan_out[7]`` stayed within 36 ps. The slacks that the top
+sees on the scan ports through the shift models are, setup at the slow
+corner and hold at the fast corner:
+
+========================== ============ ========= ========
+Ports                      Clock        Setup, ns Hold, ns
+========================== ============ ========= ========
+``scan_in[0]`` to ``[6]``  ``clk``      2.130     20.196
+``scan_out[0]`` to ``[6]`` ``clk``      22.521    0.228
+``scan_in[7]``             ``ring_clk`` 22.018    0.361
+``scan_out[7]``            ``ring_clk`` 22.267    0.351
+========================== ============ ========= ========
+
+The setup slack of ``scan_in[0]`` to ``[6]`` is small because the chain
+heads capture on the falling edge, 20 ns after the rising one, and the
+tester's window takes 16 ns of that. At the slow corner the chip may take at
+most about 18.1 ns from the clock edge at the reference register to these
+pins, where a rising-edge head would allow about 38 ns. Their hold slack is
+large for the same reason.
 
 Placement and supplies
 ----------------------
@@ -254,8 +331,10 @@ Ports                                     Dir   Edge   Clock      Max, ns  Min, 
 The test ports are timed against the clock of their chain (``scan_in[7]``
 and ``scan_out[7]`` on ``ring_clk``, the others and ``test_mode`` and
 ``scan_en`` on ``clk``), with 40% of that clock's period in each mode. That
-is 16 ns in shift and 3.333 ns on ``clk`` in functional mode. They were not
-read back through the views. The resets have no budget of their own. Every
+is 16 ns in shift and 3.333 ns on ``clk`` in functional mode. In shift they
+were read back through the shift models (see Checks on the models). The
+functional read-back leaves them out, and the functional models hold only
+the hold checks of ``scan_in``. The resets have no budget of their own. Every
 input is assumed to be driven by ``sg13g2_buf_4``, and every output sees
 20 fF, or 50 fF on the stream outputs, which cross the analog region.
 
@@ -387,9 +466,13 @@ Inside the SRAMs                    Sign-off takes the kit's SRAMs as black boxe
 Views against sign-off, run 22      The stream outputs' flat timing in the router reads up to 0.17 ns
                                     less slack than sign-off's, which takes the reference register's
                                     late arrival where the router takes its early one (see Checks on
-                                    the models).
-Top in shift mode, typical corner   The views were read back in functional mode at the slow and fast
-                                    corners only, since the models hold no shift mode.
+                                    the models). In shift mode ``scan_out[0]`` to ``[6]`` miss the same
+                                    way, by up to 0.16 ns on the build of dcbcc46.
+Typical corner                      The views were read back at the slow and fast corners only, since
+                                    no model is written at the typical corner.
+Test pins between modes             ``test_mode`` and ``scan_en`` are constant in every model, so their
+                                    changes between shift, capture and functional use are not timed
+                                    through the views.
 GDS against LEF                     Only the LEF's pins were compared with the DEF (see Pin order),
                                     not its obstructions with the GDS.
 =================================== ==================================================================

@@ -1,4 +1,5 @@
-# Hand-off views at the corner VIEW_CORNER (slow or fast), or the SDC of the mode VIEW_MODE (func or shift)
+# Hand-off views at the corner VIEW_CORNER (slow or fast) for the mode VIEW_MODE
+# (func, the default, or shift), or without a corner the SDC of VIEW_MODE
 
 source flow/config_route.tcl
 set out_dir $build_dir/views
@@ -6,7 +7,7 @@ file mkdir $out_dir
 read_db $build_dir/final/tethys_demux.odb
 
 # Constraints of a mode, as timed on the built tree at the slow corner
-if {[info exists ::env(VIEW_MODE)]} {
+if {![info exists ::env(VIEW_CORNER)]} {
     set mode $::env(VIEW_MODE)
     foreach lib $slow_libs { read_liberty $lib }
     source flow/parasitics.tcl
@@ -20,21 +21,24 @@ if {[info exists ::env(VIEW_MODE)]} {
 }
 
 set corner $::env(VIEW_CORNER)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set model tethys_demux_$corner
+if {$mode ne "func"} { set model tethys_demux_${mode}_$corner }
 foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] { read_liberty $lib }
 source flow/parasitics.tcl
 
 # Parasitics of the final layout at the corner
 set spef $out_dir/tethys_demux_$corner.spef
-file copy -force $build_dir/final/tethys_demux_$corner.spef $spef
+if {$mode eq "func"} { file copy -force $build_dir/final/tethys_demux_$corner.spef $spef }
 
 # Constraints without the input drivers
 # The driving cells name the slow library, and a model timed behind them
 # would carry slow input edges into the fast view. The chip drives the pins
 # with its own cells.
-set source [open constraints/func.sdc]
+set source [open constraints/$mode.sdc]
 set lines [split [read $source] "\n"]
 close $source
-set sdc $out_dir/func_${corner}_undriven.sdc
+set sdc $out_dir/${mode}_${corner}_undriven.sdc
 set copy [open $sdc w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 close $copy
@@ -46,9 +50,9 @@ read_spef $spef
 read_sdc $sdc
 read_spef $spef
 
-write_timing_model -library_name tethys_demux_$corner $out_dir/tethys_demux_$corner.lib
+write_timing_model -library_name $model $out_dir/$model.lib
 
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef $out_dir/tethys_demux.lef
     write_verilog $out_dir/tethys_demux.v
 }

@@ -33,7 +33,7 @@ CHECK_VERILATOR = $(VERILATOR) --binary --timing -j $(CHECK_JOBS) -Wno-fatal -Wn
 	--timescale 1ns/1ps --x-initial unique --x-assign unique +define+FUNCTIONAL
 
 .PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails power-ratio power-ratio-fails \
-	clock-report clock-report-fails check-kit views-readback views-readback-fails
+	clock-report clock-report-fails check-kit views-readback views-readback-fails views-readback-shift-fails
 
 check-kit:
 	@test -n "$(PDK_ROOT)" || { echo "checks: PDK_ROOT is not set"; exit 1; }
@@ -163,16 +163,18 @@ READBACK_TOLERANCE_NS = 0.025
 READBACK_SIGNOFF_TOLERANCE_NS = 0.10
 READBACK_SIGNOFF_ARRIVAL_PCT = 3
 
-# One session: $(call readback,STAGE,CORNER,MODEL,FOLDER,SIGN-OFF RUN)
+# One session: $(call readback,STAGE,CORNER,MODEL,FOLDER,SIGN-OFF RUN[,MODE])
+# The mode is func unless given, and a shift session's files carry its name.
 define readback
 	READBACK_STAGE=$(1) READBACK_CORNER=$(2) READBACK_MODEL=$(3) READBACK_DIR=$(4) READBACK_SIGNOFF=$(5) \
+		READBACK_MODE=$(or $(6),func) \
 		READBACK_VIEWS=$(READBACK_VIEWS) READBACK_LAYOUT=$(READBACK_LAYOUT) READBACK_DEF=$(basename $(READBACK_LAYOUT)).def \
 		READBACK_TOLERANCE_NS=$(READBACK_TOLERANCE_NS) READBACK_SIGNOFF_TOLERANCE_NS=$(READBACK_SIGNOFF_TOLERANCE_NS) \
 		READBACK_SIGNOFF_ARRIVAL_PCT=$(READBACK_SIGNOFF_ARRIVAL_PCT) \
-		$(ROUTER) scripts/view_timing.tcl > $(4)/$(1)_$(2).log 2>&1
+		$(ROUTER) scripts/view_timing.tcl > $(4)/$(1)_$(if $(6),$(6)_)$(2).log 2>&1
 endef
 
-READBACK_VIEW_FILES = $(addprefix $(READBACK_VIEWS)/tethys_demux,.v .lef _slow.lib _fast.lib)
+READBACK_VIEW_FILES = $(addprefix $(READBACK_VIEWS)/tethys_demux,.v .lef _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib)
 
 # Flat timing of the same ports, and sign-off's figures of the same paths
 $(READBACK_DIR)/flat_%.tsv: $(READBACK_LAYOUT) $(READBACK_VIEWS)/tethys_demux_%.spef constraints/func.sdc scripts/view_timing.tcl \
@@ -180,12 +182,24 @@ $(READBACK_DIR)/flat_%.tsv: $(READBACK_LAYOUT) $(READBACK_VIEWS)/tethys_demux_%.
 	@mkdir -p $(@D)
 	$(call readback,flat,$*,,$(@D),$(READBACK_SIGNOFF)) || { tail -20 $(@D)/flat_$*.log; exit 1; }
 
-views-readback: $(READBACK_DIR)/flat_slow.tsv $(READBACK_DIR)/flat_fast.tsv $(READBACK_VIEW_FILES)
+$(READBACK_DIR)/flat_shift_%.tsv: $(READBACK_LAYOUT) $(READBACK_VIEWS)/tethys_demux_%.spef constraints/shift.sdc scripts/view_timing.tcl \
+		$(wildcard $(READBACK_SIGNOFF)/report.json)
+	@mkdir -p $(@D)
+	$(call readback,flat,$*,,$(@D),$(READBACK_SIGNOFF),shift) || { tail -20 $(@D)/flat_shift_$*.log; exit 1; }
+
+READBACK_FLAT = $(foreach tag,slow fast shift_slow shift_fast,$(READBACK_DIR)/flat_$(tag).tsv)
+
+views-readback: $(READBACK_FLAT) $(READBACK_VIEW_FILES)
 	@status=0; \
 	for corner in slow fast; do \
 		rm -f $(READBACK_DIR)/readback_$$corner.rpt; \
 		$(call readback,top,$$corner,$(READBACK_VIEWS)/tethys_demux_$$corner.lib,$(READBACK_DIR),) || status=1; \
 		cat $(READBACK_DIR)/readback_$$corner.rpt 2>/dev/null || tail -5 $(READBACK_DIR)/top_$$corner.log; \
+	done; \
+	for corner in slow fast; do \
+		rm -f $(READBACK_DIR)/readback_shift_$$corner.rpt; \
+		$(call readback,top,$$corner,$(READBACK_VIEWS)/tethys_demux_shift_$$corner.lib,$(READBACK_DIR),,shift) || status=1; \
+		cat $(READBACK_DIR)/readback_shift_$$corner.rpt 2>/dev/null || tail -5 $(READBACK_DIR)/top_shift_$$corner.log; \
 	done; \
 	exit $$status
 
@@ -198,3 +212,35 @@ views-readback-fails: $(READBACK_DIR)/flat_slow.tsv $(READBACK_VIEW_FILES)
 	@grep -q "^FAIL m_axis_tdata.* views " $(READBACK_DIR)/wrong_corner/readback_slow.rpt || { tail -5 $(READBACK_DIR)/wrong_corner/top_slow.log; \
 		echo "views-readback-fails: the check failed, but not on the stream outputs"; exit 1; }
 	@grep -v "^FAIL" $(READBACK_DIR)/wrong_corner/readback_slow.rpt
+
+# The shift check must fail on a slow model whose scan_out[3] arcs are 50 ps
+# late and whose scan_in[7] has lost its setup arc, on those three figures.
+# Sign-off's figures are left out of the flat table, so that only the views
+# are judged.
+READBACK_BAD_SHIFT = $(READBACK_DIR)/bad_shift
+
+views-readback-shift-fails: $(READBACK_DIR)/flat_shift_slow.tsv $(READBACK_VIEW_FILES)
+	@mkdir -p $(READBACK_BAD_SHIFT)
+	grep -v "^signoff" $(READBACK_DIR)/flat_shift_slow.tsv > $(READBACK_BAD_SHIFT)/flat_shift_slow.tsv
+	awk '/^    pin\(/ { port = $$0 } \
+		/cell_(rise|fall)\(/ { table = 1 } \
+		table && port ~ /"scan_out\[3\]"/ { \
+			line = ""; rest = $$0; \
+			while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
+				line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) + 0.05); \
+				rest = substr(rest, RSTART + RLENGTH) } \
+			$$0 = line rest } \
+		/^        }/ { table = 0 } \
+		/^      timing\(\) {/ { group = $$0; held = 1; next } \
+		held { group = group "\n" $$0; if ($$0 ~ /^      }/) { held = 0; \
+			if (!(port ~ /"scan_in\[7\]"/ && group ~ /setup_rising/)) print group }; next } \
+		{ print }' $(READBACK_VIEWS)/tethys_demux_shift_slow.lib > $(READBACK_BAD_SHIFT)/tethys_demux_shift_slow.lib
+	@if $(call readback,top,slow,$(READBACK_BAD_SHIFT)/tethys_demux_shift_slow.lib,$(READBACK_BAD_SHIFT),,shift); then \
+		cat $(READBACK_BAD_SHIFT)/readback_shift_slow.rpt; echo "views-readback-shift-fails: the altered model passed"; exit 1; fi
+	@grep -q "FAIL, 3 figures off" $(READBACK_BAD_SHIFT)/readback_shift_slow.rpt \
+		&& grep -q "^FAIL scan_out\[3\] max views " $(READBACK_BAD_SHIFT)/readback_shift_slow.rpt \
+		&& grep -q "^FAIL scan_out\[3\] min views " $(READBACK_BAD_SHIFT)/readback_shift_slow.rpt \
+		&& grep -q "^FAIL scan_in\[7\] max no path" $(READBACK_BAD_SHIFT)/readback_shift_slow.rpt \
+		|| { tail -5 $(READBACK_BAD_SHIFT)/top_shift_slow.log; \
+		echo "views-readback-shift-fails: the check failed, but not on the altered arcs alone"; exit 1; }
+	@cat $(READBACK_BAD_SHIFT)/readback_shift_slow.rpt

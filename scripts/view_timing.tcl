@@ -1,15 +1,20 @@
-# Port timing through the hand-off views against the block's flat timing, one corner a session
+# Port timing through the hand-off views against the block's flat timing, one mode and corner a session
 
 source flow/config_route.tcl
 set stage $::env(READBACK_STAGE)
 set corner $::env(READBACK_CORNER)
+set mode $::env(READBACK_MODE)
+set tag $corner
+if {$mode ne "func"} { set tag ${mode}_$corner }
 set out_dir $::env(READBACK_DIR)
 set view_dir $::env(READBACK_VIEWS)
 file mkdir $out_dir
 set libs [dict get [dict create slow $slow_libs fast $fast_libs] $corner]
-set figures $out_dir/flat_$corner.tsv
+set figures $out_dir/flat_$tag.tsv
 
 # Interfaces and their ports
+# Shift mode also times the data ports, within the tester's window. Its
+# constraints hold scan_en and test_mode constant, so they have no arcs.
 set interfaces {
     smp      input  {smp_valid smp_rx[*] smp_i[*] smp_q[*]}
     chirp    input  {chirp_start}
@@ -18,10 +23,18 @@ set interfaces {
     ring_in  input  {ring_in_data[*] ring_in_frame}
     ring_out output {ring_out_data[*] ring_out_frame}
 }
+if {$mode eq "shift"} {
+    lappend interfaces \
+        scan_in       input  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} \
+        scan_out      output {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} \
+        ring_scan_in  input  {scan_in[7]} \
+        ring_scan_out output {scan_out[7]}
+}
 
 # Worst setup (max) and hold (min) slack of every port, with the
 # reconvergence credit of that path: {port {max {slack credit} min {...}}}
-proc port_slacks {interfaces} {
+# A port without a path is an error, or with missing set an empty entry.
+proc port_slacks {interfaces {missing error}} {
     set found {}
     foreach {name direction patterns} $interfaces {
         set side [dict get {input -from output -to} $direction]
@@ -32,7 +45,9 @@ proc port_slacks {interfaces} {
                     set slack [get_property $path slack]
                     if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack [expr {abs([$path crpr]) * 1e9}]] }
                 }
-                if {![llength $worst]} { error "no $delay path [dict get {input from output to} $direction] [get_full_name $port]" }
+                if {![llength $worst] && $missing eq "error"} {
+                    error "no $delay path [dict get {input from output to} $direction] [get_full_name $port]"
+                }
                 dict set found [get_full_name $port] $delay $worst
             }
         }
@@ -70,7 +85,7 @@ if {$stage eq "flat"} {
             puts "FAIL sign-off run $signoff_dir is of another layout than $::env(READBACK_DEF)"
             exit 1
         }
-        set source [open [lindex [glob $signoff_dir/timing/func/${corner}_*/sta.tsv] 0]]
+        set source [open [lindex [glob $signoff_dir/timing/$mode/${corner}_*/sta.tsv] 0]]
         while {[gets $source line] >= 0} {
             set fields [split $line \t]
             if {[lindex $fields 0] eq "reference"} { dict set signoff_references [lindex $fields 1] [lrange $fields 2 3] }
@@ -103,7 +118,7 @@ if {$stage eq "flat"} {
         }
     }
 
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$mode.sdc
     read_spef $spef
 
     # The budgets count from the reference register, at its early and late
@@ -214,9 +229,9 @@ proc set_output_delay {args} { shifted_delay output {*}$args }
 
 # The block's derates stay on: the model's clock-to-output arcs carry none,
 # while its setup and hold checks already hold the block's own.
-source constraints/func.sdc
+source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-set top_slacks [port_slacks $interfaces]
+set top_slacks [port_slacks $interfaces missing]
 
 # Comparison
 # The model keeps no clock tree of its own, so the top can't credit the clock
@@ -242,25 +257,30 @@ dict for {clock times} $reference {
     lappend lines $line
 }
 lappend lines "tolerance $tolerance ns views against flat less credit, $signoff_tolerance ns and $arrival_tolerance% of the arrival flat against sign-off"
-lappend lines [format "%-9s %-5s %7s %7s %7s %7s %8s %7s" interface check views flat credit gap sign-off gap]
+set width [tcl::mathfunc::max 9 {*}[lmap {name direction patterns} $interfaces { string length $name }]]
+lappend lines [format "%-${width}s %-5s %7s %7s %7s %7s %8s %7s" interface check views flat credit gap sign-off gap]
 
 foreach {name direction patterns} $interfaces {
     foreach delay {max min} {
-        set worst [dict create views {} flat {} credit {} gap 0.0 signoff {} signoff_gap {}]
+        set worst [dict create views {} flat {} credit {} gap {} signoff {} signoff_gap {}]
         foreach port [get_ports $patterns] {
             set port [get_full_name $port]
             set views [lindex [dict get $top_slacks $port $delay] 0]
             lassign [dict get $flat_slacks $port $delay] flat credit
-            set gap [expr {$views - ($flat - $credit)}]
-            if {abs($gap) > $tolerance} {
-                lappend failures [format "FAIL %s %s views %.3f flat %.3f credit %.3f" $port $delay $views $flat $credit]
-            }
-            if {[dict get $worst views] eq "" || $views < [dict get $worst views]} { dict set worst views $views }
             if {[dict get $worst flat] eq "" || $flat < [dict get $worst flat]} {
                 dict set worst flat $flat
                 dict set worst credit $credit
             }
-            if {abs($gap) > abs([dict get $worst gap])} { dict set worst gap $gap }
+            if {$views eq ""} {
+                lappend failures [format "FAIL %s %s no path through the views, flat %.3f" $port $delay $flat]
+            } else {
+                set gap [expr {$views - ($flat - $credit)}]
+                if {abs($gap) > $tolerance} {
+                    lappend failures [format "FAIL %s %s views %.3f flat %.3f credit %.3f" $port $delay $views $flat $credit]
+                }
+                if {[dict get $worst views] eq "" || $views < [dict get $worst views]} { dict set worst views $views }
+                if {[dict get $worst gap] eq "" || abs($gap) > abs([dict get $worst gap])} { dict set worst gap $gap }
+            }
             if {![dict exists $signoff_slacks $port $delay]} continue
             lassign [dict get $signoff_slacks $port $delay] signoff same
             set signoff_gap [expr {$same - $signoff}]
@@ -276,16 +296,16 @@ foreach {name direction patterns} $interfaces {
         foreach {column form} {views %.3f flat %.3f credit %.3f gap %+.3f signoff %.3f signoff_gap %+.3f} {
             lappend row [figure_text [dict get $worst $column] $form]
         }
-        lappend lines [format "%-9s %-5s %7s %7s %7s %7s %8s %7s" {*}$row]
+        lappend lines [format "%-${width}s %-5s %7s %7s %7s %7s %8s %7s" {*}$row]
     }
 }
 
-set report [open $out_dir/readback_$corner.rpt w]
-puts $report "corner $corner, model [file tail $model]"
+set report [open $out_dir/readback_$tag.rpt w]
+puts $report "corner $corner, mode $mode, model [file tail $model]"
 puts $report [join $lines "\n"]
 if {![dict size $signoff_slacks]} { puts $report "note: no sign-off run named, so sign-off's figures were not compared" }
 if {[llength $failures]} { puts $report [join $failures "\n"] }
-puts $report "views-readback $corner: [expr {[llength $failures] ? "FAIL, [llength $failures] figures off" : "PASS"}]"
+puts $report "views-readback [string map {_ { }} $tag]: [expr {[llength $failures] ? "FAIL, [llength $failures] figures off" : "PASS"}]"
 close $report
-puts [exec cat $out_dir/readback_$corner.rpt]
+puts [exec cat $out_dir/readback_$tag.rpt]
 exit [expr {[llength $failures] > 0}]

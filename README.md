@@ -42,7 +42,7 @@ PASS with 29 checks passed.
 | Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 51,700 synthesized, 61,150 placed and routed | sign-off, run 22 |
 | DRC and LVS | no marker | 0 markers, LVS clean | sign-off, run 22 |
 | Scan | full scan, eight chains | eight chains shift end to end | `make scan-shift`, run 22 |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | all built; ports through the views within 9 ps of flat timing | `make views-readback`, run 22 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, SDC per mode | all built; ports through the views within 9 ps of flat timing | `make views-readback`, run 22 |
 
 ## Release 1.0
 
