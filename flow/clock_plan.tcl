@@ -92,14 +92,17 @@ set clock_port [$block findBTerm clk]
 # Where a gate's flops lie in several regions, the gate stays with the region
 # that holds most of them and a copy with the same enable serves each other
 # region. The gates are taken from the leaves up, so a copy of a gate that
-# drives another gate finds that gate's copies in place.
+# drives another gate finds that gate's copies in place. An inverter or buffer
+# of the RTL's clock paths ahead of gates in several regions is copied in the
+# same way (the inverted clock of a profile SRAM's request gate).
 set gate_master [$db findMaster $clock_gate_cell]
 set copies 0
 foreach net [lreverse [clock_nets [$clock_port getNet]]] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
     set gate [$driver getInst]
-    if {[$gate getMaster] ne $gate_master} continue
+    set master [$gate getMaster]
+    if {$master ne $gate_master && ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
     set groups [loads_by_region $net]
     set home [lindex [lsort -decreasing -integer -index 1 [lmap {region loads} $groups { list $region [llength $loads] }]] 0 0]
     foreach {region loads} $groups {
@@ -107,17 +110,18 @@ foreach net [lreverse [clock_nets [$clock_port getNet]]] {
             place_at $gate {*}[centre $loads]
             continue
         }
-        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$region"]
-        foreach pin {GATE SCE CLK} {
-            set input [[$gate findITerm $pin] getNet]
+        set copy [odb::dbInst_create $block $master "[$gate getName]_$region"]
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set input [$iterm getNet]
             # The scan enable tree is held against changes
             set held [$input isDoNotTouch]
             $input setDoNotTouch 0
-            [$copy findITerm $pin] connect $input
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $input
             $input setDoNotTouch $held
         }
         set copy_net [odb::dbNet_create $block "[$net getName]_$region"]
-        [$copy findITerm GCLK] connect $copy_net
+        [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
         foreach iterm $loads {
             $iterm disconnect
             $iterm connect $copy_net
@@ -126,7 +130,7 @@ foreach net [lreverse [clock_nets [$clock_port getNet]]] {
         incr copies
     }
 }
-puts "clock plan: $copies clock gate copies"
+puts "clock plan: $copies copies of clock gates, inverters and buffers"
 
 # Region roots
 # The port's loads are split by region, each behind a root buffer of its own.
