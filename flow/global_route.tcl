@@ -32,6 +32,7 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 5 > $ou
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+repair_timing -recover_power 100 -skip_pin_swap -setup_margin $route_setup_margin
 set_dont_use $hold_dont_use
 repair_timing -hold
 unset_dont_use $hold_dont_use

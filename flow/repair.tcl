@@ -16,6 +16,10 @@ repair_design
 # could not be proven equal to the RTL within half an hour.
 repair_timing -setup -skip_pin_swap
 
+# Power
+# Cells on paths with slack to spare are sized down again.
+repair_timing -recover_power 100 -skip_pin_swap
+
 detailed_placement
 check_placement -verbose
 global_connect
