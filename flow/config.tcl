@@ -26,8 +26,11 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
 # Floorplan
-set utilization 0.54
-set die_aspect 1.6
+# The outline was frozen at RTL freeze (commit e0d5952), where it held the
+# cells at 54% starting utilization, 1.6 times as wide as high. It no longer
+# follows the netlist.
+set die_width 2400.96
+set die_height 1500.66
 set site_width 0.48
 set row_height 3.78
 set track_x 0.48

@@ -32,18 +32,11 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 1.6 times as wide as it is high, and the core around the cells
-# and macros is filled to the starting utilization. The core height is
-# rounded down to whole rows and the width to whole sites.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {$die_aspect * 2 * $core_margin_y - 2 * $core_margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_target)) / (2 * $die_aspect)}]
-set rows [expr {int(floor($core_height / $row_height))}]
+# The frozen die, with the core rounded down to whole rows and sites
+set rows [expr {int(floor(($die_height - 2 * $core_margin_y) / $row_height + 1e-6))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-set sites [expr {int(floor(($die_aspect * $die_height - 2 * $core_margin_x) / $site_width))}]
+set sites [expr {int(floor(($die_width - 2 * $core_margin_x) / $site_width + 1e-6))}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
 set core_right [expr {$core_margin_x + $core_width}]
 set core_top [expr {$core_margin_y + $core_height}]
 

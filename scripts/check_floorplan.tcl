@@ -51,6 +51,7 @@ proc um {value} {
 set target_utilization 0.54
 set most_utilization 0.70
 set target_aspect 1.6
+set frozen_die {2400.96 1500.66}
 set east_gap 120.0
 set least_halo 10.0
 set scan_chain_count 8
@@ -73,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 set placed_utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 judge utilization [expr {$placed_utilization >= $target_utilization - 0.005 && $placed_utilization <= $most_utilization}] [format "%.1f%% of the core, starting from %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $target_utilization}]]
-judge settings [expr {$utilization == $target_utilization && $die_aspect == $target_aspect}] "utilization $utilization, aspect $die_aspect"
+judge outline [expr {abs($die_width - [lindex $frozen_die 0]) < 0.005 && abs($die_height - [lindex $frozen_die 1]) < 0.005}] [format "die %.2f by %.2f um, frozen at %.2f by %.2f um" $die_width $die_height {*}$frozen_die]
 
 # Macros in three strips of two
 set macros {}
