@@ -260,11 +260,27 @@ Every unit runs on ``clk``. A stage register loads only while its valid bit is
 set and sits behind a clock gate on that bit, and the operands of every
 multiplier are held while their valid is low.
 
+A bank of gated registers on a shared bus also sees the bus move when it does
+not load. In the kit's scan flop an edge of D with the clock held low costs
+about twice a clock edge, because the master latch is open. So the history
+and the FFT's vector registers take data masked to their own receiver and
+again to the register that loads, and their gates sit behind a gate of the
+receiver, whose clock moves only on that receiver's samples. These are the
+only places where one clock gate drives another.
+
+Each receiver's history is a circular buffer of 16 entries of 24 bits with a
+4-bit write pointer. A sample is written once, into the entry at the pointer,
+and the pointer then advances. Tap l of the arriving sample is the entry
+8*l behind the pointer, so the two taps share the pointer's low three bits
+and lie in opposite halves of the buffer. The pointer is reset with the core,
+and the entries are never cleared, because every tap that reaches back past
+the chirp's start is zeroed by the index anyway.
+
 ============== ====================================================== ======
 Unit           Job                                                    Cycles
 ============== ====================================================== ======
 Input          port registers, receiver filter, counts, flags         2
-History        shift register per receiver, tap select and zeroing    1
+History        circular buffer per receiver, tap select and zeroing   1
 Polyphase      L products per part, sum, rounding, phase offset       4
 FFT            vector register per receiver, three radix-2 stages     3
 Canceller      four-vector FIFO, one kept band a cycle                4 + wait

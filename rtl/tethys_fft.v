@@ -1,9 +1,10 @@
 // Eight-point FFT. Branch outputs 7 to 1 of a vector wait in their receiver's
 // vector register, and branch 0 starts the transform as it arrives. We split
-// it in the decimation-in-frequency way, so the even bins are plain sums and
-// the odd bins need only products with 23170. Every intermediate stays exact,
-// and the one rounding comes at the end, where odd vectors also get their
-// sign.
+// it in the decimation-in-frequency way, so the even bins are plain sums, the
+// odd bins need only products with 23170, and every intermediate stays exact
+// up to the one rounding at the end, where odd vectors also get their sign.
+// The vector entries and the first stage see their operands only in the cycle
+// they load.
 module tethys_fft (
     input  wire            clk,
     input  wire            reset_n,
@@ -35,19 +36,39 @@ module tethys_fft (
     genvar entry;
     generate
         for (rx = 0; rx < 4; rx = rx + 1) begin : g_vector
+            wire receiver_load = b_valid & rx_select[rx];
+            wire receiver_clk;
+
+            // Receiver clock and data
+            // The entry gates run from the receiver's clock, and the branch
+            // output is masked to the receiver's own samples, so that clock
+            // and D pins stay still in between. The masked copy is kept so
+            // that synthesis cannot fold it into the entry masks.
+            tethys_clock_gate u_receiver_gate (
+                .clk         (clk),
+                .enable      (receiver_load),
+                .test_enable (scan_en),
+                .gated_clk   (receiver_clk)
+            );
+
+            (* keep *)
+            wire [31:0] receiver_data = {b_q, b_i} & {32{receiver_load}};
+
             for (entry = 1; entry < 8; entry = entry + 1) begin : g_entry
-                wire entry_clk;
+                wire       load = receiver_load & branch_select[entry];
+                wire       entry_clk;
                 reg [31:0] value;
 
                 tethys_clock_gate u_entry_gate (
-                    .clk         (clk),
-                    .enable      (b_valid & rx_select[rx] & branch_select[entry]),
+                    .clk         (receiver_clk),
+                    .enable      (load),
                     .test_enable (scan_en),
                     .gated_clk   (entry_clk)
                 );
 
+                // Masked so that the D pins move only on a load
                 always @(posedge entry_clk) begin
-                    value <= {b_q, b_i};
+                    value <= receiver_data & {32{load}};
                 end
 
                 assign vector[rx][32*(entry-1) +: 32] = value;
@@ -56,7 +77,13 @@ module tethys_fft (
     endgenerate
 
     // First radix-2 stage
-    wire [223:0] selected = vector[b_rx];
+    // Its operands are zero except while a vector completes, so the adders
+    // below stay still between loads. The receiver select doubles as the mask.
+    wire [3:0]   operand_select = {4{complete}} & rx_select;
+    wire [223:0] selected = (vector[0] & {224{operand_select[0]}})
+                          | (vector[1] & {224{operand_select[1]}})
+                          | (vector[2] & {224{operand_select[2]}})
+                          | (vector[3] & {224{operand_select[3]}});
 
     wire signed [15:0] w_i [0:7];
     wire signed [15:0] w_q [0:7];
@@ -65,8 +92,8 @@ module tethys_fft (
     wire signed [16:0] e_i [0:3];
     wire signed [16:0] e_q [0:3];
 
-    assign w_i[0] = b_i;
-    assign w_q[0] = b_q;
+    assign w_i[0] = b_i & {16{complete}};
+    assign w_q[0] = b_q & {16{complete}};
 
     genvar p;
     generate
@@ -152,7 +179,7 @@ module tethys_fft (
         h_i <= {e1_turned_i[17], e1_turned_i} - {e3_turned_i[17], e3_turned_i};
         h_q <= {e1_turned_q[17], e1_turned_q} - {e3_turned_q[17], e3_turned_q};
 
-        tag_first <= {b_rx, b_index[9:3], b_first, b_last};
+        tag_first <= {b_rx, b_index[9:3], b_first, b_last} & {11{complete}};
     end
 
     // Second stage: even bins and the products by 23170

@@ -1,7 +1,8 @@
-// Sample histories. Each receiver has its own shift register of the last
-// 8*(TAPS-1) samples, which moves only on that receiver's samples, so tap l of
-// the arriving sample always sits at entry 8*l-1. The histories are never
-// cleared, and a tap that reaches back past the start of the chirp is zeroed.
+// Sample histories. Each receiver keeps its last 8*(TAPS-1) samples in a
+// circular buffer with its own write pointer, so a sample is written once and
+// then stays put. Tap l of the arriving sample is the entry 8*l behind the
+// pointer, zeroed when it reaches back past the start of the chirp. The
+// entries are never cleared.
 module tethys_history #(
     parameter TAPS = 4
 ) (
@@ -26,51 +27,107 @@ module tethys_history #(
     output reg  [TAPS*12-1:0] h_taps_q
 );
 
+    // The entries form blocks of eight. The pointer's low three bits are the
+    // sample's phase within a block and its upper bits the block, so the taps
+    // of a sample share its phase and differ only in the block.
     localparam DEPTH = 8 * (TAPS - 1);
+    localparam BLOCKS = TAPS - 1;
+    localparam BLOCK_BITS = (BLOCKS > 1) ? $clog2(BLOCKS) : 1;
+    localparam POINTER_BITS = 3 + BLOCK_BITS;
+    localparam TAP_BITS = (TAPS - 1) * 24;
 
-    // Shift registers, newest entry at the bottom
-    wire [DEPTH*12-1:0] line_i [0:3];
-    wire [DEPTH*12-1:0] line_q [0:3];
     wire [3:0]          sample_select = 4'b0001 << s_rx;
+    wire [TAP_BITS-1:0] line_taps [0:3];
 
     genvar rx;
+    genvar entry;
+    genvar tap;
     generate
         for (rx = 0; rx < 4; rx = rx + 1) begin : g_line
-            wire line_clk;
-            reg [DEPTH*12-1:0] entries_i;
-            reg [DEPTH*12-1:0] entries_q;
+            wire                    line_write = s_valid & sample_select[rx];
+            wire                    line_clk;
+            reg  [POINTER_BITS-1:0] pointer;
+            wire [DEPTH*24-1:0]     entries;
 
+            // Line clock and write pointer
             tethys_clock_gate u_line_gate (
                 .clk         (clk),
-                .enable      (s_valid & sample_select[rx]),
+                .enable      (line_write),
                 .test_enable (scan_en),
                 .gated_clk   (line_clk)
             );
 
-            always @(posedge line_clk) begin
-                entries_i <= {entries_i[DEPTH*12-13:0], s_i};
-                entries_q <= {entries_q[DEPTH*12-13:0], s_q};
+            always @(posedge line_clk or negedge reset_n) begin
+                if (!reset_n)
+                    pointer <= {POINTER_BITS{1'b0}};
+                else if (pointer == DEPTH - 1)
+                    pointer <= {POINTER_BITS{1'b0}};
+                else
+                    pointer <= pointer + 1'b1;
             end
 
-            assign line_i[rx] = entries_i;
-            assign line_q[rx] = entries_q;
+            // Entries, one clock gate each
+            // The entry gates run from the line's clock, and the sample is
+            // masked for the line and again for each entry, so that clock and
+            // D pins stay still except on a write. A D pin that moves under a
+            // closed gate costs about twice a clock edge. The line's copy is
+            // kept so that synthesis cannot fold the two masks into one.
+            (* keep *)
+            wire [23:0] line_data = {s_q, s_i} & {24{line_write}};
+
+            for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+                wire        write = line_write & (pointer == entry);
+                wire        entry_clk;
+                reg  [23:0] value;
+
+                tethys_clock_gate u_entry_gate (
+                    .clk         (line_clk),
+                    .enable      (write),
+                    .test_enable (scan_en),
+                    .gated_clk   (entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    value <= line_data & {24{write}};
+                end
+
+                assign entries[24*entry +: 24] = value;
+            end
+
+            // Taps at the pointer's phase
+            // The entry at the pointer itself is the oldest sample, which the
+            // same edge overwrites. The taps are kept so that the receiver
+            // select is not folded in, and this mux moves only on the line's
+            // own samples.
+            wire [2:0]            phase = pointer[2:0];
+            wire [BLOCK_BITS-1:0] block = pointer[POINTER_BITS-1:3];
+            (* keep *)
+            wire [TAP_BITS-1:0]   taps;
+
+            for (tap = 1; tap < TAPS; tap = tap + 1) begin : g_tap
+                wire [BLOCK_BITS-1:0] tap_block = (block + BLOCKS - tap) % BLOCKS;
+
+                assign taps[24*(tap-1) +: 24] = entries[24*{tap_block, phase} +: 24];
+            end
+
+            assign line_taps[rx] = taps;
         end
     endgenerate
 
-    // Tap select and zeroing
-    wire [TAPS*12-1:0] taps_i;
-    wire [TAPS*12-1:0] taps_q;
+    // Receiver select and zeroing
+    wire [TAP_BITS-1:0] selected = line_taps[s_rx];
+    wire [TAPS*12-1:0]  taps_i;
+    wire [TAPS*12-1:0]  taps_q;
 
     assign taps_i[11:0] = s_i;
     assign taps_q[11:0] = s_q;
 
-    genvar tap;
     generate
-        for (tap = 1; tap < TAPS; tap = tap + 1) begin : g_tap
+        for (tap = 1; tap < TAPS; tap = tap + 1) begin : g_zero
             wire present = s_index[9:3] >= tap;
 
-            assign taps_i[12*tap +: 12] = present ? line_i[s_rx][12*(8*tap-1) +: 12] : 12'd0;
-            assign taps_q[12*tap +: 12] = present ? line_q[s_rx][12*(8*tap-1) +: 12] : 12'd0;
+            assign taps_i[12*tap +: 12] = present ? selected[24*(tap-1) +: 12] : 12'd0;
+            assign taps_q[12*tap +: 12] = present ? selected[24*(tap-1)+12 +: 12] : 12'd0;
         end
     endgenerate
 
