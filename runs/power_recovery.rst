@@ -93,3 +93,91 @@ order:
 #. Logic of the polyphase bank, canceller and rotator (2.7, 2.0 and 1.2 mW),
    the multipliers.
 #. Leaf buffers behind the gates (1.55 mW).
+
+Fixes and attempts
+------------------
+
+Every run below is a whole layout from synthesis to GDS in the work tree, at
+eight threads, followed by sign-off's power check alone (``signoff run
+--only power``, about five minutes), which simulates the workload on the
+routed netlist and reads the typical SPEF as a whole run does. Runs 24 to 30
+are in ``runs.rst``.
+
+Placement without the placer's buffers (run 24, not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing-driven global placement sizes and buffers the netlist as it goes and
+keeps the result. With ``-keep_resize_below_overflow 0`` it only weights nets,
+and the repair after placement buffers where paths need it. The routed block
+then held 2,726 ``rebuffer`` cells in place of 6,229, but the power did not
+move (29.38 to 29.34 mW). Repair buffers fell from 2.45 to 1.82 mW and logic
+rose from 7.93 to 8.56 mW, because the switching of each net moved from the
+buffer to the gate that now drives it. The setting was taken back.
+
+The run also stopped the clock plan on a clock net across the middle strip:
+placement had put the inverted clock of a profile SRAM's request gate north
+of the strip and copies of the gate on both sides. Inverters and buffers of
+the RTL's clock paths are now copied per region like the gates, and the plan's
+netlist was proven register by register against the placed one.
+
+Power recovery in the repairs (run 25, kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_timing -recover_power`` after the setup repair of placement and of
+global route sizes cells down on paths with slack to spare, keeping the
+global route's margin. Power went from 29.38 to 29.22 mW and the flow's
+setup slack (func, slow) from +0.47 to +0.31 ns.
+
+Circular history and isolated FFT operands (runs 26 and 27, kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The history line now writes one entry per sample through its own clock gate,
+behind the receiver's gate, and masks its write data per receiver and per
+entry. The FFT's vector registers got the same two levels of gating and
+masking, and its first radix-2 stage sees operands only while a vector
+completes (``doc/specification.rst``, Pipeline). The synthesized netlist grew
+from 51,700 to 57,739 cells, and the clock gates from 167 to 235. The testbench's
+12 runs pass bit-exact and the netlist is proven equal to the RTL.
+
+Run 26 gave 23.48 mW, but on a larger die: the floorplan sized the outline
+from the cell area at 54% utilization, so the die grew to 2431.20 by 1519.56
+um. The floorplan now builds on the outline frozen at RTL freeze, whatever the
+netlist, and run 27 gave 23.73 mW on it at 55.6% starting utilization. Sign-off's
+slack and clock checks on run 27 passed with setup +0.374 ns and hold
++0.116 ns, but its clock skew was 0.294 ns against 0.205 ns in release 1.0.
+
+Skew after detailed routing (runs 28 to 30)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's arrival report showed the registers of ``clk`` within 0.160 ns at
+global route and 0.295 ns after routing. The gated branches of the north
+region came out up to 0.11 ns later than global route had them, while the
+history and FFT branches moved by 0.01 ns. On one such register the whole
+difference sat on the nets of the region tree's upper levels, which the tree
+builder routes with a non-default rule of wider wires that the estimates do
+not see:
+
+.. code-block:: text
+
+   stage                                       global route   routed
+   clkbuf_0_clock_north/X (sg13g2_buf_16)      0.248          0.324
+   u_chirp_ctrl.active_enables[0] clock pin    10.111         10.193
+
+The router's ``repair_clock_tree`` on the routed tree (run 28) changed no
+cell, and a tighter skew bound for the tree builder (0.10 ns, run 29) built
+the same tree. Building the tree without the non-default rule (run 30) brought
+the routed spread to 0.195 ns, with 23.83 mW at the workload.
+
+Operand isolation in the canceller, coupling and streamer (measured, not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The canceller's and rotator's multipliers were already isolated: their
+operand registers load only on issue, and each load reaches the product. What
+was left were banks on shared buses. The canceller's four FIFO entries and the
+streamer's five slots took a hold select so that only the written entry sees
+the new word, and the coupling's three-stage delay became a three-entry
+buffer. On the placed layout with ideal clocks this saved 0.25 mW of 28.08
+(0.9%) for 3.9% more cell area (canceller +22,000 um² for the hold
+selects), and the coupling's buffer no longer pairs its registers with the
+release's one to one. With the target met without it, the change was not
+taken.

@@ -11,7 +11,10 @@ top of the commit given, which were committed up to 65a8e32. Run 22 is
 ``make signoff`` with ``--record`` from a clean checkout of commit 65a8e32,
 and run 23 ``make signoff`` with ``--release`` from a clean checkout of the
 release commit aff37e0. Both started from an empty build folder and gave the
-same layout. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
+same layout. Runs 24 to 30 start from the commit given with the
+work tree's changes on top, and the changes that were kept went into the
+commits that follow it. Only their flow reports and sign-off's power, slack
+and clock checks were kept. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
 kept from run 13 on. Runs 12 and 22 give sign-off's count, and runs 13 to 21
@@ -62,6 +65,15 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.56/0 (s)               +1.12/0 (s)            +0.14 (s)
 23  12-21 aff37e0 signoff   61,150 1,108,255 3,603,025 57.1% +0.47/0         +1.91/0   +1.09/0     +3.18/0    +0.14     5        0
                                                              +0.56/0 (s)               +1.12/0 (s)            +0.14 (s)
+24  12-21 dcbcc46 extracted n/a    n/a       3,603,025 n/a   +0.40/0         +2.03/0   +0.97/0     +3.24/0    +0.15     n/a      n/a
+25  12-21 ab08dd3 extracted n/a    n/a       3,603,025 n/a   +0.31/0         +1.89/0   n/a         n/a        +0.15     n/a      n/a
+26  12-21 2c85097 extracted n/a    n/a       3,694,364 n/a   +0.27/0         +1.95/0   +1.00/0     +3.19/0    +0.13     n/a      n/a
+27  12-21 228b38e extracted n/a    n/a       3,603,025 55.6% +0.26/0         +1.88/0   +0.54/0     +3.07/0    +0.12     n/a      n/a
+                                                             +0.37/0 (s)               +0.58/0 (s)            +0.12 (s)
+28  12-21 228b38e extracted n/a    n/a       3,603,025 55.6% n/a             n/a       n/a         n/a        n/a       n/a      n/a
+29  12-21 228b38e extracted n/a    n/a       3,603,025 55.6% n/a             n/a       n/a         n/a        n/a       n/a      n/a
+30  12-21 228b38e extracted 66,807 1,156,738 3,603,025 55.6% +0.36/0         +1.92/0   +0.65/0     +3.12/0    +0.15     42       0
+                                                             +0.47/0 (s)               +0.69/0 (s)            +0.15 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -83,4 +95,6 @@ Record                       Runs
                              estimates, scan order and reset tree
 ``views_readback.rst``       12: hand-off views read back, cut resistance
 ``release.rst``              22 and 23: release 1.0, the clean-checkout sign-offs
+``power_recovery.rst``       24 to 30: power at the workload for release 1.1,
+                             the circular history, FFT isolation and skew
 ============================ ==================================================

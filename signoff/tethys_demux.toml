@@ -54,3 +54,8 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset pins bypass their synchronizers, and the tester holds them high while it shifts"
+
+# Release 1.1: power at the workload 15% below release 1.0's 29.38 mW
+[[goal]]
+figure = "power_mw"
+max = 25.0
