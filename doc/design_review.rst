@@ -68,3 +68,47 @@ S6        serious   An unsynchronized ring reset clears the output    Both edges
                     registers at different times, so a frame leaves   and the local accept state is taken from the
                     with mixed bits.                                  forwarded accept bit.
 ========= ========= ================================================= ================================================= ==========================================
+
+Power recovery of release 1.1
+-----------------------------
+
+The circular history, the two-level clock gates and masked data of the
+history and the FFT, and the operand isolation proposed for the canceller,
+coupling and streamer (``runs/power_recovery.rst``) were reviewed in the same
+way by reviewers who had no part in them, with the requirements, the plan and
+the change in hand. They ran an old-against-new differential bench (both
+datapaths side by side, 90 runs at three, four and five taps, random receiver
+order, bursts, pointer wrap, short and back-to-back chirps, enable changes and
+core resets in mid-traffic, backpressure), in which every stage output and
+every streamed word matched, and laid the change out on the frozen outline.
+
+========= ========= ================================================= ================================================= ==========================================
+Case      Severity  Failing case                                      Fix                                               Covered by
+========= ========= ================================================= ================================================= ==========================================
+P1        serious   With the canceller's FIFO hold selects on the     The canceller, coupling and streamer isolation    run 30 and the record run: setup met
+                    frozen outline, setup fails at the slow corner    was not taken. It saved 0.25 mW for 3.9% more     without it (``runs/power_recovery.rst``)
+                    (-1.65 ns on 73 endpoints, a weight register      cell area.
+                    north of the coupling strip driving a product
+                    south of it); without them it closes.
+P2        moderate  The history and FFT add about 6,000 synthesized   The floorplan builds on the frozen outline; the   ``make check-floorplan``; sign-off's
+                    cells. With a die sized from the netlist the      specification's size is corrected; starting       ``goals`` and ``placement``
+                    die-area goal fails (3.77 against 3.60 mm²), and  utilization 55.6%.
+                    on the frozen die the starting utilization is
+                    above 54%.
+P3        minor     A register with asynchronous reset on a gated     None needed: in silicon the reset acts on its     every testbench run; ``make
+                    clock (history pointer) stays at its random       level. Every bench drives a falling edge of the   reset-xcheck``
+                    start in a two-state simulation whose reset       reset.
+                    never falls, because no clock edge comes.
+P4        minor     The mutant draw on the new RTL holds the request  None in this release, because the testbench is    ``make bench`` (probes on);
+                    gate of ``g_record[1].u_macro`` stuck to the new  held as release 1.0 left it. The check passes     ``make signoff-function``
+                    access, which sign-off's build of the testbench   at 26 of 30, the bar, so one more survivor would
+                    (without the RTL probes) cannot show.             fail it.
+========= ========= ================================================= ================================================= ==========================================
+
+No reviewed layout, nor the record run, split a group behind two levels of
+gates across regions, so one review moved eight history entries and three and
+a half FFT receivers across regions by hand and ran the clock plan: every copy
+of a receiver or line gate stood beside the copies of its entry gates, and
+the plan's netlist was proven equal to the placed one register by register.
+The scan shift simulation passed through both gate levels. Not covered:
+capture-mode test coverage through the two gate levels, and glitch power.

@@ -12,15 +12,15 @@ synthesized netlist, find every macro and pin by query, and
 Outline
 -------
 
-The outline is sized from the synthesized netlist with every flop counted as
+The outline was sized from the synthesized netlist with every flop counted as
 its scan twin (``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1`` and so on), because
-the flops are swapped before placement. Cells and macros together fill 54% of
-the core at the start. We size the die from that core, with a margin of 10.08
+the flops are swapped before placement. Cells and macros together filled 54% of
+the core at the start. We sized the die from that core, with a margin of 10.08
 um at the west and east edges and 11.34 um at the north and south edges, so
 that the core starts on the site and row grid. The core height is then
 rounded down to whole rows of 3.78 um and the width to whole sites of 0.48 um.
 
-For the current RTL (``TAPS`` = 3) the numbers are:
+For the RTL at freeze (``TAPS`` = 3) the numbers were:
 
 =============================== ==========================
 Synthesized cells               51,642, of them 9,349 flops
@@ -32,9 +32,10 @@ Starting utilization            54.1%
 =============================== ==========================
 
 The plan expected about 0.8 mm² of cells and a die of about 2.25 by 1.4 mm.
-The measured cell area is a quarter larger, so the die grew with it. The flow
-computes the outline from each new netlist until the RTL is frozen, and the
-figures above are then fixed.
+The measured cell area is a quarter larger, so the die grew with it. These
+figures were fixed at RTL freeze (commit e0d5952), and the flow now builds
+every netlist on that die and core (``flow/config.tcl``). Release 1.1's
+netlist, with 57,739 cells and 1.055 mm² with scan flops, starts at 55.6%.
 
 Macro strips
 ------------
@@ -305,7 +306,8 @@ Checks
 ``make check-floorplan`` holds the placed design to these rules, and ``make
 check-floorplan-fails`` shows that it fails on an outline 10% too narrow.
 
-* the die is 1.6 times as wide as high, within 1%, and holds the core
+* the die is 1.6 times as wide as high, within 1%, holds the core, and is
+  the frozen 2400.96 by 1500.66 um
 * cells and macros fill at least 54% of the core and at most 70% after
   placement and repair
 * every macro sits in its strip and orientation, and the east ends lie 120 um

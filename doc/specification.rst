@@ -426,6 +426,11 @@ cells as routed, with clock tree and repair buffers. The die grows with it to
 2400.96 by 1500.66 um (:doc:`floorplan`). No function was removed to reach
 a size.
 
+Release 1.1 keeps the outline frozen at RTL freeze. Its circular history and
+the FFT's masked operands add about 6,000 cells for the power that they save
+(``runs/power_recovery.rst``): 57,739 synthesized cells, 1.05 mm² with scan
+flops, about 67,000 cells as routed, and 55.6% starting utilization.
+
 Throughput
 ----------
 
