@@ -1,9 +1,15 @@
 Release 1.0 (runs 22 and 23)
 ============================
 
-Release 1.0 is commit aff37e0. It holds the RTL frozen at commit e0d5952,
-the clock plan for the macro strips and the flow of commit 65a8e32, and the
-sign-off record of run 22 with the one pending row below.
+Release 1.0 is commit aff37e0 (tag ``v1.0``). It holds the RTL frozen at
+commit e0d5952, the clock plan for the macro strips and the flow of commit
+65a8e32, and the sign-off record of run 22 with the one pending row below.
+
+Main has moved on since: the flow scripts changed after the release commit
+(the shared clock walk of c64f018, and release 1.1's RTL, floorplan, clock
+trees and repairs), so a checkout of main no longer builds this layout.
+Release 1.0 is rebuilt from a clean checkout of aff37e0 with ``make
+signoff``, as run 23 was, into an empty build folder.
 
 Run 22
 ------

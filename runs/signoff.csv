@@ -3,16 +3,16 @@ tethys_demux,bench_cycles,23909
 tethys_demux,bench_cycles_per_word,4
 tethys_demux,bench_window_end_ns,116574
 tethys_demux,bench_window_start_ns,82437.8
-tethys_demux,cell_area_um2,1.10826e+06
+tethys_demux,cell_area_um2,1.15674e+06
 tethys_demux,core_area_um2,3.51877e+06
 tethys_demux,die_area_um2,3.60302e+06
-tethys_demux,excepted_endpoints,11752
+tethys_demux,excepted_endpoints,11720
 tethys_demux,exceptions,17
-tethys_demux,hold_slack_ns,0.144657
+tethys_demux,hold_slack_ns,0.146453
 tethys_demux,max_delays_ns,8.333
 tethys_demux,period_ns,8.333
-tethys_demux,power_mw,29.384
-tethys_demux,setup_slack_ns,0.559472
-tethys_demux,synth_cells,51700
-tethys_demux,timed_endpoints,43524
-tethys_demux,wire_length_um,4.13365e+06
+tethys_demux,power_mw,23.8334
+tethys_demux,setup_slack_ns,0.465929
+tethys_demux,synth_cells,57739
+tethys_demux,timed_endpoints,43716
+tethys_demux,wire_length_um,4.50947e+06
