@@ -323,7 +323,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final gds views equivalence-placed equivalence-clock
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
-	$(MAKE) final-checks check-floorplan views-readback power-breakdown
+	$(MAKE) final-checks check-floorplan power-breakdown views-readback
 
 # Sign-off's workload power by class and unit, from the folder of a whole run
 BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff/full
