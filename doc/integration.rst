@@ -12,6 +12,36 @@ layout are marked as run 12's. The shift-mode models were first made on a
 build of commit dcbcc46, whose functional read-back gave run 22's figures to
 the picosecond, and their figures are marked as that build's.
 
+Release 1.1
+-----------
+
+Release 1.1 (run 31, the layout of commit 5d3caa5) keeps the outline, the
+pins and their order, the supplies and the grid of release 1.0, and adds the
+shift-mode models below. The figures of this page are run 22's unless they
+are marked as run 31's. The figures that the top reads changed as follows:
+
+================================ ================================= =================================
+Figure                           Run 22 (release 1.0)              Run 31 (release 1.1)
+================================ ================================= =================================
+Reference register, clk slow     ``u_fft.even_i[0][10]``           ``g_record[3].u_macro.rdata[35]``
+Its arrival, early and late      1.905, 2.106 ns                   1.798, 1.987 ns
+Reference register, clk fast     ``u_history...entries_q[15]``     ``g_profile[0].u_macro.rdata[20]``
+Its arrival, early and late      0.819, 0.905 ns                   0.766, 0.847 ns
+Reference, ring_clk slow         ``u_ring.read_buffer[15]``        ``u_ring.read_buffer[23]``
+Its arrival, early and late      0.734, 0.811 ns                   0.771, 0.853 ns
+Reference, ring_clk fast         ``u_ring.read_buffer[28]``        ``u_ring.ring_wdata[15]``
+Its arrival, early and late      0.356, 0.393 ns                   0.367, 0.406 ns
+Port registers from the mean     111 ps slow, 67 ps fast           46 ps slow, 33 ps fast
+Views against flat timing        within 9 ps                       within 5 ps, shift models too
+Static IR drop inside the block  0.061% VDD, 0.045% VSS            0.053% VDD, 0.049% VSS
+Power at the workload            29.38 mW                          23.83 mW
+Scan chains, ``clk``             1,320 to 1,322 flops              1,323 to 1,324 flops
+================================ ================================= =================================
+
+The history register ``entries_q`` no longer exists in release 1.1. The top's
+port budgets take the arrivals of run 31 in the pattern shown under Timing
+models below.
+
 Views
 -----
 

@@ -181,3 +181,128 @@ buffer. On the placed layout with ideal clocks this saved 0.25 mW of 28.08
 selects), and the coupling's buffer no longer pairs its registers with the
 release's one to one. With the target met without it, the change was not
 taken.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+Run 31 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 5d3caa5 with an empty build folder, and it gave the layout of run 30.
+Sign-off passed with 29 checks, the power goal of 25.0 mW among them. The
+breakdown below is ``make power-breakdown`` on its folder, against run 23:
+
+.. code-block:: text
+
+   class                        run 23 cells    mW    run 31 cells    mW
+   clock_tree_ahead_of_gates             158  1.971            144  1.915
+   clock_roots_and_trunk                  10  0.349             10  0.340
+   clock_gates                           225  0.506            273  0.471
+   clock_behind_gates                    458  0.772            575  0.657
+   clock_leaf_behind_gates              1897  1.549           1995  1.279
+   clock_leaf_without_gate                54  0.266             60  0.290
+   registers                            9349 12.511           9365  8.568
+     of which clock pins                       5.968                  4.755
+   logic                               39886  7.933          45002  7.190
+   repair_buffers                       6773  2.448           7104  2.019
+   hold_cells                            561  0.088            491  0.086
+   port_buffers                          129  0.038            130  0.066
+   sram_macros                             6  0.952              6  0.952
+   total                                      29.384                 23.833
+   internal / switching / leakage       18.485 / 10.882 / 0.017    14.053 / 9.763 / 0.017
+
+Sign-off's own groups give 29.38 and 23.83 mW, clock network 5.41 and
+4.95 mW. By unit, in mW at the workload (clock network, repair and hold
+cells are ``top_level``):
+
+=============== ============== ============== ============== ==============
+Unit            Registers 1.0  Registers 1.1  Total 1.0      Total 1.1
+=============== ============== ============== ============== ==============
+top_level       0.000          0.000          7.474          6.645
+u_polyphase     1.557          1.576          4.297          4.368
+u_canceller     1.659          1.668          3.729          3.724
+u_rotator       0.939          0.878          2.194          2.161
+u_fft           2.780          1.014          4.573          1.686
+g_record        0.426          0.441          1.400          1.414
+u_history       2.974          0.767          3.083          1.173
+u_streamer      0.578          0.582          0.732          0.727
+u_coupling      0.572          0.582          0.626          0.660
+u_input         0.472          0.458          0.527          0.504
+u_record_writer 0.290          0.337          0.307          0.356
+u_regs          0.106          0.106          0.270          0.241
+others          0.157          0.158          0.170          0.171
+=============== ============== ============== ============== ==============
+
+The history and the FFT account for 4.80 of the 5.55 mW saved, and the
+clock network behind their gates, the repairs and the sizing for the rest.
+The polyphase bank, canceller and rotator are now the largest units, with
+their multipliers at work on every sample.
+
+=============================== ============== ==============
+Figure                          Run 23         Run 31
+=============================== ============== ==============
+Power at the workload           29.38 mW       23.83 mW
+Clock network                   5.41 mW        4.95 mW
+Clock buffers and inverters     2,577          2,784
+Clock gates, with copies        225            273
+Hold cells                      561            491
+Cells as routed                 61,150         66,807
+Cell area                       1,108,255 um²  1,156,738 um²
+Synthesized cells               51,700         57,739
+Setup, func slow                +0.559 ns      +0.466 ns
+Setup, func typical             +1.494 ns      +1.518 ns
+Setup, func fast                +1.917 ns      +1.930 ns
+Setup, shift slow               +1.119 ns      +0.690 ns
+Setup, shift fast               +3.179 ns      +3.116 ns
+Hold, func slow                 +0.428 ns      +0.431 ns
+Hold, func and shift fast       +0.145 ns      +0.146 ns
+Clock skew ``clk``              0.205 ns       0.193 ns
+Port registers from the mean    0.109 ns       0.047 ns
+Static IR drop (VDD)            0.061%         0.053%
+=============================== ============== ==============
+
+The project's own power report (``make power-ratio``, standard cells at the
+typical corner on the routed netlist with extracted wires and propagated
+clocks) on run 31, against run 23's in ``release.rst``:
+
+.. code-block:: text
+
+   run          total mW  macros mW   cells mW of full load    bar
+   workload       30.195      1.983     28.212       100.0%
+   idle            3.255      0.002      3.252        11.5%    15%
+   two_rx         17.136      0.967     16.169        57.3%    60%
+
+=============== ================= ================= =================
+Unit            Workload 1.0, 1.1 Idle 1.0, 1.1     Two_rx 1.0, 1.1
+=============== ================= ================= =================
+clock tree      6.023, 5.411      2.587, 2.550      4.337, 3.978
+u_polyphase     5.658, 5.759      0.026, 0.026      2.947, 2.981
+u_fft           4.911, 1.986      0.077, 0.032      2.621, 1.068
+u_canceller     4.712, 4.709      0.068, 0.067      2.413, 2.401
+top_level       3.716, 3.126      0.002, 0.002      1.958, 1.749
+u_history       3.179, 1.394      0.015, 0.015      1.628, 0.726
+u_rotator       2.841, 2.797      0.024, 0.027      1.434, 1.414
+g_record        2.426, 2.447      0.033, 0.032      1.226, 1.247
+u_streamer      0.703, 0.704      0.113, 0.101      0.417, 0.413
+u_coupling      0.641, 0.685      0.045, 0.053      0.347, 0.374
+u_input         0.578, 0.550      0.024, 0.020      0.319, 0.302
+u_record_writer 0.290, 0.362      0.070, 0.070      0.183, 0.219
+u_regs          0.195, 0.166      0.195, 0.166      0.196, 0.166
+others          0.094, 0.096      0.093, 0.093      0.094, 0.096
+=============== ================= ================= =================
+
+Idle and two receivers meet their bars of 15% and 60%, but as shares of
+the lower full load they rose from 9.9% to 11.5% and from 56.4% to 57.3%,
+short of the aim of keeping them at release 1.0's figures. Idle power itself
+fell from 3.37 to 3.25 mW, 2.55 mW of it in the clock tree up to the gates,
+which runs at full rate whatever the load. Gating that tree when no sample
+is valid was not attempted in this release.
+
+What was not done or checked
+----------------------------
+
+Glitch power was neither in sign-off's figure nor estimated. The polyphase
+bank, canceller and rotator, now the largest units, were not changed: their
+multiplier operands already move only on loaded cycles. Each layout was run
+once, at the flow's fixed thread count, so placement spread between runs was
+not measured. The clock plan's copy of a gate behind another gate never
+occurred in these layouts, and was tried only by hand in the review
+(``doc/design_review.rst``).

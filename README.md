@@ -10,44 +10,100 @@ profile and streams 128-sample records of the sixteen virtual channels on a
 2400.96 by 1500.66 um with six 512x64 SRAMs, configured over an 8-bit
 register ring.
 
-![Placed cells by unit, SRAMs and pins of release 1.0](doc/layout.png)
+![Placed cells by unit, SRAMs and pins of release 1.1](doc/layout.png)
 
-The picture shows the placed cells of release 1.0 by unit, the six SRAMs in
+The picture shows the placed cells of release 1.1 (run 31) by unit, the six SRAMs in
 three strips, and the pins as black marks: samples on the west edge, the
 stream on the east edge, clocks, resets and ring on the north edge west of
 the SRAMs, and the scan pins on the south edge (`make picture`).
 
 ## Targets and results
 
-The figures are from run 22 ([runs/release.rst](runs/release.rst)): `make
-signoff` from a clean checkout of commit 65a8e32, whose sign-off gave SIGNOFF
-PASS with 29 checks passed.
+The figures are from run 31 ([runs/power_recovery.rst](runs/power_recovery.rst)):
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+5d3caa5, whose sign-off gave SIGNOFF PASS with 29 checks passed.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.559 ns (func), +1.119 ns (shift) | sign-off, run 22 |
-| Hold | at the slow and fast corners | +0.145 ns worst (fast) | sign-off, run 22 |
-| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked | sign-off, run 22 |
-| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 22 |
-| Port registers from their clock's mean | within 300 ps | 111 ps (slow), 67 ps (fast) | `make clock-report`, run 22 |
-| Clock skew at the registers | about 0.2 ns after routing | 0.204 ns (slow), 0.130 ns (fast) | `make clock-report`, run 22 |
-| Outline | 1.6 wide by 1 high, frozen at 3,603,025 um² | 2400.96 by 1500.66 um | sign-off, run 22 |
-| Starting utilization | 54% | 54.1% (57.2% as routed) | `runs/rtl_freeze.rst`, run 22 |
-| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 22 |
-| Static IR drop | within 3% per rail | 0.06% (VDD), 0.05% (VSS) | sign-off, run 22 |
-| Idle power | at most 15% of full load | 9.9% | `make power-ratio`, run 22 |
-| Two receivers | at most 60% of full load | 56.4% | `make power-ratio`, run 22 |
-| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 22 |
-| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 22 |
-| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 51,700 synthesized, 61,150 placed and routed | sign-off, run 22 |
-| DRC and LVS | no marker | 0 markers, LVS clean | sign-off, run 22 |
-| Scan | full scan, eight chains | eight chains shift end to end | `make scan-shift`, run 22 |
-| Hand-off views | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, SDC per mode | all built; ports through the views within 9 ps of flat timing | `make views-readback`, run 22 |
+| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.466 ns (func), +0.690 ns (shift) | sign-off, run 31 |
+| Hold | at the slow and fast corners | +0.146 ns worst (fast) | sign-off, run 31 |
+| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked | sign-off, run 31 |
+| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 31 |
+| Port registers from their clock's mean | within 300 ps | 46 ps (slow), 33 ps (fast) | `make clock-report`, run 31 |
+| Clock skew at the registers | about 0.2 ns after routing | 0.195 ns (slow), 0.100 ns (fast) | `make clock-report`, run 31 |
+| Outline | 1.6 wide by 1 high, frozen at 3,603,025 um² | 2400.96 by 1500.66 um | sign-off, run 31 |
+| Starting utilization | 54% at RTL freeze | 55.6% on release 1.1's netlist (58.5% as routed) | `build/floorplan/outline.txt`, run 31 |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 31 |
+| Static IR drop | within 3% per rail | 0.05% (VDD), 0.05% (VSS) | sign-off, run 31 |
+| Power at the workload | release 1.1: at most 25.0 mW, 15% below release 1.0 | 23.83 mW (clock network 4.95 mW) | sign-off, run 31 |
+| Idle power | at most 15% of full load | 11.5% | `make power-ratio`, run 31 |
+| Two receivers | at most 60% of full load | 57.3% | `make power-ratio`, run 31 |
+| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 31 |
+| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 31 |
+| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 57,739 synthesized, 66,807 placed and routed | sign-off, run 31 |
+| DRC and LVS | no marker | 0 markers, LVS clean | sign-off, run 31 |
+| Scan | full scan, eight chains | eight chains shift end to end | `make scan-shift`, run 31 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, SDC per mode | all built; ports through the views within 5 ps of flat timing | `make views-readback`, run 31 |
+
+## Release 1.1
+
+Release 1.1 is commit 989280e. It cuts the power at the workload from 29.38
+to 23.83 mW (19%) with the function bit-exact on the testbench of release
+1.0, which is held fixed, and adds the scan-mode timing models. Run 31 was
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+5d3caa5 with an empty build folder, and `runs/signoff.csv` is recorded from
+it. Run 32, the release run, is `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit 989280e with an empty build folder.
+
+Closed in this release:
+
+* Each receiver's history is a circular buffer that writes one entry per
+  sample in place of a shift register, and the history and the FFT's vector
+  registers have two levels of clock gates with write data masked to the
+  register that loads. The FFT's first stage sees operands only while a
+  vector completes. The two units fell from 7.66 to 2.86 mW
+  ([runs/power_recovery.rst](runs/power_recovery.rst)).
+* The repairs after placement and global route size cells down on paths
+  with slack to spare, and the clock trees are built without the
+  non-default rule, whose wires the estimates did not see (routed skew 0.295
+  to 0.195 ns).
+* The floorplan builds every netlist on the outline frozen at RTL freeze.
+* `make views` writes shift-mode timing models for both corners, and `make
+  views-readback` reads them back against flat shift timing
+  ([doc/integration.rst](doc/integration.rst)).
+* `make power-breakdown` sorts sign-off's power by class and unit.
+
+Open, with their figures:
+
+* Idle and two-receiver power meet their bars but rose as shares of the
+  lower full load, from 9.9% and 56.4% to 11.5% and 57.3%, because
+  the clock tree up to the gates, the register file and the ring do not
+  scale with the load.
+* `signoff/pending` lists the read-back of the views: on the stream outputs,
+  and in shift mode on `scan_out[0]` to `[6]`, the router's flat timing reads
+  up to about 0.17 ns less slack than sign-off's, against the read-back's
+  limit of 0.10 ns ([runs/views_readback.rst](runs/views_readback.rst)).
+* The mutant check catches 26 of 30, the bar. The draw on release 1.1's RTL
+  holds the request-gate mutant, which the project's bench catches with RTL
+  probes that sign-off's build of the bench leaves out; the bench is held
+  fixed in this release ([tests/README.rst](tests/README.rst)).
+* The operand isolation of the canceller, coupling and streamer was measured
+  (0.25 mW for 3.9% more cell area) and not taken, since the canceller's
+  part failed setup on the frozen outline.
+* Sign-off's RTL-to-netlist check rests 398 of 29,874 compare points on
+  20,000 random cycles rather than a proof, as in release 1.0 (401).
+* On the frozen outline the cells and macros start at 55.6% of the core
+  against the plan's 54%, and the block has 66,807 cells as routed against
+  the 32,000 planned.
 
 ## Release 1.0
 
-Release 1.0 is commit aff37e0: the RTL frozen at commit e0d5952, the clock
-plan for the macro strips, and the sign-off record of run 22. Run 22 was
+Release 1.0 is commit aff37e0 (tag `v1.0`): the RTL frozen at commit e0d5952, the clock
+plan for the macro strips, and the sign-off record of run 22. Main has moved
+on since, and its flow no longer builds this layout, so release 1.0 is
+rebuilt with `make signoff` from a clean checkout of commit aff37e0 into an
+empty build folder, as run 23 was. Its figures stay in
+[runs/release.rst](runs/release.rst). Run 22 was
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 65a8e32
 with an empty build folder. It built the layout, the GDS and the views,
 proved the placed and clock-plan netlists, and gave SIGNOFF PASS with 29
