@@ -170,6 +170,7 @@ Open, with their figures:
 | `make views` | the hand-off views, and `make views-readback` to read them back |
 | `make signoff` | the whole flow to GDS and views, equivalence, the whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
 | `make picture` | the README's picture and the clock routes of `runs/` |
+| `make power-breakdown` | sign-off's power at the workload by class and unit, from the folder of a whole sign-off run |
 
 CI calls `.ci/run`, which installs what it needs and runs `make ci`.
 
