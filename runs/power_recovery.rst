@@ -296,6 +296,45 @@ fell from 3.37 to 3.25 mW, 2.55 mW of it in the clock tree up to the gates,
 which runs at full rate whatever the load. Gating that tree when no sample
 is valid was not attempted in this release.
 
+Release run
+-----------
+
+Release 1.1 is commit 989280e. Run 32 was ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of it with an empty build
+folder. It built the same DEF as run 31, byte for byte, and its sign-off
+compared the record:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 571 s
+   PASS  mutants      2 of 2 items passed, 1359 s
+   PASS  drc          3 of 3 items passed, 1567 s
+   PASS  lvs          10 of 10 items passed, 1594 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tethys_demux: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``report.json`` holds ``"release": true``. The project's own checks then ran
+on the same build with the results of run 31:
+
+.. code-block:: text
+
+   scan-shift: PASS, 8 chains, 5872 shift cycles
+   reset-xcheck: PASS
+   clock-report: PASS
+   power-ratio: PASS, idle 11.5% (bar 15%), two_rx 57.3% (bar 60%)
+   floorplan check: all passed
+   views-readback slow: FAIL, 132 figures off
+   views-readback fast: PASS
+   views-readback shift slow: FAIL, 146 figures off
+   views-readback shift fast: PASS
+
+The read-back's misses are the row in ``signoff/pending``: up to 0.17 ns
+between the router's flat timing and sign-off's on the stream outputs and,
+in shift, on ``scan_out[0]`` to ``[6]``. The views agree with flat timing
+within 5 ps. The whole run took 43 minutes, DRC 26 of them. In run 31 DRC
+took 94 minutes while other jobs shared the machine.
+
 What was not done or checked
 ----------------------------
 

@@ -16,7 +16,8 @@ work tree's changes on top, and the changes that were kept went into the
 commits that follow it. Only their flow reports and sign-off's power, slack
 and clock checks were kept. Run 31 is ``make signoff`` with ``--record``
 from a clean checkout of commit 5d3caa5 with an empty build folder, and it
-gave the layout of run 30. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
+gave the layout of run 30. Run 32 is ``make signoff`` with ``--release``
+from a clean checkout of the release commit 989280e, with the same layout. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
 kept from run 13 on. Runs 12 and 22 give sign-off's count, and runs 13 to 21
@@ -78,6 +79,8 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.47/0 (s)               +0.69/0 (s)            +0.15 (s)
 31  12-21 5d3caa5 signoff   66,807 1,156,738 3,603,025 55.6% +0.36/0         +1.92/0   +0.65/0     +3.12/0    +0.15     42       0
                                                              +0.47/0 (s)               +0.69/0 (s)            +0.15 (s)
+32  12-21 989280e signoff   66,807 1,156,738 3,603,025 55.6% +0.36/0         +1.92/0   +0.65/0     +3.12/0    +0.15     42       0
+                                                             +0.47/0 (s)               +0.69/0 (s)            +0.15 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -99,6 +102,6 @@ Record                       Runs
                              estimates, scan order and reset tree
 ``views_readback.rst``       12: hand-off views read back, cut resistance
 ``release.rst``              22 and 23: release 1.0, the clean-checkout sign-offs
-``power_recovery.rst``       24 to 31: power at the workload for release 1.1,
+``power_recovery.rst``       24 to 32: power at the workload for release 1.1,
                              the circular history, FFT isolation and skew
 ============================ ==================================================
