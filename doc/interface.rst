@@ -141,13 +141,16 @@ What meets on one resource
   stream.
 * A read frame or a write frame that arrives while an access is pending is
   refused, and the master sends it again.
+* A write to SATURATION in the cycle in which a stage reports a clamp for a
+  flag that the write clears leaves that flag set. Flags whose data bits are
+  0 are never touched by the write.
 
 Resets
 ~~~~~~
 
 * ``rst_n`` alone: the datapath stops within three ``clk`` cycles,
   ``m_axis_tvalid`` falls, both banks are freed, the register file takes its
-  reset values and the counters clear. From the moment ``rst_n`` falls the
+  reset values, the counters and the saturation flags clear. From the moment ``rst_n`` falls the
   node refuses every frame for itself until the core is ready again, three
   ``clk`` cycles after ``rst_n`` rises plus two ``ring_clk`` cycles. The ring
   keeps forwarding frames for other nodes. An access that the core had
@@ -156,7 +159,7 @@ Resets
 * ``ring_rst_n`` alone: ``ring_out_frame`` and ``ring_out_data`` are 0 from
   the third ``ring_clk`` edge after ``ring_rst_n`` falls, because the reset is
   synchronized, and the datapath and the register file keep
-  running. After the release the node forwards and decodes nothing until
+  running. The saturation flags keep their values and go on collecting. After the release the node forwards and decodes nothing until
   ``ring_in_frame`` has been low for one byte, so a frame cut by the reset is
   neither forwarded nor performed. An access that the core had already started
   is performed once.
@@ -171,7 +174,7 @@ registers are ignored, except where a write clears a counter.
 =============== ===================== ===== ========== ================================================
 Address         Name                  Type  Reset      Content
 =============== ===================== ===== ========== ================================================
-0x0000          ID                    RO    0x54440001 block identifier
+0x0000          ID                    RO    0x54440002 block identifier, 0x54440001 before release 1.2
 0x0001          RX_ENABLE             RW    0          bits 3:0 receiver enables, applied at the next strobe
 0x0002          CHIRP_CONTROL         RW    1          bit 0 restart: the next strobe loads the start phases, then clears it
 0x0003          COUPLING_ENABLE       RW    0          bits 15:0 subtract the profile of channel 15 to 0
@@ -179,6 +182,7 @@ Address         Name                  Type  Reset      Content
 0x0005          CHIRP_COUNT           RC    0          strobes since reset, 16 bits, wraps; a write clears it
 0x0006          SHORT_COUNT           RC    0          short chirps, 16 bits, saturates; a write clears it
 0x0007          OVERRUN_COUNT         RC    0          chirps without a free bank, 16 bits, saturates; a write clears it
+0x0008          SATURATION            W1C   0          bit 4s + r: stage s clamped a sample of receiver r, sticky
 0x0100 + 8l + p COEFFICIENT           RW    0          bits 15:0 g_p[l], for l < TAPS
 0x0200 + 2ch    WEIGHT_A              RW    0          bits 15:0 A.i, 31:16 A.q of channel ch
 0x0201 + 2ch    WEIGHT_B              RW    0          bits 15:0 B.i, 31:16 B.q of channel ch
@@ -190,6 +194,22 @@ Address         Name                  Type  Reset      Content
 =============== ===================== ===== ========== ================================================
 
 Bank states in STATUS are 0 free, 1 writing, 2 full and 3 streaming. A counter
-that is written in the same cycle as it would count is cleared. The profile
+that is written in the same cycle as it would count is cleared.
+
+SATURATION came with release 1.2. Its 16 flags are set by the pipeline as
+the specification's saturation flags describe, with stage 0 the front end
+(polyphase bank, phase offsets, FFT and sign correction), 1 the canceller, 2
+the rotator and 3 the coupling subtraction. Bits 31 to 16 read 0. A write
+clears the flags whose data bits are 1 and leaves the others, and a read
+clears nothing. A flag whose clamp arrives in the same cycle as a write that
+clears it stays set, so a clamp is never lost to the write that meets it. A
+flag is set no later than the cycle in which the band sample that it
+concerns is written to its bank, so a read that starts after a chirp's
+records are full shows every saturation of that chirp.
+
+The flags are not kept per chirp. A ring access takes about nine ring
+cycles, by which time the next chirp's first samples can already have set
+flags, and a write of the value just read clears those too. A clamp near a
+chirp boundary can therefore be reported with either chirp. The profile
 registers are the coupling macros, whose contents survive a core reset and are
 unknown at power-up.

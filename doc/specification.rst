@@ -192,6 +192,40 @@ Channel ch subtracts its stored profile ``K_ch[m]``, a complex sample with
 The enable bits are 0 after reset, because the profile macros power up with
 unknown contents.
 
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+From release 1.2 the block keeps one sticky flag per receiver and stage in the
+SATURATION register (:doc:`interface`), so that gain control can lower the
+gain of a receiver that clipped, and later processing can mark the chirp's
+channels. Flag ``4*s + r`` is set when a ``sat()`` of stage s clamps its
+argument on a sample of receiver r, that is, when the argument lies outside
+the range and the result differs from it.
+
+===== ========================= ==================================================
+Stage Unit                      The sat() calls that count
+===== ========================= ==================================================
+0     front end                 polyphase sum and phase offset (I and Q), FFT
+                                rounding and sign correction of all eight bins
+1     canceller                 the rounded error of each kept band
+2     rotator                   the rotated sample of each kept band
+3     coupling subtraction      both parts, only for channels whose enable is set
+===== ========================= ==================================================
+
+For stages 1 to 3 a clamp on any of the receiver's four channels sets its
+flag. A channel with its coupling enable clear calls no ``sat()`` in stage 3
+and so never sets a stage 3 flag. Samples that are dropped at the input set
+nothing, while band samples of a chirp that takes no bank (an overrun) still
+pass every stage and can set flags.
+
+The flags follow the samples through the pipeline. Each stage registers a
+clamp bit beside its output, and the register file sets the flag one cycle
+after the stage's output register loads. A flag is therefore set no later
+than the cycle in which the band sample that it concerns is written to its
+bank. Once the record of a chirp is full, a read of SATURATION shows every
+saturation of that chirp. A flag stays set until a ring write clears it or
+``rst_n`` resets the core.
+
 Chirps and records
 ------------------
 
