@@ -1,7 +1,7 @@
 Release 1.0 (runs 22 and 23)
 ============================
 
-Release 1.0 is commit aff37e0 (tag ``v1.0``). It holds the RTL frozen at
+Release 1.0 is commit aff37e0. It holds the RTL frozen at
 commit e0d5952, the clock plan for the macro strips and the flow of commit
 65a8e32, and the sign-off record of run 22 with the one pending row below.
 

@@ -49,7 +49,7 @@ byte.
 
 ## Release 1.1
 
-Release 1.1 is commit 989280e (tag `v1.1`). It cuts the power at the workload from 29.38
+Release 1.1 is commit 989280e. It cuts the power at the workload from 29.38
 to 23.83 mW (19%) with the function bit-exact on the testbench of release
 1.0, which is held fixed, and adds the scan-mode timing models. Run 31 was
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
@@ -104,7 +104,7 @@ Open, with their figures:
 
 ## Release 1.0
 
-Release 1.0 is commit aff37e0 (tag `v1.0`): the RTL frozen at commit e0d5952, the clock
+Release 1.0 is commit aff37e0: the RTL frozen at commit e0d5952, the clock
 plan for the macro strips, and the sign-off record of run 22. Main has moved
 on since, and its flow no longer builds this layout, so release 1.0 is
 rebuilt with `make signoff` from a clean checkout of commit aff37e0 into an
