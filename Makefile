@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: cts route final gds picture views clock-routes-fails
 .DELETE_ON_ERROR:
 
-all: views
+all: views eco-views
 
 # Stage inputs
 # A stage's sum file changes only when the content of its inputs does, so a
@@ -286,12 +286,13 @@ include tests/bench.mk
 include tools/simulation.mk
 include scripts/checks.mk
 include tests/reading/reading.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 SIGNOFF = signoff run signoff/tethys_demux.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: test model-test signoff-function signoff-early ci signoff final-checks power-breakdown
+.PHONY: test model-test signoff-function signoff-early ci signoff signoff-base final-checks power-breakdown
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -305,8 +306,8 @@ signoff-function:
 signoff-early: $(BUILD)/place/3_detail.odb
 	$(SIGNOFF) --early $(BUILD)/place/3_detail.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Continuous integration
-ci: test signoff-function ci-flow check-floorplan-fails signoff-early
+# Continuous integration, with the function checks of release 1.2's ECO
+ci: test signoff-function eco-signoff-function ci-flow check-floorplan-fails signoff-early
 
 # The project's own checks on the routed layout
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final/tethys_demux.v CHECK_LAYOUT=$(BUILD)/final/tethys_demux.odb \
@@ -321,7 +322,11 @@ final-checks: final
 # refuses both in one run
 SIGNOFF_FLAGS ?=
 
-signoff: final gds views equivalence-placed equivalence-clock
+# Release 1.1 first, then the ECO of release 1.2 on its database
+signoff: signoff-base
+	$(MAKE) eco-signoff
+
+signoff-base: final gds views equivalence-placed equivalence-clock
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	$(MAKE) final-checks check-floorplan power-breakdown views-readback
 

@@ -10,6 +10,9 @@ CHECK_SPEF_FAST ?= $(CHECK_SPEF)
 CHECK_SDC ?= constraints/func.sdc
 CHECK_DIR ?= $(BUILD)/checks
 CHECK_JOBS ?= 2
+# Testbench of the power runs, and its case folder if not tests/cases/
+CHECK_BENCH_DIR ?= tests
+CHECK_CASE_DIR ?=
 
 # Bars
 SCAN_CLOCKS = clk clk clk clk clk clk clk ring_clk
@@ -100,16 +103,17 @@ reset-xcheck-fails: $(CHECK_NETLIST) | check-kit
 
 # Power ratios from the testbench's activity on the netlist
 $(CHECK_DIR)/power/obj/Vtethys_demux_power: $(CHECK_NETLIST) $(CHECK_DIR)/cells.v tests/power/tethys_demux_power.sv \
-		tests/tethys_demux_tb.sv $(wildcard tests/*.svh)
+		$(CHECK_BENCH_DIR)/tethys_demux_tb.sv $(wildcard $(CHECK_BENCH_DIR)/*.svh)
 	@mkdir -p $(CHECK_DIR)/power
-	$(CHECK_VERILATOR) --trace-vcd --trace-underscore -Itests --top-module tethys_demux_power \
+	$(CHECK_VERILATOR) --trace-vcd --trace-underscore -I$(CHECK_BENCH_DIR) --top-module tethys_demux_power \
+		$(if $(CHECK_CASE_DIR),'+define+CASE_DIR="$(CHECK_CASE_DIR)"') \
 		--Mdir $(CHECK_DIR)/power/obj -o Vtethys_demux_power \
 		$(CHECK_SRAM_MODELS) $(CHECK_DIR)/cells.v $(CHECK_CLOCK_GATE_MODEL) $(CHECK_NETLIST) \
-		tests/tethys_demux_tb.sv tests/power/tethys_demux_power.sv \
+		$(CHECK_BENCH_DIR)/tethys_demux_tb.sv tests/power/tethys_demux_power.sv \
 		> $(CHECK_DIR)/power/build.log 2>&1 || { tail -20 $(CHECK_DIR)/power/build.log; exit 1; }
 
 $(CHECK_DIR)/power/measured: $(CHECK_DIR)/power/obj/Vtethys_demux_power $(CHECK_LAYOUT) $(CHECK_SDC) \
-		scripts/power_ratio.py scripts/power_ratio.tcl $(wildcard tests/cases/*/*.hex) $(CHECK_SPEF)
+		scripts/power_ratio.py scripts/power_ratio.tcl $(wildcard $(CHECK_BENCH_DIR)/cases/*/*.hex) $(CHECK_SPEF)
 	@rm -f $@
 	$(PYTHON) scripts/power_ratio.py measure --simulation $< --router "$(ROUTER)" --script scripts/power_ratio.tcl \
 		--layout $(CHECK_LAYOUT) --spef "$(CHECK_SPEF)" --sdc $(CHECK_SDC) --scope tethys_demux_power/bench/dut \
