@@ -12,7 +12,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_SIGNOFF = signoff run signoff/tethys_demux_eco.toml
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-equivalence eco-signoff \
-	eco-signoff-function eco-checks eco-check-floorplan
+	eco-signoff-function eco-checks eco-final-checks eco-check-floorplan
 
 # Patched copy
 # Any hunk that does not apply exactly, without offset or fuzz, stops the
@@ -147,8 +147,11 @@ eco-check-floorplan: $(ECO)/final/tethys_demux.def
 		|| { grep FAIL $(ECO)/final/check_floorplan.log; tail -1 $(ECO)/final/check_floorplan.log; exit 1; }
 	@tail -1 $(ECO)/final/check_floorplan.log
 
-eco-checks: eco-final
-	$(MAKE) scan-shift reset-xcheck clock-report power-ratio power-breakdown views-readback $(ECO_CHECKS)
+eco-final-checks: eco-final
+	$(MAKE) scan-shift reset-xcheck clock-report power-ratio $(ECO_CHECKS)
+
+eco-checks: eco-final-checks eco-views
+	$(MAKE) power-breakdown views-readback $(ECO_CHECKS)
 	$(MAKE) eco-check-floorplan
 
 eco-signoff: eco-final eco-gds eco-views eco-equivalence

@@ -369,6 +369,15 @@ while {[gets $handle line] >= 0} {
 close $handle
 if {[llength $chains] != $scan_chains} { error "eco: [llength $chains] scan chains read, $scan_chains expected" }
 
+# Clock edges as timing sees them, since a falling-edge flop of the macro
+# wrappers may carry a rising-edge name
+foreach lib $slow_libs { read_liberty $lib }
+source flow/timing.tcl
+set falling [dict create]
+foreach register [all_registers -edge_triggered -fall_clock clk] {
+    dict set falling [[sta::sta_to_db_inst $register] getName] 1
+}
+
 set scan_enable_nets [dict create]
 foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
@@ -387,7 +396,7 @@ foreach inst $new_registers {
         for {set index 1} {$index < [llength $members]} {incr index} {
             set member [lindex $members $index]
             set previous [lindex $members [expr {$index - 1}]]
-            if {![regexp {\$_[A-Z]*DFF[A-Z]*_P} $member] || ![regexp {\$_[A-Z]*DFF[A-Z]*_P} $previous]} continue
+            if {[dict exists $falling $member] || [dict exists $falling $previous]} continue
             set gap [distance [center [$block findInst $member]] $point]
             if {$best_gap eq "" || $gap < $best_gap} {
                 set best_gap $gap
