@@ -61,6 +61,18 @@ reason = "in test mode the reset pins bypass their synchronizers, and the tester
 [frozen]
 start = "build/final/tethys_demux.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "rebuffer13352", "rebuffer4248", "u_ring._302_", "u_ring._303_", "u_ring._320_", "u_ring._321_",
+    "u_ring._322_", "u_ring._323_", "u_ring._324_", "u_ring._325_", "u_ring._349_", "u_ring._350_",
+    "u_ring._351_", "u_ring._352_", "u_ring._353_", "u_ring._354_", "u_ring._355_", "u_ring._356_",
+    "u_ring._357_", "u_ring._358_", "u_ring._359_", "u_ring._360_", "u_ring._361_", "u_ring._362_",
+    "u_ring._363_", "u_ring._364_", "u_ring._365_", "u_ring._366_", "u_ring._367_", "u_ring._368_",
+    "u_ring._369_", "u_ring._370_", "u_ring._371_", "u_ring._372_",
+    "u_regs.saturation*", "u_regs.read_change*", "u_polyphase.sum_clamp*", "u_polyphase.phase_clamp*",
+    "u_polyphase.b_clamp*", "u_fft.second_clamp*", "u_fft.v_clamp*", "u_canceller.c_clamp*",
+    "u_rotator.r_clamp*", "u_coupling.p_clamp*",
+]
+reason = "the gates named first are the ring's read-buffer selects of bits 15 to 0 and two repair inverters before them, which the ECO's new cones replace and leave without a load; the registers are release 1.2's flags, their read register and the stages' clamp bits, the only new sinks of the clock tree"
 
 # Targets of release 1.2
 [[goal]]
