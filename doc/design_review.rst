@@ -112,3 +112,67 @@ of a receiver or line gate stood beside the copies of its entry gates, and
 the plan's netlist was proven equal to the placed one register by register.
 The scan shift simulation passed through both gate levels. Not covered:
 capture-mode test coverage through the two gate levels, and glitch power.
+
+Saturation flags of release 1.2
+-------------------------------
+
+The SATURATION register and the plan of its ECO on release 1.1's routed
+database were read before the patch was written, by a reviewer with no part
+in them, with the requirements, the plan, the change and release 1.1's
+layout in hand. The reviewer traced the cases through the RTL of release
+1.1, checked the clamp conditions of the FFT's folded rounding against the
+model over 600,000 cases, and measured room, clock leaves and slack in the
+routed database. E1 to E6 are the faults found, and the rows after them the
+cases that were worked through without one.
+
+========= ========= ================================================= ================================================= ==========================================
+Case      Severity  Failing case                                      Fix                                               Covered by
+========= ========= ================================================= ================================================= ==========================================
+E1        serious   The plan joins each new flop to its nearest clock The ECO script joins a flop only to a leaf with   ECO layout log (leaf and distance of
+                    leaf. 355 of 2,055 leaves already drive 8 sinks,  fewer than 8 sinks, and places the flop beside a  each new flop); sign-off's
+                    the fanout limit: the polyphase clamp flop's      register of that leaf. It stops if no leaf of     ``electrical`` and ``clocks``
+                    nearest leaf would take 9, and all 16 flags       the flop's gate group has room.
+                    would join one north leaf and give it 17.
+E2        moderate  Every free site of the routed database holds a    Fill goes only under and beside each new cell     sign-off's ``frozen`` on the ECO
+                    fill cell (1.34 mm²), so with every start cell    (12 um each side, one row up and down), the gaps  layout; ``runs/eco_saturation.rst``
+                    locked no new cell can be placed. Removing all    are filled again after routing, and all other
+                    fill would count against the frozen placement.    fill stays as it was.
+E3        moderate  The bench, its cases and the model still expect   The patch updates the model (flags, clear, reset,  all twelve runs of the patched bench;
+                    ID 0x54440001, the ring case writes 0x0008 as an  ID), the bench's ID, and the generator: the       ``make eco-signoff-function``
+                    unmapped address, and the reset-value reads stop  unmapped probe moves to 0x0009 and 0x0008 joins
+                    at 0x0007.                                        the reset reads.
+E4        minor     "No saturation is lost" read as a promise per     The interface says that the flags are not kept    :doc:`interface` (SATURATION)
+                    chirp: a clear written about 160 cycles after a   per chirp and that a clamp near a chirp boundary
+                    read erases the next chirp's early flags.         can be reported with either chirp.
+E5        minor     The coupling flag is set one cycle before the     The patched bench reads SATURATION as soon as     ``idle`` (read right after the bank
+                    macro write, but a bench read lands 70 or more    the stream offers the bank's first word, about    fills); open: a flag late by up to
+                    cycles later, so a clamp bit late by about 20     36 cycles after it. A flag late by 60 cycles      about 40 cycles still passes
+                    cycles would pass.                                fails that run, one late by 20 still passes. No
+                                                                      RTL assertion was added.
+E6        minor     Nearest-chain stitching would put all 16 flags    The closest places are taken first, with no core  ECO layout log; ``build/eco/scan_chains
+                    on two chains and unbalance them.                 chain longer than an equal share: seven chains    .txt``; scan shift simulation of the
+                                                                      of 1,329.                                         ECO netlist
+E7        none      A clear and an event on the same flag in one      (no fault) The event wins; other flags are set    ``idle`` (clear during a stream of
+                    cycle, and on different flags.                    or cleared on their own.                          clamps); the same-cycle race is not
+                                                                                                                        observable from the ports
+E8        none      Each reset alone in mid-traffic and an access in  (no fault) Events are gated by stage valids that  ``idle`` (both resets in the saturation
+                    the first cycle after it ends.                    ``rst_n`` clears; ``ring_rst_n`` leaves the       series); ``core_reset``, ``ring_reset``
+                                                                      flags.
+E9        none      A read right after a chirp's records fill.        (no fault) Coupling output and clamp load at      ``idle`` (read right after the bank
+                                                                      edge T, the flag and the bank's full state at     fills)
+                                                                      T+1, the macro write at T+2.
+E10       none      RTL clamp conditions against the model's sat()    (no fault) The FFT's folded even and odd bins     model tests (``SaturationTest``);
+                    calls, stage by stage.                            clamp exactly where the model's rounding or sign  ``saturation`` and ``idle``
+                                                                      correction does. The even bins' I clamp of the
+                                                                      sign correction cannot be reached.
+E11       minor     Flag paths from the west strip and the south band The review found no fault by estimate (paths      ECO timing at the slow corner
+                    to the register file within one period.           across the middle strip have 2.99 ns of slack,    (``runs/eco_saturation.rst``)
+                                                                      the FFT clamp cone 0.3 to 0.5 ns). Routed, the
+                                                                      copied odd-bin cones of the FFT clamp missed by
+                                                                      0.32 ns, and repair on the new cells alone
+                                                                      closed them.
+========= ========= ================================================= ================================================= ==========================================
+
+The review did not have the ECO netlist, so its crossings, equivalence and
+slack cases rest on release 1.1's paths. They were checked afterwards on the
+ECO's layout (``runs/eco_saturation.rst``).
