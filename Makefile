@@ -322,13 +322,19 @@ final-checks: final
 # refuses both in one run
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 first, then the ECO of release 1.2 on its database
-signoff: signoff-base
-	$(MAKE) eco-signoff
+# Release 1.1 first, then the ECO of release 1.2 on its database. Each runs
+# all its checks even where one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
 
 signoff-base: final gds views equivalence-placed equivalence-clock
-	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
-	$(MAKE) final-checks check-floorplan power-breakdown views-readback
+	@status=0; \
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k final-checks check-floorplan power-breakdown views-readback || status=1; \
+	exit $$status
 
 # Sign-off's workload power by class and unit, from the folder of a whole run
 BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff/full

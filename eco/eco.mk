@@ -150,13 +150,14 @@ eco-check-floorplan: $(ECO)/final/tethys_demux.def
 eco-final-checks: eco-final
 	$(MAKE) scan-shift reset-xcheck clock-report power-ratio $(ECO_CHECKS)
 
-eco-checks: eco-final-checks eco-views
-	$(MAKE) power-breakdown views-readback $(ECO_CHECKS)
-	$(MAKE) eco-check-floorplan
+eco-checks: eco-final eco-views
+	$(MAKE) -k scan-shift reset-xcheck clock-report power-ratio power-breakdown views-readback $(ECO_CHECKS)
 
 eco-signoff: eco-final eco-gds eco-views eco-equivalence
-	$(ECO_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
-	$(MAKE) eco-checks
+	@status=0; \
+	$(ECO_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
+	$(MAKE) -k eco-checks eco-check-floorplan || status=1; \
+	exit $$status
 
 # Function checks of the ECO for every landing
 eco-signoff-function: $(ECO)/design.json
