@@ -150,6 +150,12 @@ ring flops lie by the north pins.
 ``build/place/scan_chains.txt`` lists every chain in shift order, from
 ``scan_in`` to ``scan_out``.
 
+Release 1.2's ECO adds 40 scan flops to the core chains without moving any
+other. Each goes just ahead of a rising-edge flop whose predecessor is a
+rising-edge flop too, the closest such places first, and no core chain grows
+past an equal share, so all seven hold 1,329 flops. ``build/eco/scan_chains.txt``
+lists the ECO's chains.
+
 ``scan_en`` and the core reset reach thousands of pins. Placement buffered
 them for fanout alone, as deep chains of small buffers, which left the reset
 0.37 ns of recovery slack in shift mode. The stitching step replaces each with

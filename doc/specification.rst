@@ -465,6 +465,10 @@ the FFT's masked operands add about 6,000 cells for the power that they save
 (``runs/power_recovery.rst``): 57,739 synthesized cells, 1.05 mm² with scan
 flops, about 67,000 cells as routed, and 55.6% starting utilization.
 
+Release 1.2 adds the saturation flags as an ECO on release 1.1's routed
+layout: 40 registers and about 270 gates, with about 100 repair buffers, on
+the same outline (``runs/eco_saturation.rst``).
+
 Throughput
 ----------
 
