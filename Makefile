@@ -195,17 +195,18 @@ $(BUILD)/final/tethys_demux.gds: $(BUILD)/final/tethys_demux.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $< $@ > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
 	@tail -1 $(BUILD)/final/gds.log
 
-# Picture of the placed units for the README, from the final DEF
+# Picture of the placed units for the README, from the final DEF of release
+# 1.2's ECO, which is the delivered layout
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 picture: doc/layout.png runs/clock_routes.png
 
-doc/layout.png: $(BUILD)/final/tethys_demux.def flow/picture.py
-	$(PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/layout.ppm --png $@
+doc/layout.png: $(BUILD)/eco/final/tethys_demux.def flow/picture.py
+	$(PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/eco/final/layout.ppm --png $@
 
-runs/clock_routes.png: $(BUILD)/final/tethys_demux.def flow/picture.py
-	$(PYTHON) flow/picture.py --clocks --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/clocks.ppm --png $@
+runs/clock_routes.png: $(BUILD)/eco/final/tethys_demux.def flow/picture.py
+	$(PYTHON) flow/picture.py --clocks --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/eco/final/clocks.ppm --png $@
 
 # Hand-off views: GDS, LEF and netlist, SPEF for each corner, Liberty for
 # each mode and corner, SDC for each mode
