@@ -42,12 +42,49 @@ The history register ``entries_q`` no longer exists in release 1.1. The top's
 port budgets take the arrivals of run 31 in the pattern shown under Timing
 models below.
 
+Release 1.2
+-----------
+
+Release 1.2 is the delivered block. It adds the SATURATION register as an
+ECO on release 1.1's routed layout (``runs/eco_saturation.rst``), so the
+outline, the pins and their order, the supplies and the grid are release
+1.1's, and the top needs no change beyond the new views. Its views are
+written by ``make eco-views`` under ``build/eco/views/`` from the ECO's final
+layout in ``build/eco/final/``, with the same scripts and in the same way as
+release 1.1's, and ``make views-readback`` reads them back with the ECO's
+folders (``make eco-checks``).
+
+The figures that the top reads changed as follows, from the ECO's record
+run 36 (release run 37 has the same layout):
+
+=============================== ================================== ===========================================
+Figure                          Run 31 (release 1.1)               Run 36 (release 1.2)
+=============================== ================================== ===========================================
+Reference register, clk slow    ``g_record[3].u_macro.rdata[35]``  ``u_regs.g_weight[5].value[0]``
+Its arrival, early and late     1.798, 1.987 ns                    1.801, 1.990 ns
+Reference register, clk fast    ``g_profile[0].u_macro.rdata[20]`` ``u_history.g_line[1].g_entry[1].value[7]``
+Its arrival, early and late     0.766, 0.847 ns                    0.767, 0.847 ns
+Reference, ring_clk slow        ``u_ring.read_buffer[23]``         ``u_ring.read_buffer[25]``
+Its arrival, early and late     0.771, 0.853 ns                    0.779, 0.861 ns
+Reference, ring_clk fast        ``u_ring.ring_wdata[15]``          ``u_ring.read_buffer[21]``
+Its arrival, early and late     0.367, 0.406 ns                    0.370, 0.409 ns
+Port registers from the mean    46 ps slow, 33 ps fast             48 ps slow, 33 ps fast
+Views against flat timing       within 5 ps, shift models too      within 5 ps, shift models too
+Static IR drop inside the block 0.053% VDD, 0.049% VSS             0.053% VDD, 0.049% VSS
+Power at the workload           23.83 mW                           23.91 mW
+Scan chains, ``clk``            1,323 to 1,324 flops               1,329 flops each
+=============================== ================================== ===========================================
+
+The new register adds no port, and software tells release 1.2 from
+earlier ones by the ID, 0x54440002 (:doc:`interface`).
+
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/`` from the
-routed layout in ``build/final/``. The same command makes them again from
-any later layout.
+``make views`` writes release 1.1's hand-off views under ``build/views/``
+from its routed layout in ``build/final/``, and ``make eco-views`` writes
+release 1.2's under ``build/eco/views/``, which are the ones to hand off.
+The files are the same for both.
 
 =============================== ======================================================================
 File                            Content and use
