@@ -466,8 +466,9 @@ the FFT's masked operands add about 6,000 cells for the power that they save
 flops, about 67,000 cells as routed, and 55.6% starting utilization.
 
 Release 1.2 adds the saturation flags as an ECO on release 1.1's routed
-layout: 40 registers and about 270 gates, with about 100 repair buffers, on
-the same outline (``runs/eco_saturation.rst``).
+layout: 40 registers, 248 copied gates and 23 inverters, with 72 repair
+buffers, 383 cells added and 34 removed on the same outline (run 36,
+``runs/eco_saturation.rst``).
 
 Throughput
 ----------
