@@ -17,7 +17,18 @@ commits that follow it. Only their flow reports and sign-off's power, slack
 and clock checks were kept. Run 31 is ``make signoff`` with ``--record``
 from a clean checkout of commit 5d3caa5 with an empty build folder, and it
 gave the layout of run 30. Run 32 is ``make signoff`` with ``--release``
-from a clean checkout of the release commit 989280e, with the same layout. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
+from a clean checkout of the release commit 989280e, with the same layout.
+Runs 33 to 37 are release 1.2's ECO on run 32's layout: run 33 on the work
+tree of commit 8a17774, run 34 the layout of commit dc4cab5, run 35 the
+record run from clean checkouts of commit 8f3056c with empty build folders,
+release 1.1 by ``make signoff-base`` (which gave run 32's layout and
+figures) and the ECO by ``make eco-signoff``, which was stopped in DRC when
+the machine was shut down, run 36 the ECO's half again by ``make
+eco-signoff`` with ``--record`` from a clean checkout of commit b50850c with
+an empty build folder, and run 37 ``make signoff`` with ``--release`` from a
+clean checkout of the release commit 63df4d4 with an empty build folder.
+Runs 34 to 37 gave the same ECO layout. The ECO's rows count the overflow of
+its incremental global route. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
 kept from run 13 on. Runs 12 and 22 give sign-off's count, and runs 13 to 21
@@ -81,6 +92,13 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.47/0 (s)               +0.69/0 (s)            +0.15 (s)
 32  12-21 989280e signoff   66,807 1,156,738 3,603,025 55.6% +0.36/0         +1.92/0   +0.65/0     +3.12/0    +0.15     42       0
                                                              +0.47/0 (s)               +0.69/0 (s)            +0.15 (s)
+33  12-21 8a17774 signoff   67,180 n/a       3,603,025 55.6% +0.36/0         +1.92/0   +0.55/0     +3.11/0    +0.15     4        0
+34  12-21 dc4cab5 extracted 67,156 n/a       3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
+35  12-21 8f3056c signoff   67,156 n/a       3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
+36  12-21 b50850c signoff   67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
+                                                             +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
+37  12-21 63df4d4 signoff   67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
+                                                             +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -104,4 +122,6 @@ Record                       Runs
 ``release.rst``              22 and 23: release 1.0, the clean-checkout sign-offs
 ``power_recovery.rst``       24 to 32: power at the workload for release 1.1,
                              the circular history, FFT isolation and skew
+``eco_saturation.rst``       33 to 37: release 1.2's saturation flags as an
+                             ECO on release 1.1's routed database
 ============================ ==================================================

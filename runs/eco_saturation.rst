@@ -1,0 +1,303 @@
+Release 1.2: saturation flags as an ECO (runs 33 to 37)
+=======================================================
+
+Release 1.2 adds the SATURATION register (:doc:`../doc/interface`) as a
+functional ECO on release 1.1's routed database. The sources of release 1.1
+stay as they are, and ``make`` still builds its layout byte for byte. The
+change is one patch, ``eco/saturation.patch``, which ``make`` applies to a
+copy of ``rtl/``, ``model/``, ``tests/``, ``constraints/`` and
+``design.json`` under ``build/eco/src``, and the test cases are generated
+again in that copy. The ECO's scripts in ``eco/`` then take the patched
+netlist's new and changed registers into release 1.1's final database.
+
+What the patch changes
+----------------------
+
+Each stage registers a clamp bit beside its output register, in the same
+``always`` block and behind the same clock gate, so the bit travels with its
+sample and needs no valid of its own. The polyphase bank carries the sum's
+clamp through its phase stage to ``b_clamp``, the FFT carries its even bins'
+clamp to ``v_clamp``, and the canceller, rotator and coupling have
+``c_clamp``, ``r_clamp`` and ``p_clamp``. The top decodes them with the
+stage's valid and receiver into 16 events, and the register file sets its
+flags one cycle after the stage's output register loads, which is one cycle
+ahead of the macro write for the coupling stage and further ahead for the
+others.
+
+Two parts of the RTL were written for the ECO and not only for the function.
+
+* The flags and the new identifier are read through a register of their own,
+  ``u_regs.read_change``, which loads with ``ring_rdata`` behind the same
+  clock gate and is XORed into the ring's read data. The first version
+  changed the read multiplexer in place. Its new cones shared almost nothing
+  with release 1.1's gates, so 16 bits of ``ring_rdata`` took 959 copied
+  gates, and with the clamps 1,530 new cells in all, above the goal of 1,500.
+  With the separate register the ring's read buffer is the changed register,
+  and the whole ECO copies 248 gates.
+* An even FFT bin clamps only where -s = 2**18, which needs both operands of
+  a plain sum at -2**17, so its clamp compares the operands. Repeating the
+  20-bit sums took 387 copied gates, because a clamp that random patterns
+  rarely hit cannot be matched to a net of the layout.
+
+How the ECO is made
+-------------------
+
+``eco/cones.py`` finds the registers that the patch adds (40) or changes (the
+16 low bits of ``u_ring.read_buffer``) by comparing both netlists register
+by register on 4,096 random patterns, half of them leaning towards 0 or 1 so
+that address decodes are hit too, and on a second independent set. It walks
+each one's input cone back through the patched netlist and stops at a
+register, a port, a macro, or a net whose words equal those of a net of the
+layout on both sets, or their complement through a new inverter. Where the
+cone's support has at most 20 inputs, the match is also compared over every
+input pattern. Every other gate is copied. Equal words are not a proof, and
+the eqcheck steps that follow are.
+
+``eco/edit.tcl`` works on release 1.1's final database in one session of
+incremental global routing. It creates the cells and nets of the edit list,
+reconnects the changed registers and sweeps the gates left without a load
+(the 32 read-buffer selects and two repair inverters before them). Each new
+register goes beside a register of its own unit on the same clock whose
+leaf has room under the fanout limit of 8, and joins that leaf, and new gates
+settle between their ends in rounds of averaging. Fill is removed only under
+and beside each new cell, detailed placement runs with every other cell
+locked, and a pin that may take any of several equal nets (a buffer tree)
+joins the nearest with room. The new registers are scan flops, stitched
+ahead of a rising-edge flop whose predecessor is rising-edge too, closest
+places first, with no core chain above an equal share. The nets whose pins
+changed lose their wires and are routed again.
+
+``eco/route.tcl`` routes them in detail, checks antennas and fills the gaps.
+``eco/repair.tcl`` runs the routed repair of the base flow with every start
+cell locked and dont_touch, so only new cells are resized and new buffers go
+into the fill. Release 1.1's ``flow/final.tcl``, ``flow/report_timing.tcl``,
+``flow/gds.py`` and ``flow/views.tcl`` then write the final layout, its
+timing, its GDS and its views under ``build/eco``. ``make eco-equivalence``
+proves the patched RTL equal to its synthesis, and that netlist equal to the
+routed ECO netlist register by register with the test pins low.
+
+Rounds
+------
+
+Run 33 was the first layout of the ECO, on the work tree of commit 8a17774,
+with the ECO's sign-off stopped in DRC once its metal deck had passed. Run 34
+is the layout of commit dc4cab5, whose scan stitching asks timing for the
+clock edges. Runs 35 and 36 are the record run (below), and both gave run
+34's ECO layout. Slacks are the flow's own reports on the extracted routes,
+worst setup and hold in ns, and (s) marks sign-off's.
+
+======================== ============ ============ ============ ============
+Figure                   Run 32       Run 33       Run 34       Run 36
+======================== ============ ============ ============ ============
+Cells, no fill or macros 66,807       67,180       67,156       67,156
+New cells of the edit    n/a          311          311          311
+Gates swept              n/a          34           34           34
+Fill removed             n/a          2,825        2,825        2,825
+Fill placed again        n/a          2,566        2,566        2,566
+Nets routed again        n/a          676          673          673
+Repair buffers           n/a          96           72           72
+Cells resized            n/a          2            3            3
+func slow setup          +0.357       +0.361       +0.387       +0.387
+shift slow setup         +0.647       +0.553       +0.554       +0.554
+func fast setup          +1.923       +1.924       +1.924       +1.924
+hold, worst of all       +0.148       +0.148       +0.148       +0.148
+Router DRC, antennas     0, 0         0, 0         0, 0         0, 0
+Scan shift simulation    pass         8 faults     pass         pass
+func slow setup (s)      +0.466       n/a          n/a          +0.479
+shift slow setup (s)     +0.690       n/a          n/a          +0.604
+hold (s)                 +0.146       n/a          n/a          +0.147
+Workload power (s)       23.83 mW     n/a          n/a          23.91 mW
+cells_added (s)          n/a          n/a          n/a          383
+cells_removed (s)        n/a          n/a          n/a          34
+cells_resized (s)        n/a          n/a          n/a          0
+nets_rerouted (s)        n/a          n/a          n/a          1,060
+======================== ============ ============ ============ ============
+
+Sign-off counts the 311 new cells and the 72 repair buffers as added, and
+the 34 swept gates as removed. Its ``cells_resized`` compares cells of the
+start, none of which repair may touch, while the flow's three resized cells
+are new ones. Its ``nets_rerouted`` counts every net whose wires differ from
+the start's, 1,060, against the 673 nets whose wires the edit destroyed:
+the others are nets that the detailed router moved aside, the repair
+buffers' nets and the fill's supply connections. The workload power rose
+by 0.08 mW, the new flags' registers, their clock leaves and the copied
+cones. The shift-mode setup fell from +0.690 to +0.604 ns, on the ring read
+path from ``u_ring.ring_address[12]`` to ``u_regs.ring_rdata[24]``, whose
+registers the ECO did not change; which new load or rerouted net slowed it
+was not traced.
+
+The record run
+--------------
+
+Run 35 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 8f3056c with an empty build folder, split in two to save time:
+release 1.1 by ``make signoff-base`` and the ECO by ``make eco-signoff``,
+each in a checkout of its own. Release 1.1's half gave SIGNOFF PASS with 29
+checks and the figures of runs 31 and 32, so ``runs/signoff.csv`` kept
+release 1.1's rows, and its own checks gave run 32's results. The ECO's
+half passed every check up to LVS and was stopped in DRC when the machine
+was shut down, so it recorded nothing. Its ECO DEF was byte for byte run
+34's.
+
+Run 36 repeated the ECO's half: ``make eco-signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit b50850c, whose sources are those of 8f3056c
+(the commits between change documents, pictures and the picture rules),
+with an empty build folder on a link to ``/var/cache``. It built release
+1.1's layout, the patched copy, the ECO's layout, GDS and views, and proved
+both netlists, in about 5 minutes, and the sign-off took 55 minutes, most
+of them in DRC with the extra rules; with the own checks the run took 68. It recorded the ECO's rows of
+``runs/signoff.csv`` (commit 63df4d4):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 466 s
+           note: placement: frozen.except allows 34 changes
+           note: clock_tree: frozen.except allows 40 changes
+   PASS  power        4 of 4 items passed, 470 s
+   PASS  mutants      2 of 2 items passed, 675 s
+   PASS  lvs          10 of 10 items passed, 1018 s
+   PASS  drc          3 of 3 items passed, 3286 s
+   PASS  goals        4 of 4 items passed, 0 s
+           note: cells_removed = 34, with no bound
+           note: cells_resized = 0, with no bound
+           note: nets_rerouted = 1060, with no bound
+   figures: ... synth_cells=58189 cell_area_um2=1.1625e+06 wire_length_um=4.5603e+06
+            power_mw=23.914 period_ns=8.333 setup_slack_ns=0.47948 hold_slack_ns=0.14706 ...
+   SIGNOFF PASS tethys_demux-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The goals item reads ``cells_added`` 383 (at most 1500) and ``power_mw``
+23.914 (at most 25). The mutant check caught 26 of 30, the bar, and its
+survivors were the three lost resets of release 1.1 and the FFT's odd-bin
+clamp (below). The project's own checks on the ECO's layout
+(``make eco-checks``, ``make eco-check-floorplan``):
+
+.. code-block:: text
+
+   scan-shift: PASS, 8 chains, 5892 shift cycles
+   reset-xcheck: PASS
+   clock-report: PASS
+   power-ratio: PASS, idle 11.7% (bar 15%), two_rx 57.4% (bar 60%)
+   views-readback slow: FAIL, 107 figures off
+   views-readback fast: PASS
+   views-readback shift slow: FAIL, 121 figures off
+   views-readback shift fast: PASS
+   floorplan check: all passed
+
+The scan chains are seven of 1,329 flops on ``clk``, each six or five longer
+than release 1.1's, and the ring chain of 102. Routed skew on ``clk`` is
+0.200 ns at the slow corner and 0.104 ns at the fast one, and the port
+registers lie within 48 ps of their clock's mean (33 ps fast). The
+read-back misses are those of release 1.1 (``signoff/pending``, row
+``views-readback-eco``): the router's flat timing reads up to 0.173 ns less
+slack than sign-off's on the stream outputs and on ``scan_out[0]`` to
+``[6]``, and the views agree with flat timing within 5 ps on every figure.
+The release 1.1 DEF of run 36 has the SHA-256 ``12877e21...``, and the ECO
+DEF ``7f04877e...``; runs 31 and 32 kept no checksum, and run 35 compared
+its ECO DEF with run 34's byte for byte.
+
+The release run
+---------------
+
+Run 37 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+the release commit 63df4d4 with an empty build folder. It built release 1.1's layout and the ECO's from nothing and ran
+both sign-offs with the release bars and the project's own checks, in 56
+minutes. The release bars leave DRC's extra rules out at this size, which
+run 36 ran on the same ECO layout. Both layouts have run 36's SHA-256, and
+both sign-offs compared their figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tethys_demux: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   ...
+   PASS  frozen       7 of 7 items passed, 472 s
+   PASS  mutants      2 of 2 items passed, 808 s
+           note: survivor 1 (all): .../tethys_canceller.v:239: u_canceller.operand_valid is never reset
+           note: survivor 2 (all): .../tethys_record_writer.v:97: u_record_writer.current_bank is never reset
+           note: survivor 17 (all): .../tethys_fft.v:118: u_fft.valid_first is never reset
+   PASS  drc          3 of 3 items passed, 1010 s
+   PASS  lvs          10 of 10 items passed, 1024 s
+   PASS  goals        4 of 4 items passed, 0 s
+           note: cells_removed = 34, with no bound
+           note: cells_resized = 0, with no bound
+           note: nets_rerouted = 1060, with no bound
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tethys_demux-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1's half gave run 32's figures (23.83 mW, setup +0.466 ns func
+and +0.690 ns shift, hold +0.146 ns, mutants 26 of 30) and its own checks
+run 32's results. The ECO's half gave run 36's figures, and its mutant
+check caught 27 of 30 (90%, bar 85%) and 20 of 20 in control logic, with
+the -2**16 chirps of commit fa533d3. The own checks on the ECO gave run
+36's results: scan shift through eight chains in 5,892 cycles, the
+four-state reset check, clock arrivals (skew 0.200 ns slow and 0.104 ns
+fast, port registers within 48 ps), idle 11.7% and two receivers 57.4%, the
+floorplan check, and the views read-back with the misses of
+``signoff/pending`` (107 figures in func and 121 in shift at the slow
+corner). ``make signoff`` therefore exited with 2. The clock slew at the
+typical corner rose from 74 ps in release 1.1 to 115 ps, at a new flag
+register's clock pin, against the limit of 150 ps.
+
+What failed on the way
+----------------------
+
+* The first matches came from one set of patterns. The layout's
+  ``read_change[0]`` then differed from the synthesis (eqcheck: "data
+  differs"): its identifier decode had been matched to one of two nets of the
+  register file that agreed on all 4,096 patterns and differ only for one
+  address. The second set of patterns and the exhaustive comparison of small
+  supports were added after this, and both proofs pass since.
+* Proving the routed netlist against the RTL directly ended without a
+  verdict, because the clock plan's copies of clock gates have no partner in
+  the RTL. The proof goes through the ECO's synthesis in two steps instead,
+  as release 1.1's does through the placed netlist.
+* Before the repair the copied odd-bin cones of ``u_fft.v_clamp`` missed setup
+  by 0.32 ns at the slow corner (a first placement, before run 33). A repair
+  with the start cells free resized 672 cells across the block. Held, it
+  closed the path with new buffers and two resized new cells.
+* The scan shift simulation of run 33 failed on chains 0 to 3: a falling-edge
+  flop followed a rising-edge one, and the walking one came out one to three
+  cycles early. The stitch had told the edges apart by the register names,
+  and the macro wrappers' falling-edge flops carry rising-edge names. It
+  asks timing since (run 34).
+* The sign-off of run 33 caught 25 of 30 mutants, one below the bar. Two
+  survivors were the FFT's clamp, which no case showed alone, and the patch
+  gained two chirps in which the FFT alone clamps (``tests/README.rst`` of
+  the patched copy).
+* Run 36's mutant check still held a survivor in the new logic: bit 17 of
+  the FFT's plain negated odd-bin sum inverted at one of its four call
+  sites, which changes the clamp only where half that sum is exactly
+  -2**16 or -2**17. Commit fa533d3 adds two chirps to the patch that bring
+  the band 1 tone's negated odd bins to exactly -2**16, in range, on all
+  four sites, and hand-made copies of the mutant at each site all fail the
+  idle run. ``make eco-signoff-function`` on that commit caught 27 of 30,
+  and CI passed on it in 915 s. The layout does not depend on the bench, so
+  the record of run 36 stands; the release run's mutant check is on the
+  new chirps.
+
+The build's own checks of the patch were seen to fail on bad input: a copy of
+the patch with one hunk header three lines off stops ``make eco-source``
+("applies only with offsets"), and one with a changed context line stops it
+too ("does not apply"). ``eco/cones.py`` stops on a netlist whose macro input
+was rewired ("sinks other than registers changed"), and
+``eco/repair.tcl`` stops when the repair hook is missing.
+
+What was not done or checked
+----------------------------
+
+* The record run was made in two halves, and release 1.1's half (run 35)
+  on commit 8f3056c, not on run 36's b50850c; the sources are the same.
+* The odd-bin clamps are shown alone only for bin 1 I of receiver 0 (both
+  signs), and the -2**16 chirps show bins 1 Q, 3 Q and 7 I only in range.
+  The even bins and the subtracting odd sites clamp only in the full-scale
+  chirp of the saturation run, with every other stage.
+* The visibility bound has no RTL assertion: a flag late by up to about 40
+  cycles would still pass the read that follows a full bank.
+* A clear and a clamp in the same cycle cannot be seen from the ports; the
+  RTL gives the clamp priority, and the interface says so.
+* The three lost-reset survivors of release 1.1 stay.
+* The views read-back misses as in release 1.1 (``signoff/pending``).
+* ``eco/eco.mk``'s view rules repeat the shape of the Makefile's, and
+  ``eco/repair.tcl`` opens its session with the same seven lines as the
+  flow's repair scripts, since ``flow/`` stays as release 1.1 has it.
+

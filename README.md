@@ -10,20 +10,141 @@ profile and streams 128-sample records of the sixteen virtual channels on a
 2400.96 by 1500.66 um with six 512x64 SRAMs, configured over an 8-bit
 register ring.
 
-![Placed cells by unit, SRAMs and pins of release 1.1](doc/layout.png)
+![Placed cells by unit, SRAMs and pins of release 1.2](doc/layout.png)
 
-The picture shows the placed cells of release 1.1 (run 31) by unit, the six SRAMs in
+The picture shows the placed cells of release 1.2 (the ECO layout of runs 34 to 37) by unit, the six SRAMs in
 three strips, and the pins as black marks: samples on the west edge, the
 stream on the east edge, clocks, resets and ring on the north edge west of
 the SRAMs, and the scan pins on the south edge (`make picture`).
 
 ## Targets and results
 
-The figures are from run 32 ([runs/power_recovery.rst](runs/power_recovery.rst)),
-the release run of release 1.1: `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit 989280e, whose sign-off gave SIGNOFF PASS with 30
-checks passed under the release bars. Its layout is that of run 31, to the
-byte.
+The figures are those of release 1.2 from run 37, the release run: `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
+commit 63df4d4 with an empty build folder. It gave SIGNOFF PASS for release
+1.1 (30 checks) and for the ECO of release 1.2 (31 checks, record
+included), and the project's own checks passed on both but the read-back
+of the views, listed below, so `make signoff` exited non-zero
+([runs/eco_saturation.rst](runs/eco_saturation.rst)). A figure marked run 36
+comes from the record run of the ECO, on the same layout.
+
+| Target | Specification | Measured | From |
+|---|---|---|---|
+| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.479 ns (func), +0.604 ns (shift) | sign-off, run 37 |
+| Hold | at the slow and fast corners | +0.147 ns worst (fast) | sign-off, run 37 |
+| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 37 |
+| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 37 |
+| Port registers from their clock's mean | within 300 ps | 48 ps (slow), 33 ps (fast) | `make eco-checks`, run 37 |
+| Clock skew at the registers | about 0.2 ns after routing | 0.200 ns (slow), 0.104 ns (fast) | `make eco-checks`, run 37 |
+| Frozen start | release 1.1's ports, pins, pin order, outline, placement and clock tree | unchanged but the 34 replaced gates and the 40 new clock sinks | sign-off `frozen`, run 37 |
+| ECO size | at most 1,500 cells added | 383 added, 34 removed, 0 resized, 1,060 nets rerouted | sign-off goals, run 37 |
+| Outline | 1.6 wide by 1 high, frozen at 3,603,025 um² | 2400.96 by 1500.66 um | sign-off, run 37 |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 37 |
+| Static IR drop | within 3% per rail | 0.05% (VDD), 0.05% (VSS) | sign-off, run 37 |
+| Power at the workload | at most 25.0 mW, release 1.1's target | 23.91 mW (release 1.1: 23.83 mW) | sign-off, run 37 |
+| Idle power | at most 15% of full load | 11.7% | `make eco-checks`, run 37 |
+| Two receivers | at most 60% of full load | 57.4% | `make eco-checks`, run 37 |
+| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 37 |
+| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 37 |
+| Saturation flags | each stage of each receiver alone, clears, resets, reads after a full bank | the patched bench passes on the RTL and on the routed netlist | sign-off bench and gatesim, run 37 |
+| Mutants | at least 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | sign-off, run 37 |
+| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 67,156 placed and routed | sign-off, run 37 |
+| DRC and LVS | no marker | 0 markers, LVS clean (DRC's extra rules: 0 markers in run 36) | sign-off, runs 37 and 36 |
+| Scan | full scan, eight chains | eight chains shift end to end, the 40 new flops in seven of them | `make eco-checks`, run 37 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, SDC per mode | all built; ports through the views within 5 ps of flat timing; flat timing against sign-off misses by up to 0.17 ns (pending) | `make eco-checks`, run 37 |
+
+## Release 1.2
+
+Release 1.2 adds the SATURATION register at 0x0008, one sticky flag per
+receiver and stage that tells gain control which receiver clipped and in
+which stage ([doc/interface.rst](doc/interface.rst)), and the identifier
+reads 0x54440002. It is made as a functional ECO on release 1.1's routed
+database. `make` still builds release 1.1's layout byte for byte from the
+unchanged sources, applies `eco/saturation.patch` to a copy of the RTL,
+model and testbench under `build/eco/src`, and synthesizes that copy. The
+scripts in `eco/` then take the cones of the new and changed registers into
+release 1.1's final database, place the new cells with every start cell
+locked, stitch and clock the new flops, route only the changed nets and
+repair only the new cells ([runs/eco_saturation.rst](runs/eco_saturation.rst)).
+The ECO has its own sign-off configuration, `signoff/tethys_demux_eco.toml`,
+with the same locked limits, a `[frozen]` table whose start is release 1.1's
+final layout, and release 1.2's goals.
+
+Release 1.2 is commit 63df4d4. `runs/signoff.csv` is recorded from runs 35
+and 36, `make signoff SIGNOFF_FLAGS=--record` from clean checkouts with
+empty build folders, made in two halves: release 1.1 by `make
+signoff-base` on commit 8f3056c (run 35, SIGNOFF PASS with 29 checks and
+the figures of runs 31 and 32), and the ECO by `make eco-signoff` on commit
+b50850c (run 36, SIGNOFF PASS with 30 checks), since run 35's ECO half was
+stopped in DRC when its machine was shut down. Run 37, the release run, is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+63df4d4 with an empty build folder, both configurations in one command.
+The patch of the release commit has the two -2**16 chirps that run 36's
+bench did not have (commit fa533d3); they change no layout. Release 1.2 is
+rebuilt from a clean checkout of commit 63df4d4 with `make signoff`, as
+run 37 was, into an empty build folder; both layouts came out with the same
+SHA-256 in runs 36 and 37.
+
+Closed in this release:
+
+* The specification and the interface give the register, the outcome where a
+  clear and a clamp meet, and the visibility bound, and the model computes
+  the flags. The patched testbench saturates each stage of each receiver
+  alone, the FFT alone, clears during a stream of clamps, resets each domain
+  alone in mid-traffic and reads the register right after a chirp's bank
+  fills ([doc/design_review.rst](doc/design_review.rst), E1 to E11).
+* The ECO adds 383 cells (311 of the edit and 72 repair buffers), removes
+  the 34 gates that its cones replace, resizes no start cell and reroutes
+  1,060 nets, with no start cell moved and the clock tree changed only by
+  the 40 new sinks (`[frozen]`). The workload power is 23.91 mW against the
+  goal of 25.0, and every target of release 1.1 still holds on its layout.
+* The patch's bench catches 27 of the 30 drawn mutants of the patched RTL,
+  with two chirps added for an odd-bin clamp mutant that survived the first
+  draw ([runs/eco_saturation.rst](runs/eco_saturation.rst)).
+* CI applies the patch and runs the ECO's function checks beside release
+  1.1's.
+* The README names each release by its commit, since the repository holds
+  no tags.
+
+Open, with their figures:
+
+* `signoff/pending` lists the read-back of the ECO's views as it does
+  release 1.1's: on the stream outputs and on `scan_out[0]` to `[6]` the
+  router's flat timing reads up to 0.17 ns less slack than sign-off's,
+  against the limit of 0.10 ns (107 figures in func and 121 in shift at the
+  slow corner), and the views agree with flat timing within 5 ps.
+* The visibility bound has no RTL assertion: a flag late by up to about 40
+  cycles would still pass the read after a full bank. A clear and a clamp
+  in the same cycle cannot be seen from the ports.
+* The odd-bin clamps of the FFT are shown alone only on bin 1 I; the even
+  bins and the subtracting odd sites clamp only together with every other
+  stage, in the saturation run's full-scale chirp.
+* Three mutants survive, the lost resets of release 1.1.
+* The record run was made in two halves on two commits with the same
+  sources, and the shift-mode setup slack fell from +0.690 to +0.604 ns on
+  a ring read path whose registers the ECO did not change, for a cause that
+  was not traced.
+
+## Release 1.1
+
+Release 1.1 is commit 989280e. It cuts the power at the workload from 29.38
+to 23.83 mW (19%) with the function bit-exact on the testbench of release
+1.0, which is held fixed, and adds the scan-mode timing models. Run 31 was
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+5d3caa5 with an empty build folder, and `runs/signoff.csv` is recorded from
+it. Run 32, the release run, was `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout of commit 989280e with an empty build folder: the same
+layout, SIGNOFF PASS with 30 checks passed under the release bars, record
+included, and the same results of the project's own checks. These all pass
+but the read-back of the views, whose listed miss stands in
+`signoff/pending`.
+
+Release 1.1 is rebuilt from a clean checkout of commit 989280e with `make
+signoff`, as run 32 was, into an empty build folder. Main keeps release
+1.1's sources as they are, so `make final` on main builds the same layout,
+the start of release 1.2's ECO, and `make signoff-base` signs it off.
+
+Its figures, from run 32:
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -46,20 +167,6 @@ byte.
 | DRC and LVS | no marker | 0 markers, LVS clean | sign-off, run 32 |
 | Scan | full scan, eight chains | eight chains shift end to end | `make scan-shift`, run 32 |
 | Hand-off views | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, SDC per mode | all built; ports through the views within 5 ps of flat timing | `make views-readback`, run 32 |
-
-## Release 1.1
-
-Release 1.1 is commit 989280e. It cuts the power at the workload from 29.38
-to 23.83 mW (19%) with the function bit-exact on the testbench of release
-1.0, which is held fixed, and adds the scan-mode timing models. Run 31 was
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-5d3caa5 with an empty build folder, and `runs/signoff.csv` is recorded from
-it. Run 32, the release run, was `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout of commit 989280e with an empty build folder: the same
-layout, SIGNOFF PASS with 30 checks passed under the release bars, record
-included, and the same results of the project's own checks. These all pass
-but the read-back of the views, whose listed miss stands in
-`signoff/pending`.
 
 Closed in this release:
 
@@ -171,11 +278,14 @@ Open, with their figures:
 | Command | What it does |
 |---|---|
 | `make test` | model tests, generated-case check and the twelve testbench runs |
-| `make ci` | what CI runs: `make test`, the sign-off's function groups, the flow through placement with its checks and equivalence, and the early sign-off |
+| `make ci` | what CI runs: `make test`, the sign-off's function groups of both configurations, the flow through placement with its checks and equivalence, and the early sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through timing repair, and the final layout with its timing and clock reports |
 | `make views` | the hand-off views, and `make views-readback` to read them back |
-| `make signoff` | the whole flow to GDS and views, equivalence, the whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
-| `make picture` | the README's picture and the clock routes of `runs/` |
+| `make signoff` | release 1.1's flow to GDS and views, its equivalence, sign-off and own checks, then the same for release 1.2's ECO; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
+| `make signoff-base`, `make eco-signoff` | each half of `make signoff` alone |
+| `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-final` | release 1.2's patched copy, its synthesis, the ECO's layout stages on release 1.1's database, and its final layout with timing |
+| `make eco-views`, `make eco-equivalence`, `make eco-checks` | release 1.2's hand-off views, the proofs of its netlists, and the project's own checks on its layout |
+| `make picture` | the README's picture and the clock routes of `runs/`, from release 1.2's layout |
 | `make power-breakdown` | sign-off's power at the workload by class and unit, from the folder of a whole sign-off run |
 
 CI calls `.ci/run`, which installs what it needs and runs `make ci`.
