@@ -51,7 +51,7 @@ register, a port, a macro, or a net whose words equal those of a net of the
 layout on both sets, or their complement through a new inverter. Where the
 cone's support has at most 20 inputs, the match is also compared over every
 input pattern. Every other gate is copied. Equal words are not a proof, and
-the eqcheck steps that follow are.
+the equivalence proofs that follow are.
 
 ``eco/edit.tcl`` works on release 1.1's final database in one session of
 incremental global routing. It creates the cells and nets of the edit list,
@@ -242,8 +242,8 @@ What failed on the way
 ----------------------
 
 * The first matches came from one set of patterns. The layout's
-  ``read_change[0]`` then differed from the synthesis (eqcheck: "data
-  differs"): its identifier decode had been matched to one of two nets of the
+  ``read_change[0]`` then differed from the synthesis, and the proof of the
+  routed netlist failed on it: its identifier decode had been matched to one of two nets of the
   register file that agreed on all 4,096 patterns and differ only for one
   address. The second set of patterns and the exhaustive comparison of small
   supports were added after this, and both proofs pass since.
