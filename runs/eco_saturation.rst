@@ -3,7 +3,8 @@ Release 1.2: saturation flags as an ECO (runs 33 to 37)
 
 Release 1.2 adds the SATURATION register (:doc:`../doc/interface`) as a
 functional ECO on release 1.1's routed database. The sources of release 1.1
-stay as they are, and ``make`` still builds its layout byte for byte. The
+stay as they are, and ``make`` still builds its layout: runs 35 and 37 gave
+run 32's figures, and runs 36 and 37 the same DEF byte for byte. The
 change is one patch, ``eco/saturation.patch``, which ``make`` applies to a
 copy of ``rtl/``, ``model/``, ``tests/``, ``constraints/`` and
 ``design.json`` under ``build/eco/src``, and the test cases are generated

@@ -59,8 +59,9 @@ Release 1.2 adds the SATURATION register at 0x0008, one sticky flag per
 receiver and stage that tells gain control which receiver clipped and in
 which stage ([doc/interface.rst](doc/interface.rst)), and the identifier
 reads 0x54440002. It is made as a functional ECO on release 1.1's routed
-database. `make` still builds release 1.1's layout byte for byte from the
-unchanged sources, applies `eco/saturation.patch` to a copy of the RTL,
+database. `make` still builds release 1.1's layout from the unchanged
+sources (runs 35 and 37 gave run 32's figures, and runs 36 and 37 the same
+DEF byte for byte), applies `eco/saturation.patch` to a copy of the RTL,
 model and testbench under `build/eco/src`, and synthesizes that copy. The
 scripts in `eco/` then take the cones of the new and changed registers into
 release 1.1's final database, place the new cells with every start cell
