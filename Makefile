@@ -212,8 +212,10 @@ runs/clock_routes.png: $(BUILD)/eco/final/tethys_demux.def flow/picture.py
 # each mode and corner, SDC for each mode
 VIEW_DIR := $(BUILD)/views
 VIEWS := $(addprefix $(VIEW_DIR)/tethys_demux,.gds .lef .v _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib \
+	_slow_budgets.sdc _fast_budgets.sdc _shift_slow_budgets.sdc _shift_fast_budgets.sdc \
 	_slow.spef _fast.spef _func.sdc _shift.sdc)
-VIEW_INPUTS := $(BUILD)/final/tethys_demux.odb flow/config.tcl flow/config_route.tcl flow/parasitics.tcl flow/views.tcl
+VIEW_INPUTS := $(BUILD)/final/tethys_demux.odb flow/config.tcl flow/config_route.tcl flow/parasitics.tcl flow/views.tcl \
+	flow/budgets.tcl
 
 views: $(VIEWS)
 
@@ -229,15 +231,17 @@ endef
 
 # Each corner's parasitics and model come from a session of its own, because
 # with both corners loaded the fast model takes the slow clock-to-output times.
-$(VIEW_DIR)/tethys_demux_slow.lib $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_DIR)/tethys_demux.lef $(VIEW_DIR)/tethys_demux.v &: \
-		$(VIEW_INPUTS) constraints/func.sdc
+$(VIEW_DIR)/tethys_demux_slow.lib $(VIEW_DIR)/tethys_demux_slow_budgets.sdc $(VIEW_DIR)/tethys_demux_slow.spef \
+		$(VIEW_DIR)/tethys_demux.lef $(VIEW_DIR)/tethys_demux.v &: $(VIEW_INPUTS) constraints/func.sdc
 	$(call view,VIEW_CORNER=slow,slow)
 
-$(VIEW_DIR)/tethys_demux_fast.lib $(VIEW_DIR)/tethys_demux_fast.spef &: $(VIEW_INPUTS) constraints/func.sdc
+$(VIEW_DIR)/tethys_demux_fast.lib $(VIEW_DIR)/tethys_demux_fast_budgets.sdc $(VIEW_DIR)/tethys_demux_fast.spef &: \
+		$(VIEW_INPUTS) constraints/func.sdc
 	$(call view,VIEW_CORNER=fast,fast)
 
 # Shift models, one corner a session as well
-$(VIEW_DIR)/tethys_demux_shift_%.lib: $(VIEW_DIR)/tethys_demux_%.spef $(VIEW_INPUTS) constraints/shift.sdc
+$(VIEW_DIR)/tethys_demux_shift_%.lib $(VIEW_DIR)/tethys_demux_shift_%_budgets.sdc: $(VIEW_DIR)/tethys_demux_%.spef \
+		$(VIEW_INPUTS) constraints/shift.sdc
 	$(call view,VIEW_CORNER=$* VIEW_MODE=shift,shift_$*)
 
 $(VIEW_DIR)/tethys_demux_%.sdc: $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_INPUTS) constraints/%.sdc

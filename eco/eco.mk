@@ -99,8 +99,10 @@ $(ECO)/final/tethys_demux.gds: $(ECO)/final/tethys_demux.def flow/gds.py
 # Hand-off views of release 1.2, built as release 1.1's are
 ECO_VIEW_DIR := $(ECO)/views
 ECO_VIEWS := $(addprefix $(ECO_VIEW_DIR)/tethys_demux,.gds .lef .v _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib \
+	_slow_budgets.sdc _fast_budgets.sdc _shift_slow_budgets.sdc _shift_fast_budgets.sdc \
 	_slow.spef _fast.spef _func.sdc _shift.sdc)
-ECO_VIEW_INPUTS := $(ECO)/final/tethys_demux.odb flow/config.tcl flow/config_route.tcl flow/parasitics.tcl flow/views.tcl
+ECO_VIEW_INPUTS := $(ECO)/final/tethys_demux.odb flow/config.tcl flow/config_route.tcl flow/parasitics.tcl flow/views.tcl \
+	flow/budgets.tcl
 
 define eco_view
 	@mkdir -p $(ECO_VIEW_DIR)
@@ -114,14 +116,16 @@ $(ECO_VIEW_DIR)/tethys_demux.gds: $(ECO)/final/tethys_demux.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_VIEW_DIR)/tethys_demux_slow.lib $(ECO_VIEW_DIR)/tethys_demux_slow.spef $(ECO_VIEW_DIR)/tethys_demux.lef \
-		$(ECO_VIEW_DIR)/tethys_demux.v &: $(ECO_VIEW_INPUTS) constraints/func.sdc
+$(ECO_VIEW_DIR)/tethys_demux_slow.lib $(ECO_VIEW_DIR)/tethys_demux_slow_budgets.sdc $(ECO_VIEW_DIR)/tethys_demux_slow.spef \
+		$(ECO_VIEW_DIR)/tethys_demux.lef $(ECO_VIEW_DIR)/tethys_demux.v &: $(ECO_VIEW_INPUTS) constraints/func.sdc
 	$(call eco_view,VIEW_CORNER=slow,slow)
 
-$(ECO_VIEW_DIR)/tethys_demux_fast.lib $(ECO_VIEW_DIR)/tethys_demux_fast.spef &: $(ECO_VIEW_INPUTS) constraints/func.sdc
+$(ECO_VIEW_DIR)/tethys_demux_fast.lib $(ECO_VIEW_DIR)/tethys_demux_fast_budgets.sdc $(ECO_VIEW_DIR)/tethys_demux_fast.spef &: \
+		$(ECO_VIEW_INPUTS) constraints/func.sdc
 	$(call eco_view,VIEW_CORNER=fast,fast)
 
-$(ECO_VIEW_DIR)/tethys_demux_shift_%.lib: $(ECO_VIEW_DIR)/tethys_demux_%.spef $(ECO_VIEW_INPUTS) constraints/shift.sdc
+$(ECO_VIEW_DIR)/tethys_demux_shift_%.lib $(ECO_VIEW_DIR)/tethys_demux_shift_%_budgets.sdc: $(ECO_VIEW_DIR)/tethys_demux_%.spef \
+		$(ECO_VIEW_INPUTS) constraints/shift.sdc
 	$(call eco_view,VIEW_CORNER=$* VIEW_MODE=shift,shift_$*)
 
 $(ECO_VIEW_DIR)/tethys_demux_%.sdc: $(ECO_VIEW_DIR)/tethys_demux_slow.spef $(ECO_VIEW_INPUTS) constraints/%.sdc

@@ -45,12 +45,34 @@ close $copy
 
 # The parasitics come before the constraints, which take the mean clock
 # arrival from them, and again after, since set_load changes the port nets.
+source flow/budgets.tcl
+hold_port_delays 1
 set ::clock_tree_built 1
 read_spef $spef
 read_sdc $sdc
 read_spef $spef
+release_port_delays
 
 write_timing_model -library_name $model $out_dir/$model.lib
+
+# Port budgets at the block's pins
+# The reference register's arrivals are taken behind the constraints' own
+# input drivers, as in the block's timing, and added to each delay.
+foreach line [lsearch -all -inline -regexp $lines {^\s*set_driving_cell}] { eval $line }
+set budgets [open $out_dir/${model}_budgets.sdc w]
+puts $budgets "# Port budgets of tethys_demux at the $corner corner, $mode mode"
+puts $budgets "# Each delay counts from the clock edge at the block's clock pin, driven as the"
+puts $budgets "# constraints drive it. Written by flow/views.tcl from constraints/$mode.sdc."
+dict for {clock pin} [held_reference_pins] {
+    puts $budgets [format "# %s reference register %s, early %.4f ns, late %.4f ns" \
+        $clock [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+foreach budget [counted_port_delays] {
+    lassign $budget direction side clock delay ports
+    set names [join [lmap port $ports { get_full_name $port }]]
+    puts $budgets [format "set_%s_delay -clock %s -%s %.4f \[get_ports {%s}\]" $direction $clock $side $delay $names]
+}
+close $budgets
 
 if {$mode eq "func" && $corner eq "slow"} {
     write_abstract_lef $out_dir/tethys_demux.lef

@@ -36,7 +36,8 @@ CHECK_VERILATOR = $(VERILATOR) --binary --timing -j $(CHECK_JOBS) -Wno-fatal -Wn
 	--timescale 1ns/1ps --x-initial unique --x-assign unique +define+FUNCTIONAL
 
 .PHONY: scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails power-ratio power-ratio-fails \
-	clock-report clock-report-fails check-kit views-readback views-readback-fails views-readback-shift-fails
+	clock-report clock-report-fails check-kit views-readback views-readback-fails views-readback-shift-fails \
+	views-readback-signoff-fails views-paths
 
 check-kit:
 	@test -n "$(PDK_ROOT)" || { echo "checks: PDK_ROOT is not set"; exit 1; }
@@ -162,8 +163,8 @@ READBACK_VIEWS ?= $(BUILD)/views
 READBACK_LAYOUT ?= $(BUILD)/final/tethys_demux.odb
 READBACK_SIGNOFF ?= $(BUILD)/signoff/full
 READBACK_TOLERANCE_NS = 0.025
-# Sign-off's timer credits up to 80 ps more clock path on some stream outputs
-# than the router does.
+# Flat timing reads the views' extraction and sign-off its own, which put the
+# ring inputs up to 45 ps apart.
 READBACK_SIGNOFF_TOLERANCE_NS = 0.10
 READBACK_SIGNOFF_ARRIVAL_PCT = 3
 
@@ -178,15 +179,18 @@ define readback
 		$(ROUTER) scripts/view_timing.tcl > $(4)/$(1)_$(if $(6),$(6)_)$(2).log 2>&1
 endef
 
-READBACK_VIEW_FILES = $(addprefix $(READBACK_VIEWS)/tethys_demux,.v .lef _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib)
+READBACK_VIEW_FILES = $(addprefix $(READBACK_VIEWS)/tethys_demux,.v .lef _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib \
+	_slow_budgets.sdc _fast_budgets.sdc _shift_slow_budgets.sdc _shift_fast_budgets.sdc)
 
 # Flat timing of the same ports, and sign-off's figures of the same paths
 $(READBACK_DIR)/flat_%.tsv: $(READBACK_LAYOUT) $(READBACK_VIEWS)/tethys_demux_%.spef constraints/func.sdc scripts/view_timing.tcl \
+		flow/budgets.tcl \
 		$(wildcard $(READBACK_SIGNOFF)/report.json)
 	@mkdir -p $(@D)
 	$(call readback,flat,$*,,$(@D),$(READBACK_SIGNOFF)) || { tail -20 $(@D)/flat_$*.log; exit 1; }
 
 $(READBACK_DIR)/flat_shift_%.tsv: $(READBACK_LAYOUT) $(READBACK_VIEWS)/tethys_demux_%.spef constraints/shift.sdc scripts/view_timing.tcl \
+		flow/budgets.tcl \
 		$(wildcard $(READBACK_SIGNOFF)/report.json)
 	@mkdir -p $(@D)
 	$(call readback,flat,$*,,$(@D),$(READBACK_SIGNOFF),shift) || { tail -20 $(@D)/flat_shift_$*.log; exit 1; }
@@ -248,3 +252,43 @@ views-readback-shift-fails: $(READBACK_DIR)/flat_shift_slow.tsv $(READBACK_VIEW_
 		|| { tail -5 $(READBACK_BAD_SHIFT)/top_shift_slow.log; \
 		echo "views-readback-shift-fails: the check failed, but not on the altered arcs alone"; exit 1; }
 	@cat $(READBACK_BAD_SHIFT)/readback_shift_slow.rpt
+
+# The check must fail where the views read more than 25 ps above sign-off:
+# sign-off's figures of the stream outputs lowered by 50 ps, which keeps them
+# within 0.10 ns of flat timing, so that only this comparison can fail.
+READBACK_LOW_SIGNOFF = $(READBACK_DIR)/low_signoff
+
+views-readback-signoff-fails: $(READBACK_DIR)/flat_slow.tsv $(READBACK_VIEW_FILES)
+	@mkdir -p $(READBACK_LOW_SIGNOFF)
+	awk -F '\t' -v OFS='\t' '$$1 == "signoff" && $$2 ~ /^m_axis_tdata/ { $$4 = sprintf("%.6f", $$4 - 0.05) } { print }' \
+		$(READBACK_DIR)/flat_slow.tsv > $(READBACK_LOW_SIGNOFF)/flat_slow.tsv
+	@if $(call readback,top,slow,$(READBACK_VIEWS)/tethys_demux_slow.lib,$(READBACK_LOW_SIGNOFF),); then \
+		cat $(READBACK_LOW_SIGNOFF)/readback_slow.rpt; echo "views-readback-signoff-fails: the lowered sign-off figures passed"; exit 1; fi
+	@if grep "^FAIL" $(READBACK_LOW_SIGNOFF)/readback_slow.rpt | grep -v -q "^FAIL m_axis_tdata\[[0-9]*\] m[axin]* views .* sign-off "; then \
+		grep "^FAIL" $(READBACK_LOW_SIGNOFF)/readback_slow.rpt | head; \
+		echo "views-readback-signoff-fails: the check failed, but not on the stream's figures against sign-off alone"; exit 1; fi
+	@grep -c "^FAIL" $(READBACK_LOW_SIGNOFF)/readback_slow.rpt | sed 's/^/FAIL lines: /'
+	@grep "^FAIL" $(READBACK_LOW_SIGNOFF)/readback_slow.rpt | head -3
+	@tail -1 $(READBACK_LOW_SIGNOFF)/readback_slow.rpt
+
+# Paths of the worst stream output and of scan_out[0] at the slow corner,
+# through the views, in flat timing and in sign-off's timer on its own
+# extraction, for the record
+READBACK_PATH_DIR = $(READBACK_DIR)/paths
+PATHS_DEF ?= $(basename $(READBACK_LAYOUT)).def
+
+# One mode: $(call port_paths,MODE,MODEL,PORTS)
+define port_paths
+	READBACK_PATHS='$(3)' $(call readback,flat,slow,,$(READBACK_PATH_DIR),$(READBACK_SIGNOFF),$(1))
+	READBACK_PATHS='$(3)' $(call readback,top,slow,$(2),$(READBACK_PATH_DIR),,$(1)) || true
+	PATHS_CORNER=slow PATHS_MODE=$(1) PATHS_DEF=$(PATHS_DEF) PATHS_SIGNOFF=$(READBACK_SIGNOFF) PATHS_PORTS='$(3)' \
+		PATHS_REPORT=$(READBACK_PATH_DIR)/paths_signoff_$(1)_slow.rpt \
+		openroad -threads $(TOOL_THREADS) -no_splash -exit scripts/signoff_paths.tcl > $(READBACK_PATH_DIR)/signoff_$(1).log 2>&1
+endef
+
+views-paths: $(READBACK_DIR)/flat_slow.tsv $(READBACK_VIEW_FILES)
+	@mkdir -p $(READBACK_PATH_DIR)
+	$(eval worst := $(shell awk -F '\t' '$$1 == "port" && $$2 ~ /^m_axis_t(data|valid|last)/ && $$3 == "max" && ($$4 < least || least == "") { least = $$4; name = $$2 } END { print name }' $(READBACK_DIR)/flat_slow.tsv))
+	$(call port_paths,func,$(READBACK_VIEWS)/tethys_demux_slow.lib,$(worst))
+	$(call port_paths,shift,$(READBACK_VIEWS)/tethys_demux_shift_slow.lib,scan_out[0])
+	@grep -h "slack\|^Endpoint" $(READBACK_PATH_DIR)/paths_*.rpt

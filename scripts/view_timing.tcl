@@ -1,6 +1,7 @@
 # Port timing through the hand-off views against the block's flat timing, one mode and corner a session
 
 source flow/config_route.tcl
+source flow/budgets.tcl
 set stage $::env(READBACK_STAGE)
 set corner $::env(READBACK_CORNER)
 set mode $::env(READBACK_MODE)
@@ -57,6 +58,21 @@ proc port_slacks {interfaces {missing error}} {
 
 proc pin_named {name} { get_pins [string map {[ \\[ ] \\]} $name] }
 
+# Full paths of the ports in READBACK_PATHS, setup and hold, for the record
+proc report_port_paths {file} {
+    if {![info exists ::env(READBACK_PATHS)] || $::env(READBACK_PATHS) eq ""} return
+    set report [open $file w]
+    foreach name $::env(READBACK_PATHS) {
+        set port [get_ports $name]
+        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach delay {max min} {
+            with_output_to_variable text [list report_checks $side $port -path_delay $delay -format full_clock_expanded -digits 3]
+            puts $report $text
+        }
+    }
+    close $report
+}
+
 # Flat timing: routed netlist, view parasitics and the block's constraints
 if {$stage eq "flat"} {
     read_db $::env(READBACK_LAYOUT)
@@ -101,35 +117,25 @@ if {$stage eq "flat"} {
             puts "FAIL sign-off's table for $corner names no reference register for each clock"
             exit 1
         }
-
-        # The router and sign-off may each find another register nearest the
-        # mean clock arrival. The budgets here count from sign-off's, so that
-        # both time the same constraints.
-        foreach command {set_input_delay set_output_delay} {
-            rename $command signoff_$command
-            proc $command {args} [string map [list COMMAND signoff_$command] {
-                set at [lsearch -exact $args -reference_pin]
-                if {$at >= 0} {
-                    set clock [lindex $args [lsearch -exact $args -clock]+1]
-                    set args [lreplace $args $at+1 $at+1 [pin_named [lindex [dict get $::signoff_references $clock] 0]]]
-                }
-                COMMAND {*}$args
-            }]
-        }
     }
 
+    # Port budgets count from the reference register's clock arrival, stated
+    # as a number. The router and sign-off may each find another register
+    # nearest the mean clock arrival, and the budgets here count from
+    # sign-off's, so that both time the same constraints.
+    set references {}
+    dict for {clock fields} $signoff_references { dict set references $clock [pin_named [lindex $fields 0]] }
+    hold_port_delays 0 $references
     read_sdc constraints/$mode.sdc
     read_spef $spef
+    release_port_delays
+    foreach budget [counted_port_delays] {
+        lassign $budget direction side clock delay ports
+        set_${direction}_delay -clock $clock -$side $delay $ports
+    }
 
-    # The budgets count from the reference register, at its early and late
-    # clock arrival.
     set table [open $figures w]
-    foreach clock {clk ring_clk} {
-        if {[dict exists $signoff_references $clock]} {
-            set pin [pin_named [lindex [dict get $signoff_references $clock] 0]]
-        } else {
-            set pin [lindex [at_mean_arrival $clock] 3]
-        }
+    dict for {clock pin} [held_reference_pins] {
         puts $table [join [list reference $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_full_name $pin]] \t]
         if {[dict exists $signoff_references $clock]} {
             puts $table [join [list signoff_reference $clock [lindex [dict get $signoff_references $clock] 1]] \t]
@@ -154,6 +160,7 @@ if {$stage eq "flat"} {
         }
     }
     close $table
+    report_port_paths $out_dir/paths_flat_$tag.rpt
     exit
 }
 
@@ -203,40 +210,31 @@ close $flat
 
 # Budgets at the top's ports
 # The top's tree clocks the block's neighbours when the block's own registers
-# see the clock, so every port delay of the block's constraints counts from
-# its reference register. Flat timing takes that register's late arrival for
-# input arrivals and output holds, and its early one for output setup and
-# input holds, so the top adds the same to each delay.
-foreach command {set_input_delay set_output_delay} { rename $command block_$command }
-proc shifted_delay {direction args} {
-    set clock [lindex $args [lsearch -exact $args -clock]+1]
-    set at 0
-    foreach word $args {
-        if {[string is double -strict $word] && [lindex $args $at-1] ni {-clock -reference_pin}} break
-        incr at
-    }
-    set sides [lmap side {max min} { expr {"-$side" in $args ? $side : [continue]} }]
-    if {![llength $sides]} { set sides {max min} }
-    foreach side $sides {
-        lassign [dict get $::reference $clock] early late
-        set offset [dict get [dict create input,max $late input,min $early output,max -$early output,min -$late] $direction,$side]
-        set delay [expr {[lindex $args $at] + $offset}]
-        block_set_${direction}_delay {*}[lreplace $args $at $at $delay] -$side
-    }
+# see the clock, so every port delay counts from the reference register's
+# clock arrival. The views state that arrival in each port delay, and those
+# delays take the place of the constraints' own.
+foreach command {set_input_delay set_output_delay} {
+    rename $command block_$command
+    proc $command {args} {}
 }
-proc set_input_delay {args} { shifted_delay input {*}$args }
-proc set_output_delay {args} { shifted_delay output {*}$args }
 
 # The block's derates stay on: the model's clock-to-output arcs carry none,
 # while its setup and hold checks already hold the block's own.
 source constraints/$mode.sdc
+foreach command {set_input_delay set_output_delay} {
+    rename $command {}
+    rename block_$command $command
+}
+source $view_dir/tethys_demux_[expr {$mode eq "func" ? "" : "${mode}_"}]${corner}_budgets.sdc
 set_propagated_clock [all_clocks]
 set top_slacks [port_slacks $interfaces missing]
+report_port_paths $out_dir/paths_top_$tag.rpt
 
 # Comparison
-# The model keeps no clock tree of its own, so the top can't credit the clock
-# path that an output register shares with the reference register. The views
-# are therefore held to the flat slack less that credit.
+# The model keeps no clock tree of its own, so the top can't credit a clock
+# path that two registers share. The views are held to the flat slack less
+# any such credit, which is none while every budget is a number. No port may
+# read more optimistically through the views than in sign-off.
 set tolerance $::env(READBACK_TOLERANCE_NS)
 set signoff_tolerance $::env(READBACK_SIGNOFF_TOLERANCE_NS)
 set arrival_tolerance $::env(READBACK_SIGNOFF_ARRIVAL_PCT)
@@ -244,6 +242,7 @@ set failures {}
 proc figure_text {value form} { if {$value eq ""} { return - } else { return [format $form $value] } }
 
 set lines {}
+set above {}
 dict for {clock times} $reference {
     lassign $times early late pin
     set line [format "reference %-8s %s early %.3f late %.3f ns" $clock $pin $early $late]
@@ -256,7 +255,7 @@ dict for {clock times} $reference {
     }
     lappend lines $line
 }
-lappend lines "tolerance $tolerance ns views against flat less credit, $signoff_tolerance ns and $arrival_tolerance% of the arrival flat against sign-off"
+lappend lines "tolerance $tolerance ns views against flat less credit and views above sign-off, $signoff_tolerance ns and $arrival_tolerance% of the arrival flat against sign-off"
 set width [tcl::mathfunc::max 9 {*}[lmap {name direction patterns} $interfaces { string length $name }]]
 lappend lines [format "%-${width}s %-5s %7s %7s %7s %7s %8s %7s" interface check views flat credit gap sign-off gap]
 
@@ -283,6 +282,12 @@ foreach {name direction patterns} $interfaces {
             }
             if {![dict exists $signoff_slacks $port $delay]} continue
             lassign [dict get $signoff_slacks $port $delay] signoff same
+            if {$views ne "" && ($above eq "" || $views - $signoff > [lindex $above 0])} {
+                set above [list [expr {$views - $signoff}] $port [dict get {max setup min hold} $delay]]
+            }
+            if {$views ne "" && $views - $signoff > $tolerance} {
+                lappend failures [format "FAIL %s %s views %.3f sign-off %.3f" $port $delay $views $signoff]
+            }
             set signoff_gap [expr {$same - $signoff}]
             if {abs($signoff_gap) > $signoff_tolerance} {
                 lappend failures [format "FAIL %s %s flat %.3f sign-off %.3f" $port $delay $same $signoff]
@@ -304,6 +309,7 @@ set report [open $out_dir/readback_$tag.rpt w]
 puts $report "corner $corner, mode $mode, model [file tail $model]"
 puts $report [join $lines "\n"]
 if {![dict size $signoff_slacks]} { puts $report "note: no sign-off run named, so sign-off's figures were not compared" }
+if {[llength $above]} { puts $report [format "views above sign-off: at most %+.3f ns (%s %s)" {*}$above] }
 if {[llength $failures]} { puts $report [join $failures "\n"] }
 puts $report "views-readback [string map {_ { }} $tag]: [expr {[llength $failures] ? "FAIL, [llength $failures] figures off" : "PASS"}]"
 close $report
