@@ -78,6 +78,30 @@ Scan chains, ``clk``            1,323 to 1,324 flops               1,329 flops e
 The new register adds no port, and software tells release 1.2 from
 earlier ones by the ID, 0x54440002 (:doc:`interface`).
 
+Release 1.3
+-----------
+
+Release 1.3 changes no layout. The delivered block is release 1.2's ECO
+layout, and the views to hand off are release 1.3's, written from it by
+``make eco-views``. The timing models, the LEF, the netlist and the SPEF are
+those of release 1.2. New are four budget files, one beside each model,
+which give every port budget as a number counted from the clock edge at the
+block's clock pin (see Port budgets below). With them the views read back
+within the check's tolerances against flat timing and against sign-off, on
+every port, in both modes and at both corners, on both layouts
+(``runs/views_budgets.rst``, run 38). The top's budgets change as follows,
+at the slow corner:
+
+=========================== ================================ ================================
+Figure                      Release 1.2 views                Release 1.3 views
+=========================== ================================ ================================
+Output setup counts from    the reference register's early   its late arrival (1.994 ns)
+                            arrival (1.801 ns)
+Output hold counts from     its late arrival (1.990 ns)      its early arrival (1.804 ns)
+Stream setup through views  1.255 ns (sign-off 1.459 ns)     1.448 ns (sign-off 1.459 ns)
+Stream hold through views   0.469 ns (sign-off 0.651 ns)     0.656 ns (sign-off 0.651 ns)
+=========================== ================================ ================================
+
 Views
 -----
 
@@ -86,24 +110,28 @@ from its routed layout in ``build/final/``, and ``make eco-views`` writes
 release 1.2's under ``build/eco/views/``, which are the ones to hand off.
 The files are the same for both.
 
-=============================== ======================================================================
-File                            Content and use
-=============================== ======================================================================
-``tethys_demux.gds``            layout, cells and SRAMs merged, for the chip's GDS
-``tethys_demux.lef``            abstract with pins and obstructions, for placing and routing the top
-``tethys_demux_slow.lib``       timing model at slow_1p08V_125C, functional mode
-``tethys_demux_fast.lib``       timing model at fast_1p32V_m40C, functional mode
-``tethys_demux_shift_slow.lib`` timing model at slow_1p08V_125C, scan shift
-``tethys_demux_shift_fast.lib`` timing model at fast_1p32V_m40C, scan shift
-``tethys_demux.v``              routed netlist with the scan chains, for flat timing and simulation
-``tethys_demux_slow.spef``      parasitics of that netlist at the slow corner, read at the top with
-                                ``read_spef -path`` and the instance name
-``tethys_demux_fast.spef``      the same at the fast corner
-``tethys_demux_func.sdc``       the block's functional constraints as timed on its built tree, with
-                                the reference registers of the port budgets resolved at the slow
-                                corner
-``tethys_demux_shift.sdc``      the same for scan shift
-=============================== ======================================================================
+===================================== ======================================================================
+File                                  Content and use
+===================================== ======================================================================
+``tethys_demux.gds``                  layout, cells and SRAMs merged, for the chip's GDS
+``tethys_demux.lef``                  abstract with pins and obstructions, for placing and routing the top
+``tethys_demux_slow.lib``             timing model at slow_1p08V_125C, functional mode
+``tethys_demux_fast.lib``             timing model at fast_1p32V_m40C, functional mode
+``tethys_demux_shift_slow.lib``       timing model at slow_1p08V_125C, scan shift
+``tethys_demux_shift_fast.lib``       timing model at fast_1p32V_m40C, scan shift
+``tethys_demux_slow_budgets.sdc``     port budgets for the slow functional model, counted from the clock
+                                      edge at the block's clock pins (release 1.3)
+``tethys_demux_fast_budgets.sdc``     the same for the fast functional model
+``tethys_demux_shift_*_budgets.sdc``  the same for the two shift models
+``tethys_demux.v``                    routed netlist with the scan chains, for flat timing and simulation
+``tethys_demux_slow.spef``            parasitics of that netlist at the slow corner, read at the top with
+                                      ``read_spef -path`` and the instance name
+``tethys_demux_fast.spef``            the same at the fast corner
+``tethys_demux_func.sdc``             the block's functional constraints as timed on its built tree, with
+                                      the reference registers of the port budgets resolved at the slow
+                                      corner
+``tethys_demux_shift.sdc``            the same for scan shift
+===================================== ======================================================================
 
 Timing models
 ~~~~~~~~~~~~~
@@ -162,50 +190,53 @@ ports came out 0.83 ns off flat timing.
 
 The port budgets of the specification count from the clock arrival at a
 reference register inside the block, the rising-edge register nearest the
-mean arrival of all of them. The top's tree should clock the block's
-neighbours at that arrival after the block's clock pin. The reference
-register's early and late arrival differ by the 5% derates, and the two
-timers take different ones for output budgets (see Checks on the models), so
-both are given. On run 22 the router
-chose ``u_fft.even_i[0][10]`` for ``clk`` at the slow corner,
-``u_history.g_line[0].entries_q[15]`` at the fast corner, and
-``u_ring.read_buffer[15]`` and ``[28]`` for ``ring_clk``. In shift mode it
-chose the same registers on the build of dcbcc46. Their arrivals, from
-``make views-readback`` (``build/checks/readback/flat_*.tsv``), are:
+mean arrival of all of them. That register's early and late arrival differ
+by the 5% derates. Sign-off counts each budget from the late arrival for a
+setup check and from the early arrival for a hold check, on inputs and
+outputs alike, and credits no clock path that the reference register shares
+with a port register. From release 1.3 the views count them the same way,
+and each budget file states the result as a plain delay from the clock edge
+at the block's pin, taken behind the constraints' ``sg13g2_buf_4`` driver.
+A top reads the budget file of the model's mode and corner at the block's
+ports, with propagated clocks. The files name the register that they count
+from in their first lines. For release 1.2's layout (run 38) they are:
 
-=========== ========== ========== ==========
-Corner      Clock      Early, ns  Late, ns
-=========== ========== ========== ==========
-slow        clk        1.905      2.106
-slow        ring_clk   0.734      0.811
-fast        clk        0.819      0.905
-fast        ring_clk   0.356      0.393
-=========== ========== ========== ==========
+=========== ========== ======================================= ========== ==========
+Corner      Clock      Reference register                      Early, ns  Late, ns
+=========== ========== ======================================= ========== ==========
+slow        clk        ``u_regs.g_weight[9].value[15]``        1.804      1.994
+slow        ring_clk   ``u_ring.read_buffer[25]``              0.779      0.861
+fast        clk        ``u_canceller.lower_i[11]``             0.766      0.847
+fast        ring_clk   ``u_ring.ring_wdata[15]``               0.370      0.409
+=========== ========== ======================================= ========== ==========
 
-In a top SDC without its tree, the sample budget at the slow corner of run 22
-then reads as follows, and every other port follows the same pattern.
+The sample and stream budgets at the slow corner then read as follows, and
+every other port follows the same pattern. In shift the same arrivals apply
+to the 16 ns window.
 
 .. code-block:: tcl
 
-   set_input_delay -clock clk -max [expr {3.3 + 2.106}] [get_ports {smp_*}]
-   set_input_delay -clock clk -min [expr {0.0 + 1.905}] [get_ports {smp_*}]
-   set_output_delay -clock clk -max [expr {5.4 - 1.905}] [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-   set_output_delay -clock clk -min [expr {0.0 - 2.106}] [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+   set_input_delay -clock clk -max 5.2936 [get_ports {smp_valid smp_rx[1] ...}]
+   set_input_delay -clock clk -min 1.8037 [get_ports {smp_valid smp_rx[1] ...}]
+   set_output_delay -clock clk -max 3.4064 [get_ports {m_axis_tdata[63] ...}]
+   set_output_delay -clock clk -min -1.8037 [get_ports {m_axis_tdata[63] ...}]
 
-In shift the same arrivals apply to the 16 ns window, for example
-``set_input_delay -clock clk -max [expr {16.0 + 2.106}]`` on ``scan_in[0]``
-to ``[6]``.
+The budgets thus hold at the top when its tree clocks each neighbour at the
+reference register's arrival after the block's clock pin, at the late
+arrival for setup and at the early one for hold. A neighbour clocked at the
+mean of the two loses half the spread on output setup and output hold
+against the block's figures (0.095 ns at the slow corner and 0.040 ns at the
+fast corner on ``clk``, 0.041 ns and 0.020 ns on ``ring_clk``) and gains as
+much on the inputs. The smallest output slacks through the views, stream
+setup 1.448 ns and hold 0.656 ns at the slow corner and hold 0.234 ns at the
+fast corner, leave room for that.
 
-The block's own timing also credits each output path with the clock path
-that its register shares with the reference register. That credit can't exist
-at the top, where the neighbour's register is outside the block. On run 22 the
-router's flat timing credits up to 0.10 ns on the stream outputs and 0.05 ns
-on the ring outputs at the slow corner, and 0.04 ns and 0.02 ns at the fast
-corner, so the top reads those ports that much tighter. In shift mode
-``scan_out[0]`` to ``[6]`` lose up to 0.085 ns at the slow corner and
-0.044 ns at the fast corner in the same way (build of dcbcc46). Sign-off may
-choose another reference register and credit a little more (78 ps more on
-the stream in run 12).
+Until release 1.2 the top counted output setup from the early arrival and
+output hold from the late one, as the router reads a budget with a
+reference register, and the router's flat timing also credited the clock
+path that the output register shares with the reference register. That read
+the stream outputs and ``scan_out[0]`` to ``[6]`` up to 0.17 ns tighter
+than sign-off (``runs/views_readback.rst``, ``runs/views_budgets.rst``).
 
 Parasitics
 ~~~~~~~~~~
@@ -231,57 +262,51 @@ Checks on the models
 
 ``make views-readback`` reads the views back as the top reads them. A top
 netlist holds ``tethys_demux`` as its only instance and passes every port
-through. One session for each mode and corner reads the LEF and the model of
-that mode and corner, applies the budgets of the mode's constraints to the
-top's ports as above, and times every sample, chirp, ready, stream and ring
-port for setup and hold, and in shift mode every ``scan_in`` and
-``scan_out`` as well. Each figure is compared with flat timing of the same
-port (the routed netlist, the corner's SPEF and the mode's constraints),
-less the credit described above, and must agree within 25 ps. A port that
-has a path in flat timing but none through the views fails too. When
-``READBACK_SIGNOFF`` names a sign-off run of the same layout, the check also
-times sign-off's worst path of each port again within 0.1 ns of sign-off's
+through. One session for each mode and corner reads the LEF, the model and
+the budget file of that mode and corner, and times every sample, chirp,
+ready, stream and ring port for setup and hold, and in shift mode every
+``scan_in`` and ``scan_out`` as well. Each figure is compared with flat
+timing of the same port (the routed netlist, the corner's SPEF and the
+mode's constraints, whose budgets are counted in the same way) and must
+agree within 25 ps. A port that has a path in flat timing but none through
+the views fails too. When ``READBACK_SIGNOFF`` names a sign-off run of the
+same layout, flat timing counts from sign-off's reference registers, times
+sign-off's worst path of each port again within 0.1 ns of sign-off's
 figure, and holds the clock arrival at the reference register within 3% of
-sign-off's. ``make views-readback-fails`` shows that the check fails on the
-fast model read at the slow corner, and ``make views-readback-shift-fails``
-that it fails on a slow shift model with the ``scan_out[3]`` arcs 50 ps late
-and the setup arc of ``scan_in[7]`` removed.
+sign-off's, and no port may read more than 25 ps above sign-off through the
+views. ``make views-readback-fails`` shows that the check fails on the fast
+model read at the slow corner, ``make views-readback-shift-fails`` that it
+fails on a slow shift model with the ``scan_out[3]`` arcs 50 ps late and
+the setup arc of ``scan_in[7]`` removed, and ``make
+views-readback-signoff-fails`` that it fails where sign-off's stream
+figures are lowered by 50 ps. ``make views-paths`` reports the worst stream
+output and ``scan_out[0]`` through the views, in flat timing and in
+sign-off's timer on sign-off's own extraction.
 
-On the views of run 22 every port figure agreed with flat timing within 9 ps
-at the slow corner and 5 ps at the fast corner. Against run 22's own
-sign-off the fast corner passed, but at the slow corner the router's flat
-timing of the stream outputs read up to 0.17 ns less slack than sign-off's
-timer on the same paths, over the check's 0.10 ns. The views follow the
-router, so the top sees the stream up to 0.17 ns tighter than the block's
-sign-off. For an output budget the router takes the reference register's
-early clock arrival and credits the clock path that the output register
-shares with it, while sign-off's timer takes the late arrival and credits
-nothing. This miss is listed in ``signoff/pending`` and in
-``runs/views_readback.rst``.
-
-The shift models of the build of dcbcc46 agreed with flat timing within
-9 ps at the slow corner and 5 ps at the fast corner, and within 7 ps and
-4 ps on the scan ports alone. Against a sign-off timing run of that layout
-the fast corner passed. At the slow corner ``scan_out[0]`` to ``[6]`` missed
-by up to 0.16 ns, besides the stream outputs, for the same reason as the
-stream, since their budget counts from the same reference register. The
-ring chain's ``scan_out[7]`` stayed within 36 ps. The slacks that the top
-sees on the scan ports through the shift models are, setup at the slow
-corner and hold at the fast corner:
+On the views of release 1.3 (run 38, both layouts) every port figure agreed
+with flat timing within 5 ps in both modes and at both corners, flat timing
+agreed with sign-off within 45 ps (the ring inputs at the slow corner, where
+flat timing reads less slack), and no port read more than 20 ps above
+sign-off through the views (the stream's hold at the slow corner). Before
+release 1.3 the slow corner failed in both modes on the stream outputs and
+on ``scan_out[0]`` to ``[6]``, by up to 0.17 ns, for the reason given under
+Port budgets. The slacks that the top sees on the scan ports through the
+shift models of release 1.2's layout are, setup at the slow corner and hold
+at the fast corner (run 38):
 
 ========================== ============ ========= ========
 Ports                      Clock        Setup, ns Hold, ns
 ========================== ============ ========= ========
-``scan_in[0]`` to ``[6]``  ``clk``      2.130     20.196
-``scan_out[0]`` to ``[6]`` ``clk``      22.521    0.228
-``scan_in[7]``             ``ring_clk`` 22.018    0.361
-``scan_out[7]``            ``ring_clk`` 22.267    0.351
+``scan_in[0]`` to ``[6]``  ``clk``      1.971     20.235
+``scan_out[0]`` to ``[6]`` ``clk``      22.663    0.313
+``scan_in[7]``             ``ring_clk`` 22.027    0.447
+``scan_out[7]``            ``ring_clk`` 21.860    0.532
 ========================== ============ ========= ========
 
 The setup slack of ``scan_in[0]`` to ``[6]`` is small because the chain
 heads capture on the falling edge, 20 ns after the rising one, and the
 tester's window takes 16 ns of that. At the slow corner the chip may take at
-most about 18.1 ns from the clock edge at the reference register to these
+most about 18.0 ns from the clock edge at the reference register to these
 pins, where a rising-edge head would allow about 38 ns. Their hold slack is
 large for the same reason.
 
@@ -381,18 +406,19 @@ time from the clock edge at the reference register to the data at the
 block's pin. An output delay is what the neighbour needs after the pin, for
 its wire and setup. A minimum delay of 0 means that an input may not change
 before the clock edge, and that the neighbour's hold at the pin is at most 0.
-The slacks are those that the top sees through the views of run 22, setup at
-the slow corner and hold at the fast corner.
+The slacks are those that the top sees through release 1.3's views of
+release 1.2's layout (run 38), setup at the slow corner and hold at the fast
+corner.
 
 ========================================= ===== ====== ========== ======== ======== ========= ========
 Ports                                     Dir   Edge   Clock      Max, ns  Min, ns  Setup, ns Hold, ns
 ========================================= ===== ====== ========== ======== ======== ========= ========
-``smp_*``                                 in    west   clk        3.3      0.0      3.357     0.184
-``chirp_start``                           in    north  clk        4.2      0.0      2.147     0.290
-``m_axis_tready``                         in    east   clk        5.4      0.0      0.719     0.211
-``m_axis_tdata``, ``tvalid``, ``tlast``   out   east   clk        5.4      0.0      1.245     0.180
-``ring_in_*``                             in    north  ring_clk   18.0     0.0      16.994    0.298
-``ring_out_*``                            out   north  ring_clk   18.0     0.0      19.657    0.352
+``smp_*``                                 in    west   clk        3.3      0.0      3.077     0.165
+``chirp_start``                           in    north  clk        4.2      0.0      2.761     0.176
+``m_axis_tready``                         in    east   clk        5.4      0.0      0.768     0.181
+``m_axis_tdata``, ``tvalid``, ``tlast``   out   east   clk        5.4      0.0      1.448     0.234
+``ring_in_*``                             in    north  ring_clk   18.0     0.0      16.465    0.271
+``ring_out_*``                            out   north  ring_clk   18.0     0.0      20.077    0.324
 ========================================= ===== ====== ========== ======== ======== ========= ========
 
 The test ports are timed against the clock of their chain (``scan_in[7]``
@@ -530,11 +556,10 @@ Inside the SRAMs                    Sign-off takes the kit's SRAMs as black boxe
                                     they are the kit's own, and checks only their pins and the spacing
                                     and shorts to their metal.
                                     The chip's DRC of the merged GDS is the first to look inside them.
-Views against sign-off, run 22      The stream outputs' flat timing in the router reads up to 0.17 ns
-                                    less slack than sign-off's, which takes the reference register's
-                                    late arrival where the router takes its early one (see Checks on
-                                    the models). In shift mode ``scan_out[0]`` to ``[6]`` miss the same
-                                    way, by up to 0.16 ns on the build of dcbcc46.
+Output budgets at the mean         The budgets count as sign-off reads them, from the reference
+                                    register's late arrival for setup and early arrival for hold. The
+                                    views were not read back with the neighbours at the mean arrival,
+                                    where outputs lose half the spread (see Port budgets).
 Typical corner                      The views were read back at the slow and fast corners only, since
                                     no model is written at the typical corner.
 Test pins between modes             ``test_mode`` and ``scan_en`` are constant in every model, so their
