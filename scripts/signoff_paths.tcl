@@ -16,13 +16,5 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef $spef
 
-set report [open $::env(PATHS_REPORT) w]
-foreach name $::env(PATHS_PORTS) {
-    set port [get_ports $name]
-    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    foreach delay {max min} {
-        with_output_to_variable text [list report_checks $side $port -path_delay $delay -format full_clock_expanded -digits 3]
-        puts $report $text
-    }
-}
-close $report
+source scripts/port_paths.tcl
+report_port_paths $::env(PATHS_REPORT) $::env(PATHS_PORTS)

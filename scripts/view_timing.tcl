@@ -58,20 +58,9 @@ proc port_slacks {interfaces {missing error}} {
 
 proc pin_named {name} { get_pins [string map {[ \\[ ] \\]} $name] }
 
-# Full paths of the ports in READBACK_PATHS, setup and hold, for the record
-proc report_port_paths {file} {
-    if {![info exists ::env(READBACK_PATHS)] || $::env(READBACK_PATHS) eq ""} return
-    set report [open $file w]
-    foreach name $::env(READBACK_PATHS) {
-        set port [get_ports $name]
-        set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-        foreach delay {max min} {
-            with_output_to_variable text [list report_checks $side $port -path_delay $delay -format full_clock_expanded -digits 3]
-            puts $report $text
-        }
-    }
-    close $report
-}
+# Full paths of the ports in READBACK_PATHS, for the record
+source scripts/port_paths.tcl
+set path_ports [expr {[info exists ::env(READBACK_PATHS)] ? $::env(READBACK_PATHS) : ""}]
 
 # Flat timing: routed netlist, view parasitics and the block's constraints
 if {$stage eq "flat"} {
@@ -160,7 +149,7 @@ if {$stage eq "flat"} {
         }
     }
     close $table
-    report_port_paths $out_dir/paths_flat_$tag.rpt
+    if {[llength $path_ports]} { report_port_paths $out_dir/paths_flat_$tag.rpt $path_ports }
     exit
 }
 
@@ -228,7 +217,7 @@ foreach command {set_input_delay set_output_delay} {
 source $view_dir/tethys_demux_[expr {$mode eq "func" ? "" : "${mode}_"}]${corner}_budgets.sdc
 set_propagated_clock [all_clocks]
 set top_slacks [port_slacks $interfaces missing]
-report_port_paths $out_dir/paths_top_$tag.rpt
+if {[llength $path_ports]} { report_port_paths $out_dir/paths_top_$tag.rpt $path_ports }
 
 # Comparison
 # The model keeps no clock tree of its own, so the top can't credit a clock
