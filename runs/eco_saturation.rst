@@ -122,10 +122,35 @@ the start's, 1,060, against the 673 nets whose wires the edit destroyed:
 the others are nets that the detailed router moved aside, the repair
 buffers' nets and the fill's supply connections. The workload power rose
 by 0.08 mW, the new flags' registers, their clock leaves and the copied
-cones. The shift-mode setup fell from +0.690 to +0.604 ns, on the ring read
-path from ``u_ring.ring_address[12]`` to ``u_regs.ring_rdata[24]``, whose
-registers the ECO did not change; which new load or rerouted net slowed it
-was not traced.
+cones.
+
+The shift-mode setup slack at the slow corner fell from +0.690 to +0.604 ns
+on the ring read path from ``u_ring.ring_address[12]`` to
+``u_regs.ring_rdata[24]``, the worst setup path in both layouts. None of the
+path's 17 cells was added, resized or moved, and its 16 data nets kept their
+pins and their routes, because the flags and the new identifier join the
+read data through ``read_change`` after ``ring_rdata``, and the 32 swept
+read-buffer selects also sat after ``ring_rdata``. The registers at both
+ends kept their cells and places, and only the capture register's clock leaf
+and the launch register's scan enable net gained pins of new registers. The
+86 ps came from new wires that the router laid beside three of the path's
+nets, whose coupling raised the loads at the outputs of ``u_regs._4465_``,
+``u_regs._3042_`` and ``u_regs._2957_`` by 4.9, 1.9 and 0.9 fF. These are a
+new 592 um net from a saturation event gate, placed 28 um from
+``u_regs._4465_``, to the next-state gate of ``u_regs.saturation[6]``, which
+runs 81 um beside the path on Metal4, a reset net that six of the new flag
+registers joined and that grew from 296 to 616 um, and a new 61 um net in
+the cone of ``saturation[2]``. Timed again with the parasitics of those
+three nets taken from release 1.1, the path gets back 78 ps (32, 31 and 15
+ps), and with all of its nets' parasitics from release 1.1 its slack is
++0.691 ns. None of these wires is a detour, since each is within 3% of its
+Steiner length. The other 31 bits of ``ring_rdata`` lost between 30 and 239
+ps, and their paths were not traced. These figures come from timing both
+layouts again on sign-off's own parasitics at the slow corner, which gave
+sign-off's two slacks exactly, once more with the named nets' parasitics
+copied from release 1.1's file. The scripts of that comparison were
+scratch and are not in the repository, and only the slow corner in shift
+mode was looked at.
 
 The record run
 --------------
