@@ -308,20 +308,145 @@ too ("does not apply"). ``eco/cones.py`` stops on a netlist whose macro input
 was rewired ("sinks other than registers changed"), and
 ``eco/repair.tcl`` stops when the repair hook is missing.
 
+The lost-reset survivors
+------------------------
+
+The three survivors of the release run were taken up after it, on run 37's
+patched RTL. For each we made a copy of that RTL with only the register's
+reset removed, so that the register loads its usual input at every edge as
+the mutant does, and ran the patched testbench on it. Each copy passed all 12
+runs from random starts (``+verilator+rand+reset+2``, seeds 1 to 3), from all
+zeros and from all ones, as the design does. No test was added, for the
+reasons that the patch now gives in the testbench's notes (``tests/README.rst``
+of the patched copy).
+
+===================== =================================== ====================
+Survivor              Input that shows it                 Within the
+                                                          specification
+===================== =================================== ====================
+1, ``operand_valid``  a 1 ns ``rst_n`` pulse in test      none
+                      mode, 40 cycles after the strobe
+17, ``valid_first``   the same, 36 cycles after it        none
+2, ``current_bank``   none                                none
+===================== =================================== ====================
+
+Both valids load a signal that the core reset holds at 0, so the first
+``clk`` edge in reset clears them, and the synchronizer gives every func-mode
+reset such an edge. A scratch copy of the testbench pulsed ``rst_n`` once,
+in one of the cycles 0 to 100 after the workload run's first strobe, a run
+for each cycle. With 1 ns pulses in test mode, which span no ``clk`` edge,
+STATUS read ``00000010`` at the end of the run on those two copies, where the
+design reads ``00000000``, because the chirp's first band sample opened bank
+0 after the pulse. Pulses of one ``clk`` period, in test or func mode,
+changed nothing at the ports. The specification asks for three cycles of
+``rst_n``, so the testbench applies no such pulse. ``current_bank`` is read
+only while ``recording`` is set, and the cycle that sets ``recording`` also
+loads it, with 0 after every reset.
+
+The four-state reset check ran on the routed ECO netlist of run 37 and on
+three copies of it, each with the ``RESET_B`` pin of one of these flops tied
+high. It passed on all four with the same lines:
+
+.. code-block:: text
+
+   RESET released at 160.000 ns
+   RESET m_axis_tvalid unknown in 0 of 142 samples
+   RESET m_axis_tlast unknown in 0 of 142 samples
+   RESET ring_out_frame unknown in 0 of 142 samples
+   RESET scan_out unknown in 0 of 142 samples
+   RESET m_axis_tdata unknown, ring_out_data known at the end
+   RESET PASS
+
+The check judges only those outputs. A copy of its testbench that also
+prints the registers showed ``operand_valid`` and ``valid_first`` at 0 from
+40 ns, before the release, and on the copy without the writer's reset
+``current_bank`` unknown to the end while ``recording`` and the record
+macros' request enables stay at 0:
+
+.. code-block:: text
+
+   RESET probe release 160.000 ns: operand_valid 0 product_valid 0 valid_first 0 valid_second 0 current_bank x recording 0 mem_enable 0000
+   RESET probe end 1140.000 ns: operand_valid 0 product_valid 0 valid_first 0 valid_second 0 current_bank x recording 0 mem_enable 0000
+
+On the netlist that ``make reset-xcheck-fails`` writes, with the reset of
+the register behind ``m_axis_tvalid`` tied off, the check failed as it
+should (``RESET X m_axis_tvalid unknown at 160.000 ns``).
+
+``make eco-signoff-function SIGNOFF_CORES=4`` on the patch with these notes
+gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 90 s
+   PASS  bench        16 of 16 items passed, 92 s
+   PASS  mutants      2 of 2 items passed, 347 s
+           note: survivor 1 (all): .../tethys_canceller.v:239: u_canceller.operand_valid is never reset
+           note: survivor 2 (all): .../tethys_record_writer.v:97: u_record_writer.current_bank is never reset
+           note: survivor 17 (all): .../tethys_fft.v:118: u_fft.valid_first is never reset
+
+The bench passed all 12 runs at 4.0 cycles per word, coverage reached 99.71%
+of lines (1,036 of 1,039) and 99.29% of branches (559 of 563), and the
+mutant check caught 27 of 30 (90%, bar 85%) and 20 of 20 in control logic,
+as in run 37.
+
+FFT sites alone
+---------------
+
+The patch gains twelve directed chirps at the end of the idle run's
+saturation series, each of one receiver alone, in which one FFT rounding
+site clamps and no other ``sat()`` of any stage does. The generator walks
+the model's front end over each chirp and stops otherwise; it was seen to
+stop on three bad inputs (two blocks sharing a flipped branch, the third
+tap at 1024, and a full-scale weight). The subtracting odd-bin sites (bins
+3 I, 5 I, 5 Q and 7 Q) clamp alone in an even and in an odd vector, bin 0 Q
+clamps alone in one odd vector, with a third tap of 2048 that brings every
+Q output to -32768, and bins 1 Q, 3 Q and 7 I clamp alone once each. Bin 0
+I and bins 2, 4 and 6 cannot clamp at all. Branch 4's I is the negated Q
+sum, at least -32767, and four of the eight terms of bins 2, 4 and 6 are
+negated outputs, so their sums stay within +-(2**18 - 4).
+
+============================ ================================ ======================
+Site                         Chirp (receiver: vector)         Clamps alone
+============================ ================================ ======================
+bin 0 I                      none                             never clamps
+bin 0 Q                      3: 125 (odd)                     yes
+bins 2, 4 and 6, I and Q     none                             never clamp
+bin 1 I                      0: 123, both signs (before)      yes
+bin 1 Q                      1: 119 (odd, negative)           yes
+bin 3 I (subtracting)        0: 126 (even) and 125 (odd)      yes
+bin 3 Q                      1: 124 (even, positive)          yes
+bin 5 I (subtracting)        1: 124 (even) and 123 (odd)      yes
+bin 5 Q (subtracting)        2: 124 (even) and 123 (odd)      yes
+bin 7 I                      2: 124 (even, negative)          yes
+bin 7 Q (subtracting)        2: 119 (odd) and 118 (even)      yes
+============================ ================================ ======================
+
+Nine hand-made mutants of single sites, each in a scratch copy of the
+patched RTL, passed all 12 runs with the earlier cases or failed only the
+saturation run, and all nine fail the idle run with the new chirps
+(``tests/README.rst`` of the patched copy lists them). The idle run grew
+from 294,022 to 314,286 cycles, the whole bench by 2.4%. ``make
+eco-signoff-function`` on that patch gave bench 12 of 12, lines 99.904%
+and branches 99.645%, and mutants 27 of 30 and 20 of 20, with the three
+lost-reset survivors of before. The mutants were not run against a
+netlist.
+
 What was not done or checked
 ----------------------------
 
 * The record run was made in two halves, and release 1.1's half (run 35)
   on commit 8f3056c, not on run 36's b50850c; the sources are the same.
-* The odd-bin clamps are shown alone only for bin 1 I of receiver 0 (both
-  signs), and the -2**16 chirps show bins 1 Q, 3 Q and 7 I only in range.
-  The even bins and the subtracting odd sites clamp only in the full-scale
-  chirp of the saturation run, with every other stage.
+* Until the FFT site chirps above, the odd-bin clamps were shown alone only
+  for bin 1 I of receiver 0, and the even bins and the subtracting odd
+  sites clamped only in the full-scale chirp of the saturation run.
 * The visibility bound has no RTL assertion: a flag late by up to about 40
   cycles would still pass the read that follows a full bank.
 * A clear and a clamp in the same cycle cannot be seen from the ports; the
   RTL gives the clamp priority, and the interface says so.
-* The three lost-reset survivors of release 1.1 stay.
+* The three lost-reset survivors of release 1.1 stay, for the reasons
+  above. The pulse sweep covered the workload run alone, and no proof of
+  the two valids with ``test_mode`` held low was made.
 * The views read-back misses as in release 1.1 (``signoff/pending``).
 * ``eco/eco.mk``'s view rules repeat the shape of the Makefile's, and
   ``eco/repair.tcl`` opens its session with the same seven lines as the

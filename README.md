@@ -120,7 +120,10 @@ Open, with their figures:
 * The odd-bin clamps of the FFT are shown alone only on bin 1 I; the even
   bins and the subtracting odd sites clamp only together with every other
   stage, in the saturation run's full-scale chirp.
-* Three mutants survive, the lost resets of release 1.1.
+* Three mutants survive, the lost resets of release 1.1. No run within the
+  specification can show them, because each register is cleared by the
+  reset's first clock edge or loaded before it is read
+  ([runs/eco_saturation.rst](runs/eco_saturation.rst)).
 * The record run was made in two halves on two commits with the same
   sources, and the shift-mode setup slack fell from +0.690 to +0.604 ns on
   a ring read path whose registers the ECO did not change, for a cause that
