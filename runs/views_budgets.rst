@@ -89,7 +89,7 @@ comparison: no port may read more than 25 ps above sign-off through the
 views. ``make views-readback-signoff-fails`` lowers sign-off's figures of the
 stream outputs by 50 ps, which keeps them within 0.10 ns of flat timing,
 and the check fails on exactly the 128 stream figures (127 on the ECO,
-where one hold figure already read 25 ps below sign-off):
+where the setup of ``m_axis_tdata[15]`` already read 26 ps below sign-off):
 
 .. code-block:: text
 
@@ -98,9 +98,8 @@ where one hold figure already read 25 ps below sign-off):
    views-readback slow: FAIL, 128 figures off
 
 The two earlier proofs fail as before: the fast model read at the slow
-corner on 330 figures (226 in run 22, since the budgets now come from the
-slow budget file too), and the altered shift model on exactly its three
-figures.
+corner on 330 figures (226 in run 22), and the altered shift model on
+exactly its three figures.
 
 Results
 -------
