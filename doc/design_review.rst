@@ -144,11 +144,11 @@ E3        moderate  The bench, its cases and the model still expect   The patch 
 E4        minor     "No saturation is lost" read as a promise per     The interface says that the flags are not kept    :doc:`interface` (SATURATION)
                     chirp: a clear written about 160 cycles after a   per chirp and that a clamp near a chirp boundary
                     read erases the next chirp's early flags.         can be reported with either chirp.
-E5        minor     The coupling flag is set one cycle before the     The patched bench reads SATURATION as soon as     ``idle`` (read right after the bank
-                    macro write, but a bench read lands 70 or more    the stream offers the bank's first word, about    fills); open: a flag late by up to
-                    cycles later, so a clamp bit late by about 20     36 cycles after it. A flag late by 60 cycles      about 40 cycles still passes
-                    cycles would pass.                                fails that run, one late by 20 still passes. No
-                                                                      RTL assertion was added.
+E5        minor     The coupling flag is set one cycle before the     The patched bench reads SATURATION as soon as     ``idle`` (from release 1.3 a read timed
+                    macro write, but a bench read lands 70 or more    the stream offers the bank's first word, about    to the write of the clamped coupling
+                    cycles later, so a clamp bit late by about 20     36 cycles after it. A flag late by 60 cycles      sample, without slack); ``make
+                    cycles would pass.                                fails that run, one late by 20 still passes.      eco-visibility-fails``; the other flags are
+                                                                      Release 1.3 adds a read timed to the write.       still read after the bank fills
 E6        minor     Nearest-chain stitching would put all 16 flags    The closest places are taken first, with no core  ECO layout log; ``build/eco/scan_chains
                     on two chains and unbalance them.                 chain longer than an equal share: seven chains    .txt``; scan shift simulation of the
                                                                       of 1,329.                                         ECO netlist
@@ -176,3 +176,32 @@ E11       minor     Flag paths from the west strip and the south band The review
 The review did not have the ECO netlist, so its crossings, equivalence and
 slack cases rest on release 1.1's paths. They were checked afterwards on the
 ECO's layout (``runs/eco_saturation.rst``).
+
+Findings on release 1.2
+-----------------------
+
+The review of what release 1.2 landed found four items. Each is settled by
+the test or run named, in the patch's tests where a test was asked for, and
+neither the ECO's RTL nor its layout changed for them.
+
+===== ================================================= ================================================= ==========================================
+Item  Finding                                           Outcome                                           Settled by
+===== ================================================= ================================================= ==========================================
+R1    The visibility bound had no check: a flag late by The idle run times a SATURATION read to the       ``idle``; ``make eco-visibility-fails``
+      up to about 40 cycles passed the patched bench.   write of a clamped coupling sample, without       (flags one cycle late fail); the other
+                                                        slack. The bench before passed flags 52 cycles    stages' flags are not held to the bound
+                                                        late.
+R2    The record said that the shift-mode path from     No cell or wire of the path changed. The 86 ps    ``runs/eco_saturation.rst`` (timing of
+      ``u_ring.ring_address[12]`` to                    came from the coupling of three new or longer     both layouts on sign-off's parasitics,
+      ``u_regs.ring_rdata[24]`` lost 86 ps with         neighbouring nets, and 78 ps return when their    with nets' parasitics swapped)
+      registers the ECO did not change, and guessed     parasitics are taken from release 1.1.
+      nothing about its cone.
+R3    Three lost-reset mutants survive.                 No run within the specification can show them:    ``runs/eco_saturation.rst`` and the
+                                                        two valids are cleared at the reset's first       patched ``tests/README.rst``; the
+                                                        clock edge, and the bank counter is loaded        four-state reset check with each reset
+                                                        before it is read. A test-mode reset pulse        tied off
+                                                        shorter than a cycle shows two of them.
+R4    The FFT's even bins and subtracting odd sites     Twelve directed chirps clamp every reachable      ``idle``; nine single-site mutants made
+      clamped only together with every other stage.     site alone. Bin 0 I and bins 2, 4 and 6 can       by hand fail it
+                                                        never clamp.
+===== ================================================= ================================================= ==========================================

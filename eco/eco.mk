@@ -12,7 +12,7 @@ ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_SIGNOFF = signoff run signoff/tethys_demux_eco.toml
 
 .PHONY: eco-source eco-synth eco-layout eco-final eco-gds eco-views eco-equivalence eco-signoff \
-	eco-signoff-function eco-checks eco-final-checks eco-check-floorplan
+	eco-signoff-function eco-visibility-fails eco-checks eco-final-checks eco-check-floorplan
 
 # Patched copy
 # Any hunk that does not apply exactly, without offset or fuzz, stops the
@@ -166,3 +166,28 @@ eco-signoff: eco-final eco-gds eco-views eco-equivalence
 # Function checks of the ECO for every landing
 eco-signoff-function: $(ECO)/design.json
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_function
+
+# The idle run must fail on a copy of the patched RTL whose saturation flags
+# are set one cycle late, and on the flag read that is timed to the write
+ECO_LATE := $(ECO)/late_flags
+ECO_LATE_RTL := $(patsubst $(ECO_SOURCE)/%,$(ECO_LATE)/%,$(ECO_RTL))
+
+eco-visibility-fails: $(ECO)/design.json
+	@test -n "$(PDK_ROOT)" || { echo "eco-visibility-fails: PDK_ROOT is not set"; exit 1; }
+	rm -rf $(ECO_LATE)
+	mkdir -p $(ECO_LATE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_LATE)/
+	sed -i -e 's/| saturation_event;/| saturation_late;/' \
+		-e 's/^    reg \[15:0\] saturation;/&\n    reg [15:0] saturation_late;\n\n    always @(posedge clk or negedge reset_n)\n        if (!reset_n)\n            saturation_late <= 0;\n        else\n            saturation_late <= saturation_event;/' \
+		$(ECO_LATE)/rtl/tethys_regs.v
+	@grep -q "| saturation_late;" $(ECO_LATE)/rtl/tethys_regs.v \
+		|| { echo "eco-visibility-fails: the delay did not apply to tethys_regs.v"; exit 1; }
+	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		--top-module tethys_demux_tb --timescale 1ns/1ps --x-initial unique --x-assign unique \
+		-I$(ECO_SOURCE)/tests +define+FUNCTIONAL '+define+CASE_DIR="$(ECO_SOURCE)/tests/cases/"' \
+		--Mdir $(ECO_LATE)/obj -o Vtethys_demux_tb $(BENCH_SRAM) $(ECO_LATE_RTL) tests/models/sg13g2_slgcp_1.v \
+		$(ECO_SOURCE)/tests/tethys_demux_tb.sv > $(ECO_LATE)/build.log 2>&1 || { tail -20 $(ECO_LATE)/build.log; exit 1; }
+	@if $(ECO_LATE)/obj/Vtethys_demux_tb +verilator+rand+reset+2 +test=idle +period_ns=8.333 > $(ECO_LATE)/idle.log 2>&1; then \
+		tail -5 $(ECO_LATE)/idle.log; echo "eco-visibility-fails: flags one cycle late passed"; exit 1; fi
+	@grep "saturation flag later than the write" $(ECO_LATE)/idle.log || { grep "BENCH FAIL" $(ECO_LATE)/idle.log; \
+		echo "eco-visibility-fails: the idle run failed, but not on the flag read"; exit 1; }

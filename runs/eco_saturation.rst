@@ -390,6 +390,43 @@ of lines (1,036 of 1,039) and 99.29% of branches (559 of 563), and the
 mutant check caught 27 of 30 (90%, bar 85%) and 20 of 20 in control logic,
 as in run 37.
 
+The visibility bound
+--------------------
+
+The patched testbench now holds the saturation flags to their bound. In
+the idle run it drives the last vector of the coupling chirp itself and
+times it to a read of SATURATION, so that the register file takes the read
+at the clock edge at which the record macro stores receiver 3's band 0
+sample, whose coupling subtraction clamps. The run fails unless the flag
+is set by then and the first word of the stream comes exactly 9 cycles
+after the read, so the check allows no slack. The RTL sets the flag one
+edge earlier, together with the writer's request registers, and a read one
+cycle earlier does not see it yet. The read is placed from three latencies
+of the design that the ports do not show (a read is taken at the third
+clock edge after its frame ends, the write is registered 31 cycles after
+the last sample, and the first word comes 10 cycles after the write), and
+the first word confirms the last two. The check uses the ports alone, so
+it is part of every build of the patched bench, sign-off's included, but
+only the idle run reaches it.
+
+``make eco-visibility-fails`` builds the bench on a copy of the patched RTL
+whose flags are set one cycle late, and the idle run fails with:
+
+.. code-block:: text
+
+   BENCH FAIL at 2105670.000 ns: saturation flag later than the write of its band sample: SATURATION read 00000000, expected 00008000
+
+The bench before passed delays of up to 52 cycles and failed first at 53.
+Delays of 1, 2 and 3 cycles fail the new one. Only the coupling flag is
+held at its bound: the flags of the rotator, the canceller and the front
+end come 4, 8 and 21 or more cycles before the write and are still read
+only once the records are full, so a delay of one of those stages within
+its margin would pass. A change of the pipeline's latency fails the run
+with "SATURATION read taken N cycles before the first word, expected 9"
+until the bench's two constants follow, and at a period of exactly 8.0 ns,
+where every ring edge meets a ``clk`` edge, the read can't be placed and
+the run fails on purpose (8.333 ns, 7.9, 8.7, 9.5 and 10 ns pass).
+
 FFT sites alone
 ---------------
 
@@ -440,8 +477,10 @@ What was not done or checked
 * Until the FFT site chirps above, the odd-bin clamps were shown alone only
   for bin 1 I of receiver 0, and the even bins and the subtracting odd
   sites clamped only in the full-scale chirp of the saturation run.
-* The visibility bound has no RTL assertion: a flag late by up to about 40
-  cycles would still pass the read that follows a full bank.
+* The visibility bound is held without slack for the coupling flag of
+  receiver 3 alone; the flags of the other stages are read only after the
+  records are full, and gate-level runs of the new check were left to
+  sign-off's ``gatesim``.
 * A clear and a clamp in the same cycle cannot be seen from the ports; the
   RTL gives the clamp priority, and the interface says so.
 * The three lost-reset survivors of release 1.1 stay, for the reasons
