@@ -29,7 +29,11 @@ an empty build folder, and run 37 ``make signoff`` with ``--release`` from a
 clean checkout of the release commit 63df4d4 with an empty build folder.
 Runs 34 to 37 gave the same ECO layout. Run 38 made no layout: it wrote
 release 1.3's views from run 37's two layouts and read them back against
-run 37's sign-off reports, and its row repeats the ECO layout's figures. The ECO's rows count the overflow of
+run 37's sign-off reports, and its row repeats the ECO layout's figures.
+Run 39 is release 1.3's record run, ``make signoff`` with ``--record`` from a
+clean checkout of commit 01fcf8d with an empty build folder, both
+configurations in one command, and it gave both layouts of run 37 byte for
+byte (its row gives the ECO's figures). The ECO's rows count the overflow of
 its incremental global route. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
@@ -102,6 +106,8 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
 37  12-21 63df4d4 signoff   67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
                                                              +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
 38  12-21 0249a76 views     67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
+39  12-21 01fcf8d signoff   67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
+                                                             +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -127,6 +133,7 @@ Record                       Runs
                              the circular history, FFT isolation and skew
 ``eco_saturation.rst``       33 to 37: release 1.2's saturation flags as an
                              ECO on release 1.1's routed database
-``views_budgets.rst``        38: port budgets of the hand-off views counted as
-                             sign-off counts them
+``views_budgets.rst``        38 and 39: port budgets of the hand-off views
+                             counted as sign-off counts them, release 1.3's
+                             record run
 ============================ ==================================================

@@ -322,6 +322,41 @@ scan_out[7]    setup 22.997       23.036      23.022 (0.022) 23.039     23.033
 scan_out[7]    hold  0.493        0.532       0.513 (0.022)  0.531      0.532
 ============== ===== ============ =========== ============== ========== ========
 
+The record run
+--------------
+
+Run 39 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 01fcf8d with an empty build folder, both configurations in one
+command, in 118 minutes. It built release 1.1's layout and the ECO's with
+the SHA-256 of runs 36 and 37 (``12877e21...`` and ``7f04877e...``), and
+wrote ``runs/signoff.csv`` again with the same content as before, since
+neither layout nor the bench's cycle figures moved. Both sign-offs passed,
+and so did every project check on both layouts, so ``make signoff`` exited
+with 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tethys_demux: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   scan-shift: PASS, 8 chains, 5872 shift cycles
+   power-ratio: PASS, idle 11.5% (bar 15%), two_rx 57.3% (bar 60%)
+   views-readback slow: PASS
+   views-readback shift slow: PASS
+   PASS  frozen       7 of 7 items passed, 479 s
+   PASS  mutants      2 of 2 items passed, 624 s
+   PASS  drc          3 of 3 items passed, 2922 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS tethys_demux-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   scan-shift: PASS, 8 chains, 5892 shift cycles
+   power-ratio: PASS, idle 11.7% (bar 15%), two_rx 57.4% (bar 60%)
+   views-readback slow: PASS
+   views-readback shift slow: PASS
+
+Its read-back reports equal run 38's to the digit on both layouts. The ECO's
+sign-off gave 23.91 mW, setup +0.479 ns, hold +0.147 ns, 383 cells added and
+34 removed as in run 36, and its mutant check caught 27 of 30 and 20 of 20
+with lines at 99.90% and branches at 99.64%, with the patched bench of
+release 1.3.
+
 What the top must assume
 ------------------------
 
@@ -343,5 +378,6 @@ sized. The typical corner was not read back. The budget files give the
 reference register that the router chose in the view session, which can
 differ from sign-off's (``u_history.h_taps_i[13]`` against
 ``g_record[3].u_macro.rdata[35]`` at the slow corner on release 1.1); their
-arrivals lie within 3 ps of those of sign-off's register in the router. The figures above come from this run; the record
-and release runs of release 1.3 repeat the read-back inside ``make signoff``.
+arrivals lie within 3 ps of those of sign-off's register in the router.
+The figures above come from run 38, and run 39 repeated them inside ``make
+signoff``.
