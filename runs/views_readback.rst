@@ -338,3 +338,9 @@ whose form follows the sign-off command, and CI does not run it.
 is later called without one, because the table depends only on the
 sign-off report that exists. The figures without sign-off above were
 therefore made after the flat tables were deleted.
+
+Later
+-----
+
+Release 1.3 counts the views' budgets as sign-off counts them and closes the
+miss above (``views_budgets.rst``, runs 38 and 39).
