@@ -89,7 +89,8 @@ which give every port budget as a number counted from the clock edge at the
 block's clock pin (see Port budgets below). With them the views read back
 within the check's tolerances against flat timing and against sign-off, on
 every port, in both modes and at both corners, on both layouts
-(``runs/views_budgets.rst``, run 38). The top's budgets change as follows,
+(``runs/views_budgets.rst``, run 38, repeated by the record run 39 and
+the release run 40 of release 1.3). The top's budgets change as follows,
 at the slow corner:
 
 =========================== ================================ ================================

@@ -33,7 +33,9 @@ run 37's sign-off reports, and its row repeats the ECO layout's figures.
 Run 39 is release 1.3's record run, ``make signoff`` with ``--record`` from a
 clean checkout of commit 01fcf8d with an empty build folder, both
 configurations in one command, and it gave both layouts of run 37 byte for
-byte (its row gives the ECO's figures). The ECO's rows count the overflow of
+byte (its row gives the ECO's figures). Run 40 is ``make signoff`` with
+``--release`` from a clean checkout of the release commit e8194b0 with an
+empty build folder, with the same layouts. The ECO's rows count the overflow of
 its incremental global route. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
@@ -108,6 +110,8 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
 38  12-21 0249a76 views     67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
 39  12-21 01fcf8d signoff   67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
                                                              +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
+40  12-21 e8194b0 signoff   67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
+                                                             +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -133,7 +137,7 @@ Record                       Runs
                              the circular history, FFT isolation and skew
 ``eco_saturation.rst``       33 to 37: release 1.2's saturation flags as an
                              ECO on release 1.1's routed database
-``views_budgets.rst``        38 and 39: port budgets of the hand-off views
+``views_budgets.rst``        38 to 40: port budgets of the hand-off views
                              counted as sign-off counts them, release 1.3's
-                             record run
+                             record and release runs
 ============================ ==================================================

@@ -357,6 +357,34 @@ sign-off gave 23.91 mW, setup +0.479 ns, hold +0.147 ns, 383 cells added and
 with lines at 99.90% and branches at 99.64%, with the patched bench of
 release 1.3.
 
+The release run
+---------------
+
+Run 40 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+the release commit e8194b0 with an empty build folder, in 43 minutes. It
+gave both layouts with the same SHA-256 again, both sign-offs compared their
+figures with ``runs/signoff.csv``, and every project check passed, so
+``make signoff`` exited with 0:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tethys_demux: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   views-readback slow: PASS
+   views-readback fast: PASS
+   views-readback shift slow: PASS
+   views-readback shift fast: PASS
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS tethys_demux-eco: 31 passed; not applicable: rebuilt, levels, faults
+   views-readback slow: PASS
+   views-readback fast: PASS
+   views-readback shift slow: PASS
+   views-readback shift fast: PASS
+
+The release bars leave DRC's extra rules out at this size (590 rules against
+run 39's 862), which run 39 ran on both layouts with no marker. The
+read-back reports equal those of runs 38 and 39.
+
 What the top must assume
 ------------------------
 
@@ -379,5 +407,5 @@ reference register that the router chose in the view session, which can
 differ from sign-off's (``u_history.h_taps_i[13]`` against
 ``g_record[3].u_macro.rdata[35]`` at the slow corner on release 1.1); their
 arrivals lie within 3 ps of those of sign-off's register in the router.
-The figures above come from run 38, and run 39 repeated them inside ``make
-signoff``.
+The figures above come from run 38, and runs 39 and 40 repeated them
+inside ``make signoff``.

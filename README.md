@@ -12,46 +12,116 @@ register ring.
 
 ![Placed cells by unit, SRAMs and pins of release 1.2](doc/layout.png)
 
-The picture shows the placed cells of release 1.2 (the ECO layout of runs 34 to 37) by unit, the six SRAMs in
+The picture shows the placed cells of release 1.2 (the ECO layout of runs 34 to 40, which release 1.3 keeps) by unit, the six SRAMs in
 three strips, and the pins as black marks: samples on the west edge, the
 stream on the east edge, clocks, resets and ring on the north edge west of
 the SRAMs, and the scan pins on the south edge (`make picture`).
 
 ## Targets and results
 
-The figures are those of release 1.2 from run 37, the release run: `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
-commit 63df4d4 with an empty build folder. It gave SIGNOFF PASS for release
-1.1 (30 checks) and for the ECO of release 1.2 (31 checks, record
-included), and the project's own checks passed on both but the read-back
-of the views, listed below, so `make signoff` exited non-zero
-([runs/eco_saturation.rst](runs/eco_saturation.rst)). A figure marked run 36
-comes from the record run of the ECO, on the same layout.
+The block is signed off. The figures are those of release 1.3 from run 40,
+the release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of the release commit e8194b0 with an empty build folder. It gave
+SIGNOFF PASS for release 1.1's layout (30 checks) and for the ECO of
+release 1.2 (31 checks, record included), and every project check passed
+on both, so `make signoff` exited 0
+([runs/views_budgets.rst](runs/views_budgets.rst)). Release 1.3 changes no
+layout, so the layout figures are release 1.2's.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.479 ns (func), +0.604 ns (shift) | sign-off, run 37 |
-| Hold | at the slow and fast corners | +0.147 ns worst (fast) | sign-off, run 37 |
-| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 37 |
-| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 37 |
-| Port registers from their clock's mean | within 300 ps | 48 ps (slow), 33 ps (fast) | `make eco-checks`, run 37 |
-| Clock skew at the registers | about 0.2 ns after routing | 0.200 ns (slow), 0.104 ns (fast) | `make eco-checks`, run 37 |
-| Frozen start | release 1.1's ports, pins, pin order, outline, placement and clock tree | unchanged but the 34 replaced gates and the 40 new clock sinks | sign-off `frozen`, run 37 |
-| ECO size | at most 1,500 cells added | 383 added, 34 removed, 0 resized, 1,060 nets rerouted | sign-off goals, run 37 |
-| Outline | 1.6 wide by 1 high, frozen at 3,603,025 um² | 2400.96 by 1500.66 um | sign-off, run 37 |
-| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 37 |
-| Static IR drop | within 3% per rail | 0.05% (VDD), 0.05% (VSS) | sign-off, run 37 |
-| Power at the workload | at most 25.0 mW, release 1.1's target | 23.91 mW (release 1.1: 23.83 mW) | sign-off, run 37 |
-| Idle power | at most 15% of full load | 11.7% | `make eco-checks`, run 37 |
-| Two receivers | at most 60% of full load | 57.4% | `make eco-checks`, run 37 |
-| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 37 |
-| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 37 |
-| Saturation flags | each stage of each receiver alone, clears, resets, reads after a full bank | the patched bench passes on the RTL and on the routed netlist | sign-off bench and gatesim, run 37 |
-| Mutants | at least 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | sign-off, run 37 |
-| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 67,156 placed and routed | sign-off, run 37 |
-| DRC and LVS | no marker | 0 markers, LVS clean (DRC's extra rules: 0 markers in run 36) | sign-off, runs 37 and 36 |
-| Scan | full scan, eight chains | eight chains shift end to end, the 40 new flops in seven of them | `make eco-checks`, run 37 |
-| Hand-off views | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, SDC per mode | all built; ports through the views within 5 ps of flat timing; flat timing against sign-off misses by up to 0.17 ns (pending) | `make eco-checks`, run 37 |
+| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.479 ns (func), +0.604 ns (shift) | sign-off, run 40 |
+| Hold | at the slow and fast corners | +0.147 ns worst (fast) | sign-off, run 40 |
+| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 40 |
+| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 40 |
+| Port registers from their clock's mean | within 300 ps | 48 ps (slow), 33 ps (fast) | `make eco-checks`, run 40 |
+| Clock skew at the registers | about 0.2 ns after routing | 0.200 ns (slow), 0.104 ns (fast) | `make eco-checks`, run 40 |
+| Frozen start | release 1.1's ports, pins, pin order, outline, placement and clock tree | unchanged but the 34 replaced gates and the 40 new clock sinks | sign-off `frozen`, run 40 |
+| ECO size | at most 1,500 cells added | 383 added, 34 removed, 0 resized, 1,060 nets rerouted | sign-off goals, run 40 |
+| Outline | 1.6 wide by 1 high, frozen at 3,603,025 um² | 2400.96 by 1500.66 um | sign-off, run 40 |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 40 |
+| Static IR drop | within 3% per rail | 0.05% (VDD), 0.05% (VSS) | sign-off, run 40 |
+| Power at the workload | at most 25.0 mW, release 1.1's target | 23.91 mW (release 1.1: 23.83 mW) | sign-off, run 40 |
+| Idle power | at most 15% of full load | 11.7% | `make eco-checks`, run 40 |
+| Two receivers | at most 60% of full load | 57.4% | `make eco-checks`, run 40 |
+| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 40 |
+| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 40 |
+| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the patched bench passes on the RTL and on the routed netlist; flags one cycle late fail | sign-off bench and gatesim, run 40; `make eco-visibility-fails` |
+| Mutants | at least 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | sign-off, run 40 |
+| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 67,156 placed and routed | sign-off, run 40 |
+| DRC and LVS | no marker | 0 markers, LVS clean (with DRC's extra rules, 862 rules, 0 markers in run 39 on both layouts) | sign-off, runs 40 and 39 |
+| Scan | full scan, eight chains | eight chains shift end to end, the 40 new flops in seven of them | `make eco-checks`, run 40 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 5 ps of flat timing, flat timing within 45 ps of sign-off, no port more than 20 ps above sign-off | `make eco-checks`, run 40 |
+
+## Release 1.3
+
+Release 1.3 changes no layout. It gives the hand-off views a budget file
+for each mode and corner, which counts every port budget from the
+reference register's clock arrival the way sign-off counts it (late
+arrival for setup, early arrival for hold, no credit of shared clock
+path), and states that arrival as a number. The views and their read-back
+then agree with flat timing within 5 ps and with sign-off within the
+check's limits on every port, in both modes and at both corners, on both
+layouts, and `make signoff` passes
+([runs/views_budgets.rst](runs/views_budgets.rst),
+[doc/integration.rst](doc/integration.rst)). The views of release 1.3 are
+the ones to hand off, written from release 1.2's layout.
+
+Release 1.3 is commit e8194b0. Run 39 was `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 01fcf8d with an
+empty build folder, both configurations in one command, and
+`runs/signoff.csv` is recorded from it alone; it replaces release 1.2's
+record, which was made in two halves. Run 40, the release run, was `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit e8194b0
+with an empty build folder. Both gave release 1.1's and release 1.2's
+layouts with the SHA-256 of runs 36 and 37, SIGNOFF PASS on both
+configurations, and every project check passing, so `make signoff` exited
+0. Release 1.3 is rebuilt the same way from a clean checkout of its
+commit.
+
+Closed in this release:
+
+* The views' read-back miss of every release so far: the stream outputs and
+  `scan_out[0]` to `[6]` read through the views up to 0.17 ns tighter than
+  sign-off. The cause was the router's reading of a budget with a
+  reference register (early arrival with credit for output setup), which
+  the views followed. The budgets are now numbers counted as sign-off
+  counts them. The check compares the same figures with the same
+  tolerances, and it also fails any port that reads more than 25 ps above
+  sign-off through the views (the closest is 20 ps, the stream's hold at the
+  slow corner). Its two rows have left `signoff/pending`, which had no
+  other rows and was removed.
+* The visibility bound of the saturation flags is checked: the idle run
+  times a SATURATION read to the write of a clamped coupling sample, and
+  flags one cycle late fail (`make eco-visibility-fails`; the bench before
+  passed flags 52 cycles late).
+* Every FFT site that can clamp is clamped alone in twelve directed chirps;
+  bin 0 I and bins 2, 4 and 6 can never clamp, and the patched tests' notes
+  give the arithmetic.
+* The record of release 1.2 now says why the shift-mode ring read path lost
+  86 ps: no cell or wire of it changed, and three new or longer neighbouring
+  nets coupled to it ([runs/eco_saturation.rst](runs/eco_saturation.rst)).
+* The record is made in one run on one commit.
+
+Open, with their figures:
+
+* Three lost-reset mutants survive. No run within the specification can
+  show them: the two valids are cleared at the reset's first clock edge and
+  the bank counter is loaded before it is read. A test-mode reset pulse
+  shorter than a cycle, which the specification rules out, shows two of
+  them ([runs/eco_saturation.rst](runs/eco_saturation.rst)).
+* Only the coupling flag is held to the visibility bound without slack; the
+  other stages' flags are set 4 to 21 or more cycles before their writes
+  and are read only after the records are full. A clear and a clamp in the
+  same cycle cannot be seen from the ports.
+* A SoC top that clocks the block's neighbours at the mean arrival of the
+  reference register, rather than at its late arrival for setup and its
+  early arrival for hold, has 0.095 ns less on output setup and hold at the
+  slow corner than the figures above; the views were not read back that way
+  ([doc/integration.rst](doc/integration.rst)).
+* The budget files count from the register that the router picks nearest
+  the mean arrival, which can differ from sign-off's pick; their arrivals
+  lie within 3 ps of those of sign-off's register.
 
 ## Release 1.2
 
@@ -284,11 +354,13 @@ Open, with their figures:
 | `make test` | model tests, generated-case check and the twelve testbench runs |
 | `make ci` | what CI runs: `make test`, the sign-off's function groups of both configurations, the flow through placement with its checks and equivalence, and the early sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through timing repair, and the final layout with its timing and clock reports |
-| `make views` | the hand-off views, and `make views-readback` to read them back |
+| `make views` | the hand-off views with their port budgets, and `make views-readback` to read them back |
 | `make signoff` | release 1.1's flow to GDS and views, its equivalence, sign-off and own checks, then the same for release 1.2's ECO; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
 | `make signoff-base`, `make eco-signoff` | each half of `make signoff` alone |
 | `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-final` | release 1.2's patched copy, its synthesis, the ECO's layout stages on release 1.1's database, and its final layout with timing |
 | `make eco-views`, `make eco-equivalence`, `make eco-checks` | release 1.2's hand-off views, the proofs of its netlists, and the project's own checks on its layout |
+| `make views-paths` | the worst stream output and `scan_out[0]` through the views, in flat timing and in sign-off's timer, for the record |
+| `make views-readback-fails`, `make views-readback-shift-fails`, `make views-readback-signoff-fails`, `make eco-visibility-fails` | the project checks' own proofs, each on a bad input that must fail |
 | `make picture` | the README's picture and the clock routes of `runs/`, from release 1.2's layout |
 | `make power-breakdown` | sign-off's power at the workload by class and unit, from the folder of a whole sign-off run |
 
