@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: cts route final gds picture views clock-routes-fails
 .DELETE_ON_ERROR:
 
-all: views eco-views
+all: views
 
 # Stage inputs
 # A stage's sum file changes only when the content of its inputs does, so a
@@ -195,18 +195,17 @@ $(BUILD)/final/tethys_demux.gds: $(BUILD)/final/tethys_demux.def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $< $@ > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
 	@tail -1 $(BUILD)/final/gds.log
 
-# Picture of the placed units for the README, from the final DEF of release
-# 1.2's ECO, which is the delivered layout
+# Picture of the placed units and spare cells for the README
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 picture: doc/layout.png runs/clock_routes.png
 
-doc/layout.png: $(BUILD)/eco/final/tethys_demux.def flow/picture.py
-	$(PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/eco/final/layout.ppm --png $@
+doc/layout.png: $(BUILD)/final/tethys_demux.def flow/picture.py
+	$(PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/layout.ppm --png $@
 
-runs/clock_routes.png: $(BUILD)/eco/final/tethys_demux.def flow/picture.py
-	$(PYTHON) flow/picture.py --clocks --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/eco/final/clocks.ppm --png $@
+runs/clock_routes.png: $(BUILD)/final/tethys_demux.def flow/picture.py
+	$(PYTHON) flow/picture.py --clocks --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/clocks.ppm --png $@
 
 # Hand-off views: GDS, LEF and netlist, SPEF for each corner, Liberty for
 # each mode and corner, SDC for each mode
@@ -297,7 +296,7 @@ PYTHON ?= python3
 SIGNOFF = signoff run signoff/tethys_demux.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: test model-test signoff-function signoff-early ci signoff signoff-base final-checks power-breakdown
+.PHONY: test model-test signoff-function signoff-early ci signoff final-checks power-breakdown
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -311,8 +310,8 @@ signoff-function:
 signoff-early: $(BUILD)/place/3_detail.odb
 	$(SIGNOFF) --early $(BUILD)/place/3_detail.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Continuous integration, with the function checks of release 1.2's ECO
-ci: test signoff-function eco-signoff-function ci-flow check-floorplan-fails signoff-early
+# Continuous integration
+ci: test signoff-function ci-flow check-floorplan-fails signoff-early
 
 # The project's own checks on the routed layout
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final/tethys_demux.v CHECK_LAYOUT=$(BUILD)/final/tethys_demux.odb \
@@ -327,15 +326,8 @@ final-checks: final
 # refuses both in one run
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 first, then the ECO of release 1.2 on its database. Each runs
-# all its checks even where one fails, and the target fails if any did.
-signoff:
-	@status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	exit $$status
-
-signoff-base: final gds views equivalence-placed equivalence-clock
+# Every check runs even where one fails, and the target fails if any did.
+signoff: final gds views equivalence-placed equivalence-clock
 	@status=0; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k final-checks check-floorplan power-breakdown views-readback || status=1; \

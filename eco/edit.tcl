@@ -1,4 +1,4 @@
-# Saturation flags on release 1.1's routed database: cones, placement, scan,
+# Functional ECO on the routed database: cones, placement, scan,
 # clocks and routes of the changed nets
 #
 # The cones come from build/eco/cones.edits (eco/cones.py). Every cell of the

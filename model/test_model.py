@@ -326,9 +326,9 @@ class RegisterTest(unittest.TestCase):
 
     def test_reset_values(self):
         demux = tm.Demux()
-        expected = {tm.ID: 0x54440001, tm.RX_ENABLE: 0, tm.CHIRP_CONTROL: 1, tm.COUPLING_ENABLE: 0,
+        expected = {tm.ID: 0x54440002, tm.RX_ENABLE: 0, tm.CHIRP_CONTROL: 1, tm.COUPLING_ENABLE: 0,
                     tm.STATUS: 0, tm.CHIRP_COUNT: 0, tm.SHORT_COUNT: 0, tm.OVERRUN_COUNT: 0,
-                    tm.COEFFICIENT + 31: 0, tm.WEIGHT_B + 30: 0, tm.START_PHASE + 3: 0, 0x0008: 0}
+                    tm.COEFFICIENT + 31: 0, tm.WEIGHT_B + 30: 0, tm.START_PHASE + 3: 0, tm.SATURATION: 0, 0x0009: 0}
         for address, value in expected.items():
             self.assertEqual(demux.read(address), value, hex(address))
         self.assertIsNone(demux.read(tm.PROFILE))
@@ -344,7 +344,7 @@ class RegisterTest(unittest.TestCase):
         demux.write(tm.CHIRP_STEP + 2, 0xFFFFFFFF)
         demux.write(tm.PROFILE + 128 * 15 + 127, 0x0001FFFE)
         demux.write(0x2000, 5)
-        self.assertEqual(demux.read(tm.ID), 0x54440001)
+        self.assertEqual(demux.read(tm.ID), 0x54440002)
         self.assertEqual(demux.read(tm.STATUS), 0)
         self.assertEqual(demux.read(tm.RX_ENABLE), 0xF)
         self.assertEqual(demux.read(tm.COEFFICIENT + 8 * 2 + 7), 0xFFFF)
@@ -392,6 +392,140 @@ class RegisterTest(unittest.TestCase):
             demux.write(tm.RX_ENABLE, -1)
         with self.assertRaises(ValueError):
             tm.Demux(taps=6)
+
+
+class SaturationTest(unittest.TestCase):
+
+    def clamped(self, call, *arguments):
+        clamp = tm.Clamp()
+        result = call(*arguments, clamp=clamp)
+        return result, clamp.hit
+
+    def test_in_range_sets_nothing(self):
+        for value in (32767, -32768, 0, -1):
+            self.assertEqual(self.clamped(tm.sat, value, 16), (value, False))
+        self.assertEqual(self.clamped(tm.sat, 32768, 16), (32767, True))
+        self.assertEqual(self.clamped(tm.sat, -32769, 16), (-32768, True))
+        self.assertEqual(self.clamped(tm.rs, (131071 << 15, -(131072 << 15)), 15, 18), ((131071, -131072), False))
+        # 131071.5 rounds up to 131072, which is out of range
+        self.assertEqual(self.clamped(tm.rs, ((131071 << 15) + (1 << 14), 0), 15, 18), ((131071, 0), True))
+
+    def test_front_end(self):
+        taps = [(2047, 0), (2047, 0), (0, 0)]
+        self.assertEqual(self.clamped(tm.polyphase_sum, taps, [32767, 32767, 0]), ((32767, 0), True))
+        self.assertEqual(self.clamped(tm.polyphase_sum, taps, [16384, 16384, 0]), ((32752, 0), False))
+        # -(-32768) of branch 4 clamps at the phase offset only
+        low = [(0, -2048), (0, -2048), (0, 0)]
+        value, hit = self.clamped(tm.polyphase_sum, low, [16384, 16384, 0])
+        self.assertEqual((value, hit), ((0, -32768), False))
+        self.assertEqual(self.clamped(tm.phase_offset, value, 4), ((32767, 0), True))
+        self.assertEqual(self.clamped(tm.phase_offset, value, 0), ((0, -32768), False))
+        self.assertEqual(self.clamped(tm.fft8, [(32767, -32768)] * 8)[1], False)
+        self.assertEqual(self.clamped(tm.fft8, [(0, -32768)] * 8)[0][0], (0, -131072))
+        bins = [(0, -131072)] + [(0, 0)] * 7
+        self.assertEqual(self.clamped(tm.sign_correct, bins, 2), (bins, False))
+        self.assertEqual(self.clamped(tm.sign_correct, bins, 3)[1], True)
+
+    def test_fft_rounding(self):
+        # Bin 1 takes every branch at its best corner of the square
+        branches = []
+        for p in range(8):
+            real, imaginary = tm.TWIDDLE[p]
+            branches.append((32767 if real > 0 else -32768 if real < 0 else 0,
+                             -32768 if imaginary > 0 else 32767 if imaginary < 0 else 0))
+        bins, hit = self.clamped(tm.fft8, branches)
+        self.assertTrue(hit)
+        self.assertEqual(bins[1][0], 131071)
+
+    def test_later_stages(self):
+        bins = [(0, 0)] * 8
+        bins[1] = (100000, 100000)
+        bins[0] = (40000, 0)
+        self.assertEqual(self.clamped(tm.cancel, bins, 0, (0, 0), (0, 0)), ((100000, 100000), False))
+        self.assertEqual(self.clamped(tm.cancel, bins, 0, (-32768, 0), (0, 0)), ((131071, 100000), True))
+        # 100000 * sqrt(2) / 4 turned onto an axis
+        self.assertEqual(self.clamped(tm.rotate, (100000, 100000), 0, 32767), ((24999, 24999), False))
+        self.assertEqual(self.clamped(tm.rotate, (100000, 100000), 23170, 23170), ((32767, 0), True))
+        self.assertEqual(self.clamped(tm.couple, (0, 0), (-32768, 5), False), ((0, 0), False))
+        self.assertEqual(self.clamped(tm.couple, (0, 0), (-32768, 5), True), ((32767, -5), True))
+        self.assertEqual(self.clamped(tm.couple, (-1, 0), (-32768, 5), True), ((32767, -5), False))
+
+    def vector(self, demux, receiver, values):
+        for sample in values:
+            demux.sample(receiver, *sample)
+
+    def test_flags_per_stage_and_receiver(self):
+        # One vector per receiver: branch 0 (the eighth sample) at full scale
+        # twice in a row clamps the polyphase sum when its two taps are 1.
+        demux = tm.Demux(taps=3)
+        for p in range(8):
+            demux.write(tm.COEFFICIENT + p, 32767)
+        demux.write(tm.COEFFICIENT + 8, 32767)
+        demux.write(tm.RX_ENABLE, 0xF)
+        demux.strobe()
+        impulse = [(0, 0)] * 7 + [(2047, 0)]
+        self.vector(demux, 2, impulse)
+        self.assertEqual(demux.read(tm.SATURATION), 0)
+        self.vector(demux, 2, impulse)
+        self.assertEqual(demux.read(tm.SATURATION), 1 << 2)
+
+        # Channel 4r (bin 1) of receiver 1 or 3, from tones in bins 1 and 2
+        demux.write(tm.COEFFICIENT + 8, 0)
+        demux.write(tm.SATURATION, 0xFFFFFFFF)
+
+        def stage_flags(receiver, band=1, **writes):
+            for address, data in writes.get("writes", []):
+                demux.write(address, data)
+            demux.write(tm.SATURATION, 0xFFFF)
+            demux.strobe()
+            self.vector(demux, receiver, tone(band, amplitude=1800)[:64])
+            for address, data in writes.get("undo", []):
+                demux.write(address, data)
+            return demux.read(tm.SATURATION)
+
+        self.assertEqual(stage_flags(1), 0)
+        big = tm.pack_sample((-32768, -32768))
+        self.assertEqual(stage_flags(1, band=2), 0)
+        self.assertEqual(stage_flags(1, band=2, writes=[(tm.WEIGHT_B + 2 * 4, big)],
+                                     undo=[(tm.WEIGHT_B + 2 * 4, 0)]), 1 << 4 + 1)
+        for m in range(128):
+            demux.write(tm.PROFILE + 128 * 4 + m, tm.pack_sample((-32768, -32768)))
+        self.assertEqual(stage_flags(1), 0)
+        self.assertEqual(stage_flags(1, writes=[(tm.COUPLING_ENABLE, 1 << 4)], undo=[(tm.COUPLING_ENABLE, 0)]),
+                         1 << 12 + 1)
+        flags = stage_flags(3, band=2, writes=[(tm.WEIGHT_B + 2 * 12, big), (tm.START_PHASE, 0x200000),
+                                               (tm.CHIRP_CONTROL, 1)])
+        self.assertEqual(flags & ~(1 << 4 + 3 | 1 << 8 + 3), 0)
+        self.assertTrue(flags & 1 << 8 + 3 or flags & 1 << 4 + 3)
+
+    def test_dropped_samples_set_nothing(self):
+        demux = tm.Demux(taps=3)
+        demux.write(tm.COEFFICIENT, 32767)
+        demux.write(tm.COEFFICIENT + 8, 32767)
+        demux.write(tm.RX_ENABLE, 0x1)
+        demux.strobe()
+        impulse = [(0, 0)] * 7 + [(2047, 0)]
+        for _ in range(2):
+            self.vector(demux, 1, impulse)
+        self.assertEqual(demux.read(tm.SATURATION), 0)
+        self.vector(demux, 0, [(0, 0)] * 1024)
+        for _ in range(2):
+            self.vector(demux, 0, impulse)
+        self.assertEqual(demux.read(tm.SATURATION), 0)
+
+    def test_write_one_to_clear_and_reset(self):
+        demux = tm.Demux()
+        demux.saturation = 0xA5C3
+        demux.write(tm.SATURATION, 0)
+        demux.write(tm.SATURATION, 0xFFFF0000)
+        self.assertEqual(demux.read(tm.SATURATION), 0xA5C3)
+        demux.write(tm.SATURATION, 0x0F01)
+        self.assertEqual(demux.read(tm.SATURATION), 0xA0C2)
+        demux.write(tm.RX_ENABLE, 1)
+        self.assertEqual(demux.read(tm.SATURATION), 0xA0C2)
+        demux.reset()
+        self.assertEqual(demux.read(tm.SATURATION), 0)
+        self.assertEqual(demux.read(tm.ID), 0x54440002)
 
 
 class ChirpTest(unittest.TestCase):

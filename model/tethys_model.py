@@ -21,6 +21,7 @@ STATUS = 0x0004
 CHIRP_COUNT = 0x0005
 SHORT_COUNT = 0x0006
 OVERRUN_COUNT = 0x0007
+SATURATION = 0x0008
 COEFFICIENT = 0x0100
 WEIGHT_A = 0x0200
 WEIGHT_B = 0x0201
@@ -29,8 +30,14 @@ CHIRP_STEP = 0x0304
 START_PHASE = 0x0308
 PROFILE = 0x1000
 
-ID_VALUE = 0x54440001
+ID_VALUE = 0x54440002
 COUNTER_MAX = 0xFFFF
+
+# Saturation flag stages, flag 4*stage + receiver
+FRONT_END = 0
+CANCELLER = 1
+ROTATOR = 2
+COUPLING = 3
 
 # Bank states
 FREE = 0
@@ -73,13 +80,23 @@ def rnd(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
-def sat(value, width):
+class Clamp:
+    """Notes whether any sat() that it was handed clamped its argument."""
+
+    def __init__(self):
+        self.hit = False
+
+
+def sat(value, width, clamp=None):
     high = (1 << (width - 1)) - 1
-    return max(-high - 1, min(high, value))
+    result = max(-high - 1, min(high, value))
+    if clamp is not None and result != value:
+        clamp.hit = True
+    return result
 
 
-def rs(value, shift, width):
-    return (sat(rnd(value[0], shift), width), sat(rnd(value[1], shift), width))
+def rs(value, shift, width, clamp=None):
+    return (sat(rnd(value[0], shift), width, clamp), sat(rnd(value[1], shift), width, clamp))
 
 
 def multiply(a, b):
@@ -117,26 +134,26 @@ def shift_history(history, sample):
     history.pop()
 
 
-def polyphase_sum(taps, coefficients):
+def polyphase_sum(taps, coefficients, clamp=None):
     total_i = sum(g * x[0] for g, x in zip(coefficients, taps))
     total_q = sum(g * x[1] for g, x in zip(coefficients, taps))
-    return rs((total_i, total_q), 11, 16)
+    return rs((total_i, total_q), 11, 16, clamp)
 
 
-def phase_offset(value, branch):
-    return rs(multiply(value, PHASE_OFFSET[branch]), 15, 16)
+def phase_offset(value, branch, clamp=None):
+    return rs(multiply(value, PHASE_OFFSET[branch]), 15, 16, clamp)
 
 
-def branch_output(history, sample, count, coefficients, taps):
+def branch_output(history, sample, count, coefficients, taps, clamp=None):
     """Branch p = 7 - (n mod 8) of sample n, after its phase offset."""
     branch = 7 - count % 8
     values = history_taps(history, sample, count, taps)
-    return phase_offset(polyphase_sum(values, coefficients[branch]), branch)
+    return phase_offset(polyphase_sum(values, coefficients[branch], clamp), branch, clamp)
 
 
 # FFT and sign correction
 
-def fft8(branches):
+def fft8(branches, clamp=None):
     """Direct sum with the e^(+j*2*pi*k*p/8) kernel, one rounding at the end."""
     bins = []
     for k in range(BRANCHES):
@@ -146,14 +163,14 @@ def fft8(branches):
             product = multiply(branches[p], TWIDDLE[(k * p) % BRANCHES])
             total_i += product[0]
             total_q += product[1]
-        bins.append(rs((total_i, total_q), 16, 18))
+        bins.append(rs((total_i, total_q), 16, 18, clamp))
     return bins
 
 
-def sign_correct(bins, m):
+def sign_correct(bins, m, clamp=None):
     if m % 2 == 0:
         return list(bins)
-    return [(sat(-x[0], 18), sat(-x[1], 18)) for x in bins]
+    return [(sat(-x[0], 18, clamp), sat(-x[1], 18, clamp)) for x in bins]
 
 
 def filter_bank(samples, coefficients, taps):
@@ -173,7 +190,7 @@ def filter_bank(samples, coefficients, taps):
 
 # Canceller
 
-def cancel(bins, band, weight_a, weight_b):
+def cancel(bins, band, weight_a, weight_b, clamp=None):
     k = 2 * band + 1
     centre = bins[k]
     lower = multiply(weight_a, bins[(k - 1) % BRANCHES])
@@ -182,7 +199,7 @@ def cancel(bins, band, weight_a, weight_b):
         (centre[0] << 15) - lower[0] - upper[0],
         (centre[1] << 15) - lower[1] - upper[1],
     )
-    return rs(error, 15, 18)
+    return rs(error, 15, 18, clamp)
 
 
 # Rotator
@@ -202,20 +219,20 @@ def sine_cosine(index):
     return ((low, high), (high, -low), (-low, -high), (-high, low))[quadrant]
 
 
-def rotate(value, sine, cosine):
+def rotate(value, sine, cosine, clamp=None):
     product = (
         value[0] * cosine + value[1] * sine,
         value[1] * cosine - value[0] * sine,
     )
-    return rs(product, 17, 16)
+    return rs(product, 17, 16, clamp)
 
 
 # Coupling subtraction
 
-def couple(value, profile, enabled):
+def couple(value, profile, enabled, clamp=None):
     if not enabled:
         return value
-    return (sat(value[0] - profile[0], 16), sat(value[1] - profile[1], 16))
+    return (sat(value[0] - profile[0], 16, clamp), sat(value[1] - profile[1], 16, clamp))
 
 
 # Records
@@ -256,6 +273,10 @@ class Demux:
     order. Without unlimited_consumer a bank's words enter stream when the
     streamer takes the bank, and consume() takes words from it.
 
+    SATURATION is set as a sample passes each stage, at the input side
+    like everything else, so a case must not read or clear it within about
+    64 cycles of a sample that may change it.
+
     read() returns the register's current value, not the ring's delayed
     read buffer. STATUS gives the model's bank states, which run ahead of
     the block by the pipeline latency. A profile word that was never
@@ -289,6 +310,7 @@ class Demux:
         self.chirp_count = 0
         self.short_count = 0
         self.overrun_count = 0
+        self.saturation = 0
 
         # Chirp control and input
         self.active = 0
@@ -334,6 +356,8 @@ class Demux:
             self.short_count = 0
         elif address == OVERRUN_COUNT:
             self.overrun_count = 0
+        elif address == SATURATION:
+            self.saturation &= ~data
         elif self._coefficient_slot(address) is not None:
             tap, branch = self._coefficient_slot(address)
             self.coefficients[branch][tap] = signed(data, 16)
@@ -370,6 +394,8 @@ class Demux:
             return self.short_count
         if address == OVERRUN_COUNT:
             return self.overrun_count
+        if address == SATURATION:
+            return self.saturation
         if self._coefficient_slot(address) is not None:
             tap, branch = self._coefficient_slot(address)
             return unsigned(self.coefficients[branch][tap], 16)
@@ -424,8 +450,10 @@ class Demux:
 
         sample = (i, q)
         branch = 7 - count % 8
+        clamp = Clamp()
         self.branches[rx][branch] = branch_output(
-            self.history[rx], sample, count, self.coefficients, self.taps)
+            self.history[rx], sample, count, self.coefficients, self.taps, clamp)
+        self._flag(FRONT_END, rx, clamp)
         shift_history(self.history[rx], sample)
         self.count[rx] = count + 1
 
@@ -456,22 +484,34 @@ class Demux:
 
     # Datapath from the FFT on
 
+    def _flag(self, stage, receiver, clamp):
+        if clamp.hit:
+            self.saturation |= 1 << (4 * stage + receiver)
+
     def _vector(self, receiver, m, branches, first, last):
-        bins = sign_correct(fft8(branches), m)
+        clamp = Clamp()
+        bins = sign_correct(fft8(branches, clamp), m, clamp)
+        self._flag(FRONT_END, receiver, clamp)
         if first:
             self.rotator_start = list(self.pending_phase)
             self._open_record()
 
         for band in range(KEPT_BANDS):
             channel = 4 * receiver + band
-            value = cancel(bins, band, self.weight_a[channel], self.weight_b[channel])
+            clamp = Clamp()
+            value = cancel(bins, band, self.weight_a[channel], self.weight_b[channel], clamp)
+            self._flag(CANCELLER, receiver, clamp)
+            clamp = Clamp()
             phase = rotator_phase(self.rotator_start[band], m, self.offset_step[band])
-            value = rotate(value, *sine_cosine(rotator_index(phase)))
+            value = rotate(value, *sine_cosine(rotator_index(phase)), clamp)
+            self._flag(ROTATOR, receiver, clamp)
             if self.coupling_enable >> channel & 1:
                 profile = self.profile[channel * BAND_SAMPLES + m]
                 if profile is None:
                     raise ValueError(f"profile of channel {channel} sample {m} was never written")
-                value = couple(value, profile, True)
+                clamp = Clamp()
+                value = couple(value, profile, True, clamp)
+                self._flag(COUPLING, receiver, clamp)
             self._write_record(channel, m, value)
 
         if last and self.recording:

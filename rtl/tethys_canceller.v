@@ -24,7 +24,8 @@ module tethys_canceller (
     output reg              c_first,
     output reg              c_last,
     output reg  [17:0]      c_i,
-    output reg  [17:0]      c_q
+    output reg  [17:0]      c_q,
+    output reg              c_clamp
 );
 
     localparam ENTRY_WIDTH = 8 * 36 + 11;
@@ -231,6 +232,7 @@ module tethys_canceller (
         c_last <= product_last;
         c_i <= saturate(rounded_i);
         c_q <= saturate(rounded_q);
+        c_clamp <= ~(&rounded_i[35:17] | ~|rounded_i[35:17]) | ~(&rounded_q[35:17] | ~|rounded_q[35:17]);
     end
 
     // Stage valids

@@ -37,7 +37,8 @@ module tethys_coupling (
     output reg  [6:0]   p_index,
     output reg          p_first,
     output reg          p_last,
-    output reg  [31:0]  p_sample
+    output reg  [31:0]  p_sample,
+    output reg          p_clamp
 );
 
     localparam DELAY_WIDTH = 46;
@@ -211,6 +212,7 @@ module tethys_coupling (
             p_sample <= {saturate(difference_q), saturate(difference_i)};
         else
             p_sample <= {waiting_q, waiting_i};
+        p_clamp <= waiting_subtract & ((difference_i[16] != difference_i[15]) | (difference_q[16] != difference_q[15]));
     end
 
     // Stage valids

@@ -151,6 +151,7 @@ module tethys_demux #(
     wire        b_last;
     wire [15:0] b_i;
     wire [15:0] b_q;
+    wire        b_clamp;
 
     tethys_polyphase #(.TAPS(TAPS)) u_polyphase (
         .clk          (clk),
@@ -170,7 +171,8 @@ module tethys_demux #(
         .b_first      (b_first),
         .b_last       (b_last),
         .b_i          (b_i),
-        .b_q          (b_q)
+        .b_q          (b_q),
+        .b_clamp      (b_clamp)
     );
 
     // FFT
@@ -180,6 +182,7 @@ module tethys_demux #(
     wire           v_first;
     wire           v_last;
     wire [8*36-1:0] v_bins;
+    wire        v_clamp;
 
     tethys_fft u_fft (
         .clk      (clk),
@@ -197,7 +200,8 @@ module tethys_demux #(
         .v_vector (v_vector),
         .v_first  (v_first),
         .v_last   (v_last),
-        .v_bins   (v_bins)
+        .v_bins   (v_bins),
+        .v_clamp  (v_clamp)
     );
 
     // Canceller
@@ -208,6 +212,7 @@ module tethys_demux #(
     wire        c_last;
     wire [17:0] c_i;
     wire [17:0] c_q;
+    wire        c_clamp;
 
     tethys_canceller u_canceller (
         .clk       (clk),
@@ -226,7 +231,8 @@ module tethys_demux #(
         .c_first   (c_first),
         .c_last    (c_last),
         .c_i       (c_i),
-        .c_q       (c_q)
+        .c_q       (c_q),
+        .c_clamp   (c_clamp)
     );
 
     // Rotator
@@ -237,6 +243,7 @@ module tethys_demux #(
     wire        r_last;
     wire [15:0] r_i;
     wire [15:0] r_q;
+    wire        r_clamp;
 
     tethys_rotator u_rotator (
         .clk           (clk),
@@ -257,7 +264,8 @@ module tethys_demux #(
         .r_first       (r_first),
         .r_last        (r_last),
         .r_i           (r_i),
-        .r_q           (r_q)
+        .r_q           (r_q),
+        .r_clamp       (r_clamp)
     );
 
     // Coupling subtraction and its two profile macros
@@ -267,6 +275,7 @@ module tethys_demux #(
     wire        p_first;
     wire        p_last;
     wire [31:0] p_sample;
+    wire        p_clamp;
 
     wire        cpl_request;
     wire        cpl_write;
@@ -311,7 +320,8 @@ module tethys_demux #(
         .p_index         (p_index),
         .p_first         (p_first),
         .p_last          (p_last),
-        .p_sample        (p_sample)
+        .p_sample        (p_sample),
+        .p_clamp         (p_clamp)
     );
 
     genvar profile;
@@ -425,6 +435,14 @@ module tethys_demux #(
     wire [31:0] ring_rdata;
     wire        core_ready;
 
+    // Saturation events, bit 4s + r for stage s and receiver r
+    wire [15:0] saturation_event;
+
+    assign saturation_event[3:0] = ({3'd0, b_valid & b_clamp} << b_rx) | ({3'd0, v_valid & v_clamp} << v_rx);
+    assign saturation_event[7:4] = {3'd0, c_valid & c_clamp} << c_channel[3:2];
+    assign saturation_event[11:8] = {3'd0, r_valid & r_clamp} << r_channel[3:2];
+    assign saturation_event[15:12] = {3'd0, p_valid & p_clamp} << p_channel[3:2];
+
     tethys_regs #(.TAPS(TAPS)) u_regs (
         .clk             (clk),
         .reset_n         (core_reset_n),
@@ -434,13 +452,14 @@ module tethys_demux #(
         .ring_address    (ring_address),
         .ring_wdata      (ring_wdata),
         .ring_ack        (ring_ack),
-        .ring_rdata      (ring_rdata),
+        .ring_read       (ring_rdata),
         .core_ready      (core_ready),
         .strobe          (strobe),
         .short_pulse     (short_pulse),
         .overrun_pulse   (overrun_pulse),
         .active_enables  (active_enables),
         .bank_state      (bank_state),
+        .saturation_event (saturation_event),
         .rx_enable       (rx_enable),
         .restart         (restart),
         .coupling_enable (coupling_enable),

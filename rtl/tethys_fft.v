@@ -23,7 +23,8 @@ module tethys_fft (
     output reg  [6:0]      v_vector,
     output reg             v_first,
     output reg             v_last,
-    output reg  [8*36-1:0] v_bins
+    output reg  [8*36-1:0] v_bins,
+    output reg             v_clamp
 );
 
     // Vector registers, branch p at [32*(p-1) +: 32] as {Q, I}
@@ -211,6 +212,19 @@ module tethys_fft (
         end
     endfunction
 
+    // An even bin clamps only where -s = 2**18, which needs both operands of
+    // a plain sum at -2**17, so the flag compares them and does not repeat
+    // the sum.
+    function even_clamps;
+        input [17:0] left;
+        input [17:0] right;
+        input        subtract;
+        input        negate;
+        begin
+            even_clamps = negate && !subtract && left == 18'h20000 && right == 18'h20000;
+        end
+    endfunction
+
     // Products by 23170 keep their bits from 2**15 up, and a flag for any
     // lower bit set. That is all the odd bins need, because the rounding
     // point lies higher, and the flag gives the floor of the negated product.
@@ -230,6 +244,7 @@ module tethys_fft (
     reg [17:0] d0_q_held;
     reg [17:0] d2_i_held;
     reg [17:0] d2_q_held;
+    reg        second_clamp;
 
     wire second_clk;
 
@@ -262,6 +277,15 @@ module tethys_fft (
         d2_q_held <= d2_q;
 
         tag_second <= tag_first;
+
+        second_clamp <= even_clamps(even_i[0], even_i[1], 1'b0, odd_in_second)
+                      | even_clamps(even_q[0], even_q[1], 1'b0, odd_in_second)
+                      | even_clamps(even_i[2], even_i[3], 1'b0, odd_in_second)
+                      | even_clamps(even_q[2], even_q[3], 1'b0, odd_in_second)
+                      | even_clamps(even_i[0], even_i[1], 1'b1, odd_in_second)
+                      | even_clamps(even_q[0], even_q[1], 1'b1, odd_in_second)
+                      | even_clamps(even_i[2], even_i[3], 1'b1, odd_in_second)
+                      | even_clamps(even_q[2], even_q[3], 1'b1, odd_in_second);
     end
 
     // Third stage: odd bins
@@ -298,6 +322,29 @@ module tethys_fft (
         end
     endfunction
 
+    // The odd bin's clamp branches, as in odd_bin
+    function odd_clamps;
+        input [17:0] plain;
+        input [18:0] high;
+        input        lower;
+        input        subtract;
+        input        negate;
+        reg   [19:0] twice;
+        reg   signed [18:0] value;
+        begin
+            if (negate && subtract)
+                twice = {high[18], high} + {19'd0, lower} - {{2{plain[17]}}, plain};
+            else if (negate)
+                twice = -{{2{plain[17]}}, plain} - {high[18], high};
+            else if (subtract)
+                twice = {{2{plain[17]}}, plain} - {high[18], high} - {19'd0, lower} + 20'd1;
+            else
+                twice = {{2{plain[17]}}, plain} + {high[18], high} + 20'd1;
+            value = twice[19:1];
+            odd_clamps = value > 131071 || (negate && value < -131071) || value < -131072;
+        end
+    endfunction
+
     wire third_clk;
 
     tethys_clock_gate u_third_gate (
@@ -325,6 +372,16 @@ module tethys_fft (
         v_bins[252 +: 18] <= odd_bin(d2_i_held, h_q_high, sticky[3], 1'b0, odd_in_third);
         v_bins[270 +: 18] <= odd_bin(d2_q_held, h_i_high, sticky[2], 1'b1, odd_in_third);
         {v_rx, v_vector, v_first, v_last} <= tag_second;
+
+        v_clamp <= second_clamp
+                 | odd_clamps(d0_i_held, g_i_high, sticky[0], 1'b0, odd_in_third)
+                 | odd_clamps(d0_q_held, g_q_high, sticky[1], 1'b0, odd_in_third)
+                 | odd_clamps(d2_i_held, h_q_high, sticky[3], 1'b1, odd_in_third)
+                 | odd_clamps(d2_q_held, h_i_high, sticky[2], 1'b0, odd_in_third)
+                 | odd_clamps(d0_i_held, g_i_high, sticky[0], 1'b1, odd_in_third)
+                 | odd_clamps(d0_q_held, g_q_high, sticky[1], 1'b1, odd_in_third)
+                 | odd_clamps(d2_i_held, h_q_high, sticky[3], 1'b0, odd_in_third)
+                 | odd_clamps(d2_q_held, h_i_high, sticky[2], 1'b1, odd_in_third);
     end
 
 endmodule

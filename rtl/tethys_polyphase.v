@@ -26,7 +26,8 @@ module tethys_polyphase #(
     output reg                  b_first,
     output reg                  b_last,
     output reg  [15:0]          b_i,
-    output reg  [15:0]          b_q
+    output reg  [15:0]          b_q,
+    output reg                  b_clamp
 );
 
     // Products are summed in pairs as they are formed. A 12x16 product fits
@@ -191,16 +192,25 @@ module tethys_polyphase #(
     wire signed [15:0] narrow_i = saturate(total_i[SUM-1:11]);
     wire signed [15:0] narrow_q = saturate(total_q[SUM-1:11]);
 
+    function sum_clamps;
+        input signed [SUM-12:0] value;
+        begin
+            sum_clamps = value > 32767 || value < -32768;
+        end
+    endfunction
+
     // Quarter turn for p >= 4. The turned value keeps 17 bits, because
     // -(-32768) is saturated only after the phase offset.
     wire quadrant = ~index_product[2];
 
     reg signed [16:0] branch_i;
     reg signed [16:0] branch_q;
+    reg               sum_clamp;
 
     always @(posedge sum_clk) begin
         branch_i <= quadrant ? -{narrow_q[15], narrow_q} : {narrow_i[15], narrow_i};
         branch_q <= quadrant ? {narrow_i[15], narrow_i} : {narrow_q[15], narrow_q};
+        sum_clamp <= sum_clamps(total_i[SUM-1:11]) | sum_clamps(total_q[SUM-1:11]);
         rx_sum <= rx_product;
         index_sum <= index_product;
         flags_sum <= flags_product;
@@ -256,10 +266,12 @@ module tethys_polyphase #(
 
     reg signed [16:0] real_part;
     reg signed [16:0] imaginary_part;
+    reg               phase_clamp;
 
     always @(posedge phase_clk) begin
         real_part <= real_sum[31:15];
         imaginary_part <= imaginary_sum[31:15];
+        phase_clamp <= sum_clamp;
         rx_phase <= rx_sum;
         index_phase <= index_sum;
         flags_phase <= flags_sum;
@@ -279,6 +291,7 @@ module tethys_polyphase #(
     endfunction
 
     always @(posedge output_clk) begin
+        b_clamp <= phase_clamp | (real_part[16] != real_part[15]) | (imaginary_part[16] != imaginary_part[15]);
         b_i <= requantize(real_part);
         b_q <= requantize(imaginary_part);
         b_rx <= rx_phase;

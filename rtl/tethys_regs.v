@@ -17,7 +17,7 @@ module tethys_regs #(
     input  wire [15:0]          ring_address,
     input  wire [31:0]          ring_wdata,
     output reg                  ring_ack,
-    output reg  [31:0]          ring_rdata,
+    output wire [31:0]          ring_read,
     output reg                  core_ready,
 
     input  wire                 strobe,
@@ -25,6 +25,7 @@ module tethys_regs #(
     input  wire                 overrun_pulse,
     input  wire [3:0]           active_enables,
     input  wire [3:0]           bank_state,
+    input  wire [15:0]          saturation_event,
 
     output reg  [3:0]           rx_enable,
     output reg                  restart,
@@ -47,7 +48,8 @@ module tethys_regs #(
     localparam WEIGHTS = 32;
     localparam PHASES = 12;
 
-    localparam [31:0] IDENTIFIER = 32'h5444_0001;
+    localparam [31:0] IDENTIFIER = 32'h5444_0002;
+    localparam [31:0] FIRST_IDENTIFIER = 32'h5444_0001;
 
     // Request synchronizer
     wire request_sync;
@@ -229,6 +231,19 @@ module tethys_regs #(
             overrun_count <= overrun_count + 16'd1;
     end
 
+    // Saturation flags
+    // A clamp in the cycle of its clear wins, so no saturation is lost.
+    wire saturation_clear = register_write & control_hit & (offset == 8'h08);
+
+    reg [15:0] saturation;
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            saturation <= 16'd0;
+        else
+            saturation <= (saturation & ~({16{saturation_clear}} & ring_wdata[15:0])) | saturation_event;
+    end
+
     // Polyphase coefficients
     genvar index;
 
@@ -323,7 +338,7 @@ module tethys_regs #(
 
         if (control_hit) begin
             case (offset)
-                8'h00: read_value = IDENTIFIER;
+                8'h00: read_value = FIRST_IDENTIFIER;
                 8'h01: read_value = {28'd0, rx_enable};
                 8'h02: read_value = {31'd0, restart};
                 8'h03: read_value = {16'd0, coupling_enable};
@@ -363,11 +378,33 @@ module tethys_regs #(
         .gated_clk   (rdata_clk)
     );
 
+    reg [31:0] ring_rdata;
+
     always @(posedge rdata_clk) begin
         if (cpl_request)
             ring_rdata <= cpl_rdata;
         else
             ring_rdata <= read_value;
     end
+
+    // Identifier and saturation reads
+    // They load a result register of their own beside ring_rdata, so that the
+    // read multiplexer keeps the gates of release 1.1. The multiplexer still
+    // gives the first identifier, whose low bits are changed here.
+    wire identifier_read = ~cpl_request & control_hit & (offset == 8'h00);
+    wire saturation_read = ~cpl_request & control_hit & (offset == 8'h08);
+
+    reg [15:0] read_change;
+
+    always @(posedge rdata_clk) begin
+        if (saturation_read)
+            read_change <= saturation;
+        else if (identifier_read)
+            read_change <= IDENTIFIER[15:0] ^ FIRST_IDENTIFIER[15:0];
+        else
+            read_change <= 16'd0;
+    end
+
+    assign ring_read = ring_rdata ^ {16'd0, read_change};
 
 endmodule

@@ -26,7 +26,8 @@ module tethys_rotator (
     output reg             r_first,
     output reg             r_last,
     output reg  [15:0]     r_i,
-    output reg  [15:0]     r_q
+    output reg  [15:0]     r_q,
+    output reg             r_clamp
 );
 
     // Phases at the chirp start
@@ -456,6 +457,7 @@ module tethys_rotator (
         r_last <= product_last;
         r_i <= saturate(rounded_i);
         r_q <= saturate(rounded_q);
+        r_clamp <= ~(&rounded_i[34:15] | ~|rounded_i[34:15]) | ~(&rounded_q[34:15] | ~|rounded_q[34:15]);
     end
 
     // Stage valids

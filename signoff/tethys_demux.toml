@@ -39,9 +39,9 @@ reason = "ring registers held while the request is high; the core uses them only
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.ring_rdata"]
+from = ["u_regs.ring_rdata", "u_regs.read_change"]
 to = ["u_ring.read_buffer"]
-reason = "read result held while the acknowledge is high; the ring loads it only after its synchronized acknowledge rises"
+reason = "read result and its identifier and saturation part held while the acknowledge is high; the ring loads them only after its synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "reset"

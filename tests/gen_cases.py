@@ -51,6 +51,8 @@ ACTION_CORE_FIRST = 3
 ACTION_TEST_MODE = 4
 ACTION_RING_SWEEP = 11
 ACTION_RING_VERIFY = 12
+ACTION_RING_RESET_READ = 13
+ACTION_STREAM_READ = 14
 ACTION_RING_PROTOCOL = 20
 CORE_RESET_ACTIONS = (ACTION_CORE_TRAFFIC, ACTION_CORE_PROFILE, ACTION_CORE_FIRST, ACTION_TEST_MODE)
 
@@ -307,7 +309,7 @@ class Case:
                 f"{self.name}: foreground ring access while words wait at cycle {self.cycle}"
 
     def counter_reads(self):
-        self.ring_reads([tm.CHIRP_COUNT, tm.SHORT_COUNT, tm.OVERRUN_COUNT, tm.STATUS])
+        self.ring_reads([tm.CHIRP_COUNT, tm.SHORT_COUNT, tm.OVERRUN_COUNT, tm.STATUS, tm.SATURATION])
 
     # Cycles
 
@@ -384,13 +386,17 @@ class Case:
             self._tick(None, False)
         self.ops.append(OP_RESET << 60 | cycles)
 
-    def action(self, number, background=False):
+    def action(self, number, background=False, reads=()):
+        """reads are register reads that the action makes, compared with the
+        model's values at this point."""
         if number in CORE_RESET_ACTIONS:
             self.model.reset()
             self.markers.append(len(self.model.stream))
             self.ready_period = 1
             self.ready_start = self.cycle
-        self.ops.append(OP_ACTION << 60 | int(background) << 48 | number)
+        first, _ = self._ring_entries([(RING_READ, address, self.model.read(address), 0xFFFFFFFF)
+                                       for address in reads])
+        self.ops.append(OP_ACTION << 60 | int(background) << 48 | first << 16 | number)
 
     def join(self):
         self.ops.append(OP_JOIN << 60)
@@ -495,6 +501,7 @@ def idle(case):
     case.idle(4096)
     case.mark(MARK_WINDOW_END)
     case.counter_reads()
+    stage_series(case)
 
 
 def two_rx(case):
@@ -643,7 +650,7 @@ def backpressure(case):
 
 def reset_values(case):
     """Every register except the profiles, as a core reset leaves it."""
-    addresses = list(range(tm.ID, tm.OVERRUN_COUNT + 1))
+    addresses = list(range(tm.ID, tm.SATURATION + 1))
     addresses += [tm.COEFFICIENT + 8 * l + p for l in range(case.settings.taps) for p in range(8)]
     addresses += [tm.WEIGHT_A + index for index in range(32)]
     addresses += list(range(tm.OFFSET_STEP, tm.START_PHASE + 4))
@@ -666,6 +673,8 @@ def ring(case):
     checks += [(RING_WRITE, tm.COUPLING_ENABLE, 0x1234A5C3), (RING_READ, tm.COUPLING_ENABLE, 0),
                (RING_WRITE, tm.COUPLING_ENABLE, 0), (RING_READ, tm.COUPLING_ENABLE, 0)]
     checks += [(RING_READ, tm.STATUS, 0), (RING_WRITE, tm.STATUS, 0xFFFFFFFF), (RING_READ, tm.STATUS, 0)]
+    checks += [(RING_READ, tm.SATURATION, 0), (RING_WRITE, tm.SATURATION, 0xFFFFFFFF),
+               (RING_READ, tm.SATURATION, 0)]
     for counter in (tm.CHIRP_COUNT, tm.SHORT_COUNT, tm.OVERRUN_COUNT):
         checks += [(RING_READ, counter, 0), (RING_WRITE, counter, 0xFFFFFFFF), (RING_READ, counter, 0)]
     checks += [(RING_READ, tm.COEFFICIENT + 8 * l + p, 0) for l in range(taps) for p in range(8)]
@@ -680,7 +689,7 @@ def ring(case):
     checks += [(RING_READ, address, 0) for address, _ in profile]
 
     # Unmapped addresses read 0 and take no write
-    unmapped = [0x0008, 0x00FF, 0x0100 + 8 * taps, 0x01FF, 0x0220, 0x02FF, 0x030C, 0x0FFF,
+    unmapped = [0x0009, 0x00FF, 0x0100 + 8 * taps, 0x01FF, 0x0220, 0x02FF, 0x030C, 0x0FFF,
                 0x1800, 0x2000, 0x8001, 0xFFFF]
     checks += [(RING_WRITE, address, 0xFFFFFFFF) for address in unmapped]
     checks += [(RING_READ, address, 0) for address in unmapped]
@@ -706,6 +715,11 @@ def ring(case):
     for _ in range(3):
         case.chirp(4000, 0xF, PATTERN_BURST, strobe_last=True)
     case.join()
+
+    # The block subtracted unwritten profile words there, which may have set
+    # flags that the model cannot know, so both start again from a clear.
+    case.idle(200)
+    case.ring_writes([(tm.SATURATION, 0xFFFF)])
 
     # Channel 5 subtracted, bit-exact
     case.ring_writes([(tm.COUPLING_ENABLE, 1 << 5), (tm.RX_ENABLE, 0x2)])
@@ -822,6 +836,15 @@ def saturation(case):
     case.drain()
     case.counter_reads()
 
+    # Writes of 0 bits leave every flag alone, and so do bits 31 to 16
+    flags = case.model.read(tm.SATURATION)
+    if flags != 0xFFFF & ~(0xF << 12) | 1 << 12 + SATURATION_CHANNEL // 4:
+        sys.exit(f"gen_cases: {case.name}: flags {flags:04x} after the full-scale chirp")
+    case.ring_mixed([(RING_WRITE, tm.SATURATION, 0), (RING_READ, tm.SATURATION, 0),
+                     (RING_WRITE, tm.SATURATION, 0xFFFF0000), (RING_READ, tm.SATURATION, 0),
+                     (RING_WRITE, tm.SATURATION, 0x5A3C), (RING_READ, tm.SATURATION, 0),
+                     (RING_WRITE, tm.SATURATION, 0xFFFFFFFF), (RING_READ, tm.SATURATION, 0)])
+
 
 def check_saturation(case):
     """Walks the model's stages over the chirp just run and fails unless
@@ -885,6 +908,469 @@ def check_saturation(case):
         sys.exit(f"gen_cases: {case.name}: no saturation at " + ", ".join(missing))
 
 
+# Saturation series: a pool of separate segments, one chirp per stage and
+# receiver. Every vector of the pool is filtered on its own, because the
+# base taps are (1, 0, 0), and the segments are apart by zero vectors.
+SERIES_TONE = 1800
+SERIES_TRIGGER = (2, 3)
+SERIES_LOWER = range(6, 41)
+SERIES_UPPER = range(42, 81)
+SERIES_OWN = range(82, 121)
+SERIES_BRANCH = (0, 4, 2, 6)
+SERIES_FFT = 123
+SERIES_PROFILE = [m for m in SERIES_OWN] + [127]
+FULL_SCALE = tm.pack_sample((-32768, -32768))
+TURN_EIGHTH = 1 << 21
+TURN_HALF = 1 << 23
+
+# Receiver 0's samples of vectors 122 and 123 by branch. The sum of the two
+# points branch p at -3*pi*p/8, so that after its phase offset every branch
+# adds to the I part of bin 1. With the second taps set the products of
+# that bin sum to 2**33 - 4078 in vector 123, which rounds to 2**17, while
+# either vector alone gives about half. The Q parts of branches 6 and 7 in
+# vector 123 trim the sum into the one step of 2**16 that rounds there.
+SERIES_FFT_BEFORE = ((0, 0), (407, -983), (-695, -695), (-983, 407),
+                     (0, 983), (983, 407), (695, -695), (-407, -983))
+SERIES_FFT_SAMPLES = ((1966, 0), (407, -983), (-695, -695), (-983, 407),
+                      (0, 983), (983, 407), (695, -701), (-407, -989))
+
+# Blocks of one vector that clamp one part of one FFT bin, each on its own
+# receiver's chirp: (receiver, pool vector, bin, part, sign, flipped branch).
+# Every branch points along that part of the bin, and the flipped branch's
+# sample is stored negated. The block is then in range on the base taps and
+# on any other block's, and clamps once its own branch's first tap is
+# negated too. Blocks of one receiver flip different branches.
+SITE_BLOCKS = (
+    (0, 126, 3, 0, 1, 4),
+    (1, 124, 5, 0, -1, 4),
+    (1, 126, 3, 1, 1, 3),
+    (1, 122, 1, 1, -1, 0),
+    (2, 124, 5, 1, 1, 4),
+    (2, 126, 7, 0, -1, 3),
+    (2, 122, 7, 1, -1, 2),
+)
+
+# Chirps of one receiver alone, each starting one vector later in the pool
+# than the one before, so that a block that is run twice lands once in an
+# even and once in an odd vector. None is the bin 0 chirp.
+SITE_CHAINS = (
+    (0, (0, 0)),
+    (1, (1, 1, 2, 3)),
+    (2, (4, 4, 5, 6, 6)),
+    (3, (None,)),
+)
+
+# Receiver 3's vectors 123 and 125 by branch. Bin 0 Q clamps only when all
+# eight branch outputs are -32768 on Q in an odd vector, and a single tap
+# gets no closer than -32767 on branches 0 and 4. With a third tap of 2048
+# each branch output gains vector 123's sample exactly, which brings every
+# Q of vector 125 to -32768 after the phase offsets. Weight A of channel 12
+# at -1/4 carries bin 0 into band 0's stream without clamping the canceller.
+SITE_EVEN = 3
+SITE_EVEN_VECTOR = 125
+SITE_EVEN_TAP = 2048
+SITE_EVEN_BEFORE = ((0, -1), (-12, -2), (-4, -4), (-2, -12), (-1, 0), (-2, 12), (-4, 4), (-12, 2))
+SITE_EVEN_SAMPLES = ((0, -2048), (-783, -1892), (-1448, -1448), (-1892, -783),
+                     (-2048, 0), (-1892, 783), (-1448, 1448), (-783, 1892))
+SITE_EVEN_WEIGHT = tm.pack_sample((-8192, 0))
+
+
+def series_tone(band, angle):
+    """Band-centre tone whose band sample Y_band has the given angle."""
+    def samples(phase):
+        return [(round(SERIES_TONE * math.cos(math.pi * (2 * band + 1) * n / 8 + phase)),
+                 round(SERIES_TONE * math.sin(math.pi * (2 * band + 1) * n / 8 + phase))) for n in range(64)]
+
+    coefficients = [[32767, 0, 0] for _ in range(8)]
+    bins = tm.filter_bank(samples(0), coefficients, 3)[4][band]
+    return samples(angle - math.atan2(bins[1], bins[0]))
+
+
+def site_samples(k, part, sign, flipped):
+    """Samples by branch whose outputs at tap 32767 point along one part of
+    bin k after their phase offsets, as long as neither the 12-bit sample
+    nor the 16-bit branch output clamps, with the flipped branch negated."""
+    def span(angle):
+        return max(abs(math.cos(angle)), abs(math.sin(angle)))
+
+    along = math.pi / 2 * part + (0 if sign > 0 else math.pi)
+    samples = []
+    for p in range(8):
+        output = along - math.pi * k * p / 4
+        angle = output - math.pi * p / 8
+        radius = 2047 / max(span(angle), span(output))
+        scale = -radius if p == flipped else radius
+        samples.append((round(scale * math.cos(angle)), round(scale * math.sin(angle))))
+    return samples
+
+
+def series_pool():
+    """Tones in bands 0, 2 and 1, one after the other, for the canceller,
+    rotator and coupling chirps, and ahead of them two vectors with one
+    full-scale sample in the receiver's own branch, which clamp only when
+    that branch's second tap is set. After the tones receiver 0 has two
+    vectors whose sum clamps bin 1 of the FFT, and every receiver has blocks
+    that clamp one FFT bin each."""
+    lower = series_tone(0, -math.pi / 4)
+    upper = series_tone(2, 0)
+    own = series_tone(1, math.pi / 4)
+    pool = []
+    for receiver in range(RECEIVERS):
+        samples = [(0, 0)] * POOL_LENGTH
+        for n in range(POOL_LENGTH):
+            m, j = divmod(n, 8)
+            if m in SERIES_TRIGGER and 7 - j == SERIES_BRANCH[receiver]:
+                samples[n] = (0, -2048) if receiver == 1 else (2047, 0)
+            elif m in SERIES_LOWER:
+                samples[n] = lower[n % 64]
+            elif m in SERIES_UPPER:
+                samples[n] = upper[n % 64]
+            elif m in SERIES_OWN:
+                samples[n] = own[n % 64]
+            elif receiver == 0 and m == SERIES_FFT - 1:
+                samples[n] = SERIES_FFT_BEFORE[7 - j]
+            elif receiver == 0 and m == SERIES_FFT:
+                samples[n] = SERIES_FFT_SAMPLES[7 - j]
+            elif receiver == SITE_EVEN and m == SITE_EVEN_VECTOR - 2:
+                samples[n] = SITE_EVEN_BEFORE[7 - j]
+            elif receiver == SITE_EVEN and m == SITE_EVEN_VECTOR:
+                samples[n] = SITE_EVEN_SAMPLES[7 - j]
+        pool.append(samples)
+    for receiver, vector, k, part, sign, flipped in SITE_BLOCKS:
+        for p, sample in enumerate(site_samples(k, part, sign, flipped)):
+            pool[receiver][8 * vector + 7 - p] = sample
+    return pool
+
+
+def series_base(case):
+    writes = [(tm.RX_ENABLE, 0xF), (tm.COUPLING_ENABLE, 0), (tm.CHIRP_CONTROL, 1)]
+    for l in range(case.settings.taps):
+        writes += [(tm.COEFFICIENT + 8 * l + p, 32767 if l == 0 else 0) for p in range(8)]
+    writes += [(tm.WEIGHT_A + index, 0) for index in range(32)]
+    writes += [(address, 0) for address in range(tm.OFFSET_STEP, tm.START_PHASE + 4)]
+    return writes
+
+
+def series_setting(stage, receiver):
+    """Writes that make stage alone clamp on receiver, and the writes that
+    undo them."""
+    channel = 4 * receiver
+    if stage == tm.FRONT_END:
+        branch = SERIES_BRANCH[receiver]
+        if receiver == 1:
+            # Branch 4 sums to exactly -32768 on Q, and only its phase
+            # offset, -(-32768), clamps.
+            writes = [(tm.COEFFICIENT + branch, 16384), (tm.COEFFICIENT + 8 + branch, 16384)]
+            undo = [(tm.COEFFICIENT + branch, 32767), (tm.COEFFICIENT + 8 + branch, 0)]
+        else:
+            writes = [(tm.COEFFICIENT + 8 + branch, 32767)]
+            undo = [(tm.COEFFICIENT + 8 + branch, 0)]
+    elif stage == tm.CANCELLER:
+        writes = [(tm.WEIGHT_A + 2 * channel, FULL_SCALE)]
+        undo = [(tm.WEIGHT_A + 2 * channel, 0)]
+    elif stage == tm.ROTATOR:
+        writes = [(tm.WEIGHT_B + 2 * channel, FULL_SCALE), (tm.START_PHASE, TURN_EIGHTH), (tm.CHIRP_CONTROL, 1)]
+        undo = [(tm.WEIGHT_B + 2 * channel, 0), (tm.START_PHASE, 0), (tm.CHIRP_CONTROL, 1)]
+    else:
+        writes = [(tm.COUPLING_ENABLE, 1 << channel)]
+        undo = [(tm.COUPLING_ENABLE, 0)]
+    return writes, undo
+
+
+def series_fft_setting(sign):
+    """Taps (1, 1, 0) on branches 1 to 7 and (1, 0, 0) on branch 0, times
+    sign, with only receiver 0 enabled. Branch 0 keeps one tap because the
+    trigger vectors of receiver 0 would clamp its sum."""
+    writes = [(tm.RX_ENABLE, 0x1)]
+    writes += [(tm.COEFFICIENT + p, sign * 32767 & 0xFFFF) for p in range(8)]
+    writes += [(tm.COEFFICIENT + 8 + p, sign * 32767 & 0xFFFF) for p in range(1, 8)]
+    undo = [(tm.RX_ENABLE, 0xF)]
+    undo += [(tm.COEFFICIENT + p, 32767) for p in range(8)]
+    undo += [(tm.COEFFICIENT + 8 + p, 0) for p in range(1, 8)]
+    return writes, undo
+
+
+def front_end_clamps(case, receiver, start=0):
+    """Walks a series chirp of receiver from pool sample start through the
+    front end and lists each sat() that clamps as (m, step, index, part),
+    where index is the branch of the polyphase sum and phase offset and the
+    bin of the FFT rounding and sign correction."""
+    model = case.model
+    taps = case.settings.taps
+    history = [(0, 0)] * (8 * (taps - 1))
+    branches = [None] * 8
+    clamps = []
+
+    def checked(m, step, index, values, shift, width):
+        result = []
+        for part in (0, 1):
+            clamp = tm.Clamp()
+            result.append(tm.sat(tm.rnd(values[part], shift), width, clamp))
+            if clamp.hit:
+                clamps.append((m, step, index, part))
+        return tuple(result)
+
+    for n in range(tm.CHIRP_SAMPLES):
+        sample = case.pool[receiver][(start + n) % POOL_LENGTH]
+        m, p = n // 8, 7 - n % 8
+        values = tm.history_taps(history, sample, n, taps)
+        total = [sum(g * x[part] for g, x in zip(model.coefficients[p], values)) for part in (0, 1)]
+        summed = checked(m, "polyphase", p, total, 11, 16)
+        branches[p] = checked(m, "phase offset", p, tm.multiply(summed, tm.PHASE_OFFSET[p]), 15, 16)
+        assert branches[p] == tm.branch_output(history, sample, n, model.coefficients, taps)
+        tm.shift_history(history, sample)
+        if p != 0:
+            continue
+
+        bins = []
+        for k in range(8):
+            total = [0, 0]
+            for q in range(8):
+                product = tm.multiply(branches[q], tm.TWIDDLE[k * q % 8])
+                total = [total[0] + product[0], total[1] + product[1]]
+            value = checked(m, "rounding", k, total, 16, 18)
+            if m % 2:
+                value = checked(m, "sign", k, (-value[0], -value[1]), 0, 18)
+            bins.append(value)
+        assert bins == tm.sign_correct(tm.fft8(branches), m)
+    return clamps
+
+
+def flag(stage, receiver):
+    return 1 << 4 * stage + receiver
+
+
+def series_align(case):
+    """Samples past each receiver's 1024th, which are dropped, until the
+    pool starts again, so that every chirp of the series sees the same
+    samples."""
+    model = case.model
+    assert all(model.count[r] == tm.CHIRP_SAMPLES or not model.active >> r & 1 for r in range(RECEIVERS))
+    missing = {(-index) % POOL_LENGTH for index in case.index}
+    assert len(missing) == 1, f"{case.name}: receivers out of step in the pool"
+    before = model.saturation
+    case.chirp(RECEIVERS * missing.pop(), 0xF)
+    assert model.saturation == before
+
+
+def series_chirp(case, expected, split=None):
+    """One chirp from the start of the pool and the samples dropped after
+    it; the model's flags must then be exactly expected."""
+    series_align(case)
+    case.strobe()
+    if split is None:
+        case.chirp(4 * tm.CHIRP_SAMPLES, 0xF)
+    else:
+        for cycles, flags in split:
+            case.chirp(cycles, 0xF)
+            if case.model.saturation != flags:
+                sys.exit(f"gen_cases: {case.name}: flags {case.model.saturation:04x} after {cycles} cycles,"
+                         f" expected {flags:04x}")
+    series_align(case)
+    if case.model.saturation != expected:
+        sys.exit(f"gen_cases: {case.name}: flags {case.model.saturation:04x}, expected {expected:04x}")
+
+
+# Sign patterns of the first taps, and the odd-bin parts that each brings to
+# exactly -2**16 in the odd vectors, where the FFT negates them with its plain
+# sum: all negative turns the band 1 tone's bin 1 round, and the second
+# pattern moves it to bins 3 and 7. At -2**16 the odd-bin clamp's half sum
+# changes bit 16, and the bins stay in range, so no flag may be set.
+SERIES_HALF = (((-1,) * 8, {(1, 0), (1, 1)}),
+               ((-1, -1, 1, 1, -1, -1, 1, 1), {(3, 1), (7, 0)}))
+SERIES_HALF_TAP = 26361
+
+
+def series_half(case):
+    """Chirps whose negated odd bins reach exactly -2**16 in range; the flags
+    stay at 0."""
+    taps = case.settings.taps
+    for pattern, targets in SERIES_HALF:
+        case.ring_writes([(tm.COEFFICIENT + p, pattern[p] * SERIES_HALF_TAP & 0xFFFF) for p in range(8)])
+        series_chirp(case, 0)
+        hits = set()
+        for receiver in range(RECEIVERS):
+            if front_end_clamps(case, receiver):
+                sys.exit(f"gen_cases: {case.name}: pattern {pattern} clamps the front end of receiver {receiver}")
+            samples = [case.pool[receiver][n % POOL_LENGTH] for n in range(tm.CHIRP_SAMPLES)]
+            for m, bins in enumerate(tm.filter_bank(samples, case.model.coefficients, taps)):
+                hits |= {(k, part) for k in range(1, 8, 2) for part in (0, 1)
+                         if m % 2 and bins[k][part] == -(1 << 16)}
+        if not targets <= hits:
+            sys.exit(f"gen_cases: {case.name}: pattern {pattern} reaches -2**16 only at {sorted(hits)}")
+        case.ring_reads([tm.SATURATION])
+    case.ring_writes([(tm.COEFFICIENT + p, 32767) for p in range(8)])
+
+
+def stage_series(case):
+    case.pool = series_pool()
+    case.own_pool = True
+    case.ring_writes(series_base(case))
+    profile = [FULL_SCALE if m in SERIES_PROFILE else 0 for m in range(tm.BAND_SAMPLES)]
+    case.ring_writes([(tm.PROFILE + 128 * 4 * receiver + m, profile[m])
+                      for receiver in range(RECEIVERS) for m in range(tm.BAND_SAMPLES)])
+    series_chirp(case, 0)
+    case.ring_reads([tm.SATURATION])
+    series_half(case)
+
+    # Each stage of each receiver alone, read after the records are full,
+    # then cleared by its own bit
+    for stage in range(4):
+        for receiver in range(RECEIVERS):
+            writes, undo = series_setting(stage, receiver)
+            case.ring_writes(writes)
+            series_chirp(case, flag(stage, receiver))
+            case.ring_reads([tm.SATURATION])
+            case.ring_writes(undo + [(tm.SATURATION, flag(stage, receiver))])
+
+    # The front end of receiver 0 clamps in the FFT alone, on bin 1 I of the
+    # odd vector 123. With positive taps the bin rounds to 2**17 and clamps
+    # before it is negated, and with negative taps it rounds to -2**17 and
+    # clamps when it is negated.
+    for sign, step in ((1, "rounding"), (-1, "sign")):
+        writes, undo = series_fft_setting(sign)
+        case.ring_writes(writes)
+        series_chirp(case, flag(tm.FRONT_END, 0))
+        clamps = front_end_clamps(case, 0)
+        if clamps != [(SERIES_FFT, step, 1, 0)]:
+            sys.exit(f"gen_cases: {case.name}: front-end clamps {clamps}, expected only the {step} of bin 1 I")
+        case.ring_reads([tm.SATURATION])
+        case.ring_writes(undo + [(tm.SATURATION, flag(tm.FRONT_END, 0))])
+
+    # Only the very last vector clamps, in coupling, and SATURATION is read
+    # at the edge that ends the write of the clamped sample. The action
+    # drives that vector itself, timed to its read. The half turn keeps the
+    # band 1 tone's coupling differences negative.
+    case.ring_writes([(tm.COUPLING_ENABLE, 1 << 12), (tm.START_PHASE, TURN_HALF), (tm.CHIRP_CONTROL, 1)])
+    series_align(case)
+    case.strobe()
+    case.chirp(4 * tm.CHIRP_SAMPLES - 4, 0xF)
+    assert case.model.saturation == 0
+    for receiver in range(RECEIVERS):
+        case._tick(receiver, False)
+    assert case.model.saturation == flag(tm.COUPLING, 3)
+    case.action(ACTION_STREAM_READ, reads=[tm.SATURATION])
+    series_align(case)
+    case.ring_writes([(tm.COUPLING_ENABLE, 0), (tm.START_PHASE, 0), (tm.CHIRP_CONTROL, 1),
+                      (tm.SATURATION, 0xFFFF)])
+
+    # ring_rst_n between the canceller clamps of receiver 2 and the coupling
+    # clamps of receiver 3, with SATURATION read at the first frame after it
+    lower_end = 32 * SERIES_LOWER[-1] + 32
+    upper_start = 32 * SERIES_UPPER[0]
+    own_start = 32 * SERIES_OWN[0]
+    case.ring_writes([(tm.WEIGHT_A + 2 * 8, FULL_SCALE), (tm.COUPLING_ENABLE, 1 << 12)])
+    series_align(case)
+    case.strobe()
+    case.chirp(upper_start + 128, 0xF)
+    assert case.model.saturation == flag(tm.CANCELLER, 2) and upper_start + 128 - lower_end >= 128
+    case.action(ACTION_RING_RESET_READ, background=True, reads=[tm.SATURATION])
+    case.chirp(4 * tm.CHIRP_SAMPLES - upper_start - 128, 0xF)
+    case.join()
+    series_align(case)
+    assert case.model.saturation == flag(tm.CANCELLER, 2) | flag(tm.COUPLING, 3)
+    case.ring_reads([tm.SATURATION])
+    case.ring_writes([(tm.WEIGHT_A + 2 * 8, 0), (tm.COUPLING_ENABLE, 0)])
+
+    # A clear of every flag while the rotator of receiver 1 clamps on every
+    # band 2 vector: the flags of the chirp before are gone, its own is set.
+    writes, undo = series_setting(tm.ROTATOR, 1)
+    case.ring_writes(writes)
+    series_align(case)
+    case.strobe()
+    middle = (upper_start + own_start) // 2
+    case.chirp(middle, 0xF)
+    assert case.model.saturation == flag(tm.CANCELLER, 2) | flag(tm.COUPLING, 3) | flag(tm.ROTATOR, 1)
+    case.ring_writes([(tm.SATURATION, 0xFFFFFFFF)], wait=False)
+    assert own_start - middle >= 600
+    case.chirp(4 * tm.CHIRP_SAMPLES - middle, 0xF)
+    series_align(case)
+    assert case.model.saturation == flag(tm.ROTATOR, 1)
+    case.ring_reads([tm.SATURATION])
+
+    # rst_n while the canceller of receiver 0 clamps, and SATURATION read
+    # at the first frame that the node takes after it
+    case.ring_writes(undo + series_setting(tm.CANCELLER, 0)[0])
+    series_align(case)
+    case.strobe()
+    case.chirp((32 * SERIES_LOWER[0] + lower_end) // 2, 0xF)
+    assert case.model.saturation == flag(tm.ROTATOR, 1) | flag(tm.CANCELLER, 0)
+    case.core_reset(3)
+    case.ring_reads([tm.SATURATION, tm.STATUS])
+    case.ring_writes(series_base(case))
+    series_chirp(case, 0)
+    site_series(case)
+    case.counter_reads()
+
+
+def site_setting(block):
+    """Writes that make a block of SITE_BLOCKS clamp, or the bin 0 vector
+    with None, and the writes that undo them."""
+    if block is None:
+        weight = tm.WEIGHT_A + 2 * 4 * SITE_EVEN
+        writes = [(tm.COEFFICIENT + 16 + p, SITE_EVEN_TAP) for p in range(8)] + [(weight, SITE_EVEN_WEIGHT)]
+        undo = [(tm.COEFFICIENT + 16 + p, 0) for p in range(8)] + [(weight, 0)]
+    else:
+        flipped = SITE_BLOCKS[block][5]
+        writes = [(tm.COEFFICIENT + flipped, -32767 & 0xFFFF)]
+        undo = [(tm.COEFFICIENT + flipped, 32767)]
+    return writes, undo
+
+
+def site_target(block, offset):
+    """(m, bin, part) of the one FFT site that may clamp in a chain's chirp."""
+    if block is None:
+        return SITE_EVEN_VECTOR - offset, 0, 1
+    _, vector, k, part, _, _ = SITE_BLOCKS[block]
+    return vector - offset, k, part
+
+
+def site_chirp(case, receiver, offset, target):
+    """A chirp of receiver alone from pool vector offset. The front end may
+    clamp only at the target site, and no later stage may clamp at all."""
+    model = case.model
+    mask = 1 << receiver
+    assert model.saturation == 0
+    assert model.count[receiver] == tm.CHIRP_SAMPLES or not model.active >> receiver & 1
+
+    # Samples past the receiver's 1024th are dropped, and so are these
+    dropped = (8 * offset - case.index[receiver]) % POOL_LENGTH
+    if dropped:
+        case.chirp(dropped, mask)
+    case.strobe()
+    case.chirp(tm.CHIRP_SAMPLES, mask)
+
+    # The block sets its flags up to about 60 cycles after the model
+    case.idle(64)
+
+    clamps = front_end_clamps(case, receiver, 8 * offset)
+    if not clamps or any(step not in ("rounding", "sign") or (m, index, part) != target
+                         for m, step, index, part in clamps):
+        sys.exit(f"gen_cases: {case.name}: receiver {receiver} from vector {offset}: front-end clamps {clamps},"
+                 f" expected only bin {target[1]} {'IQ'[target[2]]} of vector {target[0]}")
+    if model.saturation != flag(tm.FRONT_END, receiver):
+        sys.exit(f"gen_cases: {case.name}: receiver {receiver} from vector {offset}: flags {model.saturation:04x}")
+    case.ring_reads([tm.SATURATION])
+    case.ring_writes([(tm.SATURATION, flag(tm.FRONT_END, receiver))])
+
+
+def site_series(case):
+    """Every FFT rounding site that can clamp, alone, each in a chirp of one
+    receiver, and the subtracting odd-bin sites in an even and an odd vector."""
+    assert case.settings.taps >= 3
+    undo = []
+    for receiver, chain in SITE_CHAINS:
+        for offset, block in enumerate(chain):
+            if offset == 0 or block != chain[offset - 1]:
+                writes, next_undo = site_setting(block)
+                if offset == 0:
+                    writes = [(tm.RX_ENABLE, 1 << receiver)] + writes
+                case.ring_writes(undo + writes)
+                undo = next_undo
+            site_chirp(case, receiver, offset, site_target(block, offset))
+    case.ring_writes(undo + [(tm.RX_ENABLE, 0xF)])
+
+
 def ring_reset(case):
     start(case, 0x3)
     words = [(14, m) for m in list(range(13)) + [16] + list(range(40, 46))]
@@ -917,6 +1403,10 @@ CASES = [
 ]
 
 
+# Runs whose settings keep every stage in range
+QUIET_CASES = ("workload", "two_rx", "back_to_back", "chirp_errors", "enables", "backpressure", "ring_reset")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
@@ -935,6 +1425,8 @@ def main():
         case = Case(name, settings, pool, limited)
         build(case)
         notes = case.check_margins()
+        if name in QUIET_CASES and case.model.saturation:
+            sys.exit(f"gen_cases: {name}: saturation flags {case.model.saturation:04x}")
         words = case.write(os.path.join(arguments.out, name))
         if not arguments.quiet:
             counters = case.model.counters

@@ -1,13 +1,18 @@
 // Self-checking top-level testbench of tethys_demux
 `timescale 1ns / 1ps
 
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module tethys_demux_tb;
 
     localparam logic [5:0] NODE = 6'd1;
-    localparam logic [31:0] ID_VALUE = 32'h5444_0001;
+    localparam logic [31:0] ID_VALUE = 32'h5444_0002;
     localparam real RING_PERIOD = 40.0;
     localparam int POOL_LENGTH = 1021;
     localparam real WATCHDOG_NS = 4.0e6;
+    localparam int STREAM_LINES = 32768;
 
     localparam logic [3:0] OP_END = 4'd0;
     localparam logic [3:0] OP_CYCLES = 4'd1;
@@ -96,7 +101,7 @@ module tethys_demux_tb;
     string test_name = "";
     logic [63:0] ops [0:1023];
     logic [83:0] ring_entries [0:4095];
-    logic [67:0] expected [0:16383];
+    logic [67:0] expected [0:STREAM_LINES-1];
     logic [23:0] samples [0:4*POOL_LENGTH-1];
 
     // Run state
@@ -337,6 +342,7 @@ module tethys_demux_tb;
         core_reset_fall();
         idle_cycles(cycles);
         core_reset_rise();
+        ring_next_any = later(ring_next_any, first_ready_edge() + 1);
         idle_cycles(3);
     endtask
 
@@ -418,8 +424,9 @@ module tethys_demux_tb;
                     action_running = 1'b1;
                     fork
                         automatic int number = int'(op[15:0]);
+                        automatic int entry = int'(op[31:16]);
                         begin
-                            run_action(number);
+                            run_action(number, entry);
                             action_running = 1'b0;
                         end
                     join_none
@@ -469,15 +476,15 @@ module tethys_demux_tb;
 
     task automatic load_case();
         string directory;
-        directory = {"tests/cases/", test_name, "/"};
+        directory = {`CASE_DIR, test_name, "/"};
         if (!file_exists({directory, "stim.hex"}) || !file_exists({directory, "ring.hex"})
-                || !file_exists({directory, "stream.hex"}) || !file_exists("tests/cases/samples.hex")) begin
+                || !file_exists({directory, "stream.hex"}) || !file_exists({`CASE_DIR, "samples.hex"})) begin
             $display("BENCH FAIL: no case files for test '%s' in %s", test_name, directory);
             $fatal(1, "tethys_demux_tb: missing case");
         end
         for (int index = 0; index < 1024; index++)
             ops[index] = 64'd0;
-        for (int index = 0; index < 16384; index++)
+        for (int index = 0; index < STREAM_LINES; index++)
             expected[index] = {STREAM_END, 64'd0};
         $readmemh({directory, "stim.hex"}, ops);
         $readmemh({directory, "ring.hex"}, ring_entries);
@@ -485,7 +492,7 @@ module tethys_demux_tb;
         if (file_exists({directory, "samples.hex"}))
             $readmemh({directory, "samples.hex"}, samples);
         else
-            $readmemh("tests/cases/samples.hex", samples);
+            $readmemh({`CASE_DIR, "samples.hex"}, samples);
     endtask
 
     // Main sequence

@@ -6,6 +6,8 @@
     localparam int ACTION_TEST_MODE = 4;
     localparam int ACTION_RING_SWEEP = 11;
     localparam int ACTION_RING_VERIFY = 12;
+    localparam int ACTION_RING_RESET_READ = 13;
+    localparam int ACTION_STREAM_READ = 14;
     localparam int ACTION_RING_PROTOCOL = 20;
 
     logic action_traffic = 1'b0;
@@ -79,6 +81,18 @@
         note("rst_n falls");
         read_known = 1'b0;
     endtask
+
+    // The first ring edge after the core is ready again, three clk and two
+    // ring cycles after rst_n rises
+    function automatic longint first_ready_edge();
+        real ready_at;
+        longint number;
+        ready_at = rst_rise_time + 3.0 * clk_period + 2.0 * RING_PERIOD;
+        number = 1;
+        while (edge_time(number) <= ready_at)
+            number++;
+        return number;
+    endfunction
 
     task automatic core_reset_rise();
         rst_n = 1'b1;
@@ -241,7 +255,6 @@
     // A sample, a strobe and a ring access right after rst_n rises
     task automatic action_core_first();
         logic [31:0] value;
-        real ready_at;
         longint first_edge;
         logic [63:0] returned;
         logic [7:0] forwarded;
@@ -275,11 +288,7 @@
                 end
             join_none
 
-            // Ready three clk and two ring cycles after the release
-            ready_at = rst_rise_time + 3.0 * clk_period + 2.0 * RING_PERIOD;
-            first_edge = 1;
-            while (edge_time(first_edge) <= ready_at)
-                first_edge++;
+            first_edge = first_ready_edge();
             if (iteration == 0) begin
                 ring_send(frame_bytes(1'b0, 1'b0, NODE, OFFSET_STEP + 1, 32'h00AB_CDEF), 7, first_edge + 1,
                           start, returned, forwarded);
@@ -408,6 +417,128 @@
         end
     endtask
 
+    task automatic entry_read(input int index);
+        logic [83:0] entry;
+        entry = ring_entries[index];
+        if (entry[83:80] != RING_READ)
+            fail($sformatf("action expects a read at ring entry %0d", index));
+        ring_read_check(entry[79:64], entry[63:32], entry[31:0]);
+    endtask
+
+    // ring_rst_n alone while the datapath runs, then the read of ring entry
+    // `entry` in the first frame that the node must take
+    task automatic action_ring_reset_read(input int entry);
+        longint planned;
+        wait_ring_edges(2);
+        ring_reset_fall();
+        wait_ring_edges(4);
+        planned = ring_edges + 1;
+        wait_until(edge_time(planned) - 20.0);
+        ring_reset_rise();
+        ring_next_any = later(ring_next_any, planned + 3);
+        read_known = 1'b0;
+        entry_read(entry);
+        if (ring_next_node != planned + 3 + 17)
+            fail($sformatf("read after the ring reset taken at edge %0d, expected %0d", ring_next_node - 17,
+                           planned + 3));
+        ring_flush();
+    endtask
+
+    // Clock cycles from the edge that takes receiver 3's sample of the last
+    // vector, with receivers 0 to 2 in the three cycles before, to the edge
+    // at which the record writer registers the write of that vector's band 0
+    // sample, and from there to the rise of m_axis_tvalid (bands 1 to 3, then
+    // the streamer)
+    localparam int LAST_VECTOR_WRITE = 31;
+    localparam int WRITE_TO_FIRST_WORD = 10;
+
+    // The chirp's last vector, and the read of ring entry `entry`, which the
+    // register file takes at the edge at which the macro stores receiver 3's
+    // band 0 sample. The register file takes a read at the third clk edge
+    // after the ring edge that ends its frame, so the vector is timed to the
+    // frame, and the first word of the stream confirms the timing.
+    task automatic action_stream_read(input int entry);
+        logic [83:0] read_entry;
+        logic [31:0] value;
+        logic clear;
+        real start_time;
+        real period;
+        real offset;
+        real offered;
+        longint frame;
+        longint capture;
+        longint first_word;
+        int idle;
+
+        read_entry = ring_entries[entry];
+        if (read_entry[83:80] != RING_READ)
+            fail($sformatf("action expects a read at ring entry %0d", entry));
+
+        // Clock edges counted from here
+        action_drives_cycles = 1'b1;
+        @(posedge clk);
+        start_time = $realtime;
+        @(posedge clk);
+        period = $realtime - start_time;
+        start_time = $realtime;
+
+        // A frame whose last edge is clear of every clk edge
+        frame = later(later(ring_next_any, ring_next_node), ring_edges + 3);
+        clear = 1'b0;
+        for (int tries = 0; tries < 10 && !clear; tries++) begin
+            offset = (edge_time(frame + 7) - start_time) / period;
+            clear = (offset - $floor(offset)) * period >= 1.0 && ($floor(offset) + 1.0 - offset) * period >= 1.0;
+            if (!clear)
+                frame++;
+        end
+        if (!clear)
+            fail("no ring edge clear of the clk edges for the SATURATION read");
+
+        // A cycle driven after edge n is taken at edge n + 1, and receiver 3's
+        // sample must be taken LAST_VECTOR_WRITE + 1 edges before the read.
+        capture = longint'($floor(offset)) + 3;
+        idle = int'(capture - LAST_VECTOR_WRITE) - 6;
+        if (idle < 0)
+            fail("no time to drive the last vector before the SATURATION read");
+
+        fork
+            begin
+                idle_cycles(idle);
+                for (int receiver = 0; receiver < 4; receiver++)
+                    next_cycle(1'b1, 2'(receiver), pool_sample(receiver), 1'b0);
+                idle_cycles(1);
+                action_drives_cycles = 1'b0;
+            end
+        join_none
+
+        // The frame ends about ten cycles before the first word
+        ring_next_any = frame;
+        ring_read_check(read_entry[79:64], 32'd0, 32'd0);
+        if (ring_next_node != frame + 17)
+            fail($sformatf("SATURATION read refused at ring edge %0d", frame));
+        if (m_axis_tvalid !== 1'b0)
+            fail("the stream offered a word before the SATURATION read was taken");
+        else
+            @(posedge m_axis_tvalid);
+        offered = $realtime;
+        ring_access(1'b1, 16'h0000, 32'd0, 1'b0, value);
+        read_address = 16'h0000;
+        read_expect = ID_VALUE;
+        read_mask = 32'hFFFF_FFFF;
+
+        first_word = longint'($floor((offered - start_time) / period + 0.5));
+        if (first_word - capture != WRITE_TO_FIRST_WORD - 1)
+            fail($sformatf("SATURATION read taken %0d cycles before the first word, expected %0d",
+                           first_word - capture, WRITE_TO_FIRST_WORD - 1));
+        if (((value ^ read_entry[63:32]) & read_entry[31:0]) != 32'd0)
+            fail($sformatf("saturation flag later than the write of its band sample: SATURATION read %08h, expected %08h",
+                           value, read_entry[63:32]));
+        $display("stream read: SATURATION taken %0d clk cycles before the first word was offered", first_word - capture);
+        while (action_drives_cycles)
+            @(posedge clk);
+        ring_flush();
+    endtask
+
     // Frames that a ring entry cannot express
     task automatic action_ring_protocol();
         logic [63:0] returned;
@@ -483,7 +614,7 @@
         end
     endtask
 
-    task automatic run_action(input int number);
+    task automatic run_action(input int number, input int entry);
         note($sformatf("action %0d", number));
         // Each core-reset round ends one stream segment
         if (number == ACTION_CORE_TRAFFIC || number == ACTION_CORE_PROFILE || number == ACTION_CORE_FIRST
@@ -507,6 +638,10 @@
                 scratch_check_all(14);
             ACTION_RING_PROTOCOL:
                 action_ring_protocol();
+            ACTION_RING_RESET_READ:
+                action_ring_reset_read(entry);
+            ACTION_STREAM_READ:
+                action_stream_read(entry);
             default:
                 fail($sformatf("unknown action %0d", number));
         endcase
