@@ -306,6 +306,85 @@ alone, and most hold cells sit on scan paths between flops under different
 clock gates (Clock structure). The filler cells are plain fill, because
 decap cells break rule M1.b next to routed Metal1.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare gates and flops, so that a late
+change can be made in the metal layers alone. They stand in 55 groups of
+20 cells, placed and fixed by ``flow/spares.tcl`` before global placement,
+and every one of them is named ``spare_NN_KIND_N`` (group, cell, index).
+
+The groups' reach follows from what a fix may cost at 120 MHz. A metal-only
+fix that uses a spare r um away from the logic it changes adds about r of
+wire to the driver of the spare's input and r to the spare's own output.
+At the slow corner a size-1 gate gains 4.3 ps per fF of load (the
+``sg13g2_nand2_1`` table between 0.18 and 0.30 pF), and a signal wire on
+Metal2 to Metal5 has 0.194 fF/um at sign-off's slow corner (0.173 fF/um
+with 12% added) and 2.07 ohm/um. Each um of the detour then costs 0.84 ps at
+each of the two drivers, and the wires' own RC adds 24 ps at r = 280 um:
+
+=============================== ===========================================
+Delay added by a fix            2 x 0.84 ps/um x r + 0.38 x 2 x RC(r)
+At r = 280 um                   0.47 ns + 0.02 ns = 0.49 ns
+Load on a size-1 driver         54 fF, against its limit of 300 fF
+=============================== ===========================================
+
+We allow a fix 0.5 ns, about the setup slack that the block keeps on its
+worst paths at sign-off (0.479 ns in release 1.2), so that a fix on any but
+the tightest paths still meets timing. The reach is therefore 280 um,
+Manhattan, from every point of the rows to a group.
+
+The mix of each group follows release 1.2's saturation cones, which added 40
+registers and 271 gates (248 copied gates and 23 inverters), about one flop
+for seven gates. Wide NOR and NAND gates, AND-OR inverts, two-input gates,
+inverters and XORs made up most of the gates.
+
+=================== ===== ===============================================
+Cell                Count Use
+=================== ===== ===============================================
+``sg13g2_sdfrbpq_1`` 2    register, already a scan flop
+``sg13g2_nand2_1``   2    two-input logic, and with an inverter AND
+``sg13g2_nor2_1``    2    two-input logic, and with an inverter OR
+``sg13g2_inv_1``     2    inversion
+``sg13g2_a21oi_1``   1    AND-OR invert
+``sg13g2_a22oi_1``   1    AND-OR invert, a two-way select
+``sg13g2_nand4_1``   1    wide decode
+``sg13g2_nor4_1``    1    wide decode, as for the flags' clamp terms
+``sg13g2_xor2_1``    1    comparison and parity
+``sg13g2_mux2_1``    1    select
+``sg13g2_buf_4``     1    a long wire or a larger fanout
+``sg13g2_tielo``     5    ties for the 39 inputs, eight to a tie cell
+=================== ===== ===============================================
+
+The groups stand on a lattice that follows the data flow. The core is cut
+into 9 by 6 cells of 264.5 by 246.3 um, with a point in the middle of each,
+so that every point of a cell lies within 255 um of its own point. East of
+the strips' west end, where late changes have landed (register file and
+ring, record writer and streamer, and the control of the canceller, rotator
+and coupling unit), every cell has a group, so every point there reaches at
+least two. In the west strip, which holds the filter bank and the FFT and
+whose arithmetic follows the model, only every other cell has one, as on a
+checkerboard, which still leaves every point within 255 um of a group. A
+point that falls in a strip or its keep-out moves to the nearest free place
+of two rows, at least 30 um from any macro, so that the capture flops keep
+their rows in front of the macro pins. Where that leaves a point of the rows
+beyond 280 um, the script adds a group at the first such point until none
+is left. At the frozen outline this gives 45 groups on the lattice and 10
+added beside the strips.
+
+Every input is tied low through the group's tie cells and every output is
+left open. The flops' reset is tied low as well, so each holds 0. Their
+clocks are on ``clk``: the tree builder balances them with the other sinks,
+a change that uses one needs no new clock wire, which a metal-only change
+could not balance, and sign-off finds no unclocked register. The flops
+stay out of the scan chains, with their scan pins tied, so that the
+delivered chains and test patterns do not change when a spare is taken. A
+spare flop that a change uses is therefore not scanned unless the change
+also stitches it in. The gates and tie cells are held (dont_touch) from the
+floorplan on, and the flops once the trees are built, so that timing repair
+and resizing leave them alone. Each group fills two rows and about 35 um,
+and the 55 groups hold 110 flops, 715 gates and 275 tie cells.
+
 Checks
 ------
 
@@ -323,6 +402,8 @@ check-floorplan-fails`` shows that it fails on an outline 10% too narrow.
   their order
 * signals use Metal1 to Metal5, supply pins lie on TopMetal1, and nothing is
   drawn on TopMetal2
+* every point of the rows, on a 20 um grid, lies within 280 um (Manhattan)
+  of a spare cell of each kind, and no spare cell is in a scan chain
 * the eight chains connect each ``scan_in`` to its ``scan_out`` through every
-  scan flop once, with the falling-edge flops first, each chain on one clock,
+  scan flop but the spares once, with the falling-edge flops first, each chain on one clock,
   and each core chain ending within 150 um of its pin

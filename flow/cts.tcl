@@ -79,6 +79,11 @@ set_dont_use $hold_dont_use
 repair_timing -hold
 unset_dont_use $hold_dont_use
 
+# Spare flops are held from here on, now that the trees reach their clocks
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -63,6 +63,7 @@ close $outline
 source flow/macros.tcl
 source flow/pins.tcl
 source flow/scan_swap.tcl
+source flow/spares.tcl
 source flow/grid.tcl
 
 # Checks

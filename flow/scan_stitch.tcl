@@ -24,11 +24,15 @@ proc pin_center {port} {
 }
 
 # Scan flops on one clock edge
+# Spare flops stay out of the chains, with their scan pins tied like every
+# other input, so that the delivered chains and their patterns do not change
+# when a metal-only change takes one.
 proc scan_flops {args} {
-    global scan_cells
+    global scan_cells spare_prefix
     set flops {}
     foreach register [all_registers -edge_triggered {*}$args] {
         set inst [sta::sta_to_db_inst $register]
+        if {[string match $spare_prefix* [$inst getName]]} continue
         if {[[$inst getMaster] getName] in $scan_cells} { lappend flops $inst }
     }
     return $flops
@@ -153,7 +157,9 @@ proc split_even {items parts} {
 set falling [scan_flops -fall_clock clk]
 set rising [scan_flops -rise_clock clk]
 set ring_flops [scan_flops -rise_clock ring_clk]
-set flop_count [llength [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_cells} { set inst } else continue }]]
+set flop_count [llength [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_cells && ![string match $spare_prefix* [$inst getName]]} { set inst } else continue
+}]]
 if {[llength $falling] + [llength $rising] + [llength $ring_flops] != $flop_count} {
     error "scan: [expr {$flop_count - [llength $falling] - [llength $rising] - [llength $ring_flops]}] flops on no known clock edge"
 }
