@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
 
-.PHONY: all synth synth-taps equivalence equivalence-scan equivalence-placed equivalence-clock floorplan place images ci-flow check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth synth-taps equivalence equivalence-scan equivalence-placed equivalence-clock floorplan place images ci-flow check-floorplan check-floorplan-fails check-spares-fails FORCE
 .PHONY: cts route final gds picture views clock-routes-fails
 .DELETE_ON_ERROR:
 
@@ -72,7 +72,7 @@ equivalence-clock: $(BUILD)/cts/1_plan.v $(BUILD)/place/4_repair.v
 floorplan: $(BUILD)/floorplan/tethys_demux.odb
 
 $(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/tethys_demux.v FORCE
-	$(call sum,$(BUILD)/synth/tethys_demux.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl)
+	$(call sum,$(BUILD)/synth/tethys_demux.v $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/spares.tcl flow/grid.tcl)
 
 $(BUILD)/floorplan/tethys_demux.odb: $(BUILD)/floorplan/inputs.sum
 	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
@@ -285,6 +285,19 @@ check-floorplan-fails: $(BUILD)/place/4_repair.odb
 		|| { tail -5 $(BUILD)/check/narrow.log; echo "check-floorplan-fails: the check failed for another reason"; exit 1; }
 	@grep -h FAIL $(BUILD)/check/narrow.log
 
+# The spare check must fail on a layout without one group of the west strip
+check-spares-fails: $(BUILD)/place/4_repair.odb
+	@mkdir -p $(BUILD)/check
+	DROP_DEF=$(BUILD)/place/4_repair.def DROP_GROUP=spare_00 DROP_OUT=$(BUILD)/check/dropped.def \
+		$(ROUTER) scripts/drop_spares.tcl > $(BUILD)/check/dropped.log 2>&1 || { tail -5 $(BUILD)/check/dropped.log; exit 1; }
+	@grep "^drop:" $(BUILD)/check/dropped.log
+	@if CHECK_DEF=$(BUILD)/check/dropped.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt \
+		$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/check/dropped_check.log 2>&1; then \
+		echo "check-spares-fails: a layout without spare_00 passed"; exit 1; fi
+	@grep -q "^FAIL spare_reach" $(BUILD)/check/dropped_check.log \
+		|| { tail -5 $(BUILD)/check/dropped_check.log; echo "check-spares-fails: the check failed for another reason"; exit 1; }
+	@grep -h FAIL $(BUILD)/check/dropped_check.log
+
 # Tests
 include tests/bench.mk
 include tools/simulation.mk
@@ -311,7 +324,7 @@ signoff-early: $(BUILD)/place/3_detail.odb
 	$(SIGNOFF) --early $(BUILD)/place/3_detail.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # Continuous integration
-ci: test signoff-function ci-flow check-floorplan-fails signoff-early
+ci: test signoff-function ci-flow check-floorplan-fails check-spares-fails signoff-early
 
 # The project's own checks on the routed layout
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final/tethys_demux.v CHECK_LAYOUT=$(BUILD)/final/tethys_demux.odb \

@@ -205,9 +205,11 @@ foreach register [all_registers -rise_clock ring_clk -edge_triggered] { dict set
 
 set flop_total 0
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} continue
     if {[[$inst getMaster] getName] in [dict values $scan_masters]} { incr flop_total }
 }
 set chained 0
+set spares_chained 0
 set lengths {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
@@ -219,6 +221,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set seen_rising 0
     set on_clock 1
     foreach name $flops {
+        if {[string match $spare_prefix* $name]} { incr spares_chained }
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [source_net [[$inst findITerm SCD] getNet]] ne $previous} {
             set stitched 0
@@ -252,8 +255,54 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
     judge chain_${chain}_tail $tail_ok $detail
 }
-judge chain_cover [expr {$chained == $flop_total}] "$chained of $flop_total scan flops in chains"
+judge chain_cover [expr {$chained == $flop_total && $spares_chained == 0}] "$chained of $flop_total scan flops in chains, $spares_chained spare flops"
 judge chain_balance [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] "core chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+# Spare cells
+# Every point of the rows, on a grid of spare_sample um, must lie within
+# spare_reach um (Manhattan) of a spare of each kind, and every spare must be
+# fixed where the floorplan put it.
+set kinds [lmap {master count} $spare_masters { set master }]
+set spare_sites [dict create]
+set loose 0
+set spare_total 0
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} continue
+    incr spare_total
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { incr loose }
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    dict lappend spare_sites $master [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set missing [lmap kind $kinds { if {[dict exists $spare_sites $kind]} continue else { set kind } }]
+judge spare_kinds [expr {$spare_total > 0 && [llength $missing] == 0}] [expr {[llength $missing] ? "no spare of [join $missing {, }]" : "$spare_total spare cells of [llength $kinds] kinds"}]
+judge spare_fixed [expr {$spare_total > 0 && $loose == 0}] "$loose spare cells not fixed"
+
+set points 0
+set beyond [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set y_sample [expr {round($y / $spare_sample) * $spare_sample}]
+    if {abs($y - $y_sample) > $row_height / 2} continue
+    for {set x [expr {ceil([um [$box xMin]] / $spare_sample) * $spare_sample}]} {$x <= [um [$box xMax]]} {set x [expr {$x + $spare_sample}]} {
+        incr points
+        foreach kind $kinds {
+            set reached 0
+            foreach site [expr {[dict exists $spare_sites $kind] ? [dict get $spare_sites $kind] : {}}] {
+                if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) <= $spare_reach} {
+                    set reached 1
+                    break
+                }
+            }
+            if {!$reached} { dict lappend beyond $kind [format "%.0f %.0f" $x $y] }
+        }
+    }
+}
+set short [dict keys $beyond]
+judge spare_reach [expr {$points > 0 && [llength $short] == 0}] [expr {[llength $short] ?
+    "[llength [dict get $beyond [lindex $short 0]]] of $points row points beyond $spare_reach um of a [lindex $short 0], first at [lindex [dict get $beyond [lindex $short 0]] 0] um" :
+    "$points row points within $spare_reach um of every kind"}]
 
 if {$failures} {
     error "floorplan check: $failures failed"
