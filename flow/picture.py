@@ -17,6 +17,7 @@ UNITS = [
     ("SRAM wrappers", (23, 190, 207), ("g_record", "g_profile")),
 ]
 OTHER = (200, 200, 200)
+SPARE = (0, 0, 0)
 MACRO = (80, 80, 80)
 PIN = (0, 0, 0)
 BACKGROUND = (255, 255, 255)
@@ -115,7 +116,7 @@ def main():
     placed = re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M)
     if not placed:
         raise SystemExit("picture: no placed components in " + args.def_file)
-    layers = {"other": [], "unit": [], "macro": []}
+    layers = {"other": [], "unit": [], "macro": [], "spare": []}
     for name, master, x, y, orient in placed:
         if master.startswith("sg13g2_fill"):
             continue
@@ -128,6 +129,10 @@ def main():
         if master.startswith("RM_IHP"):
             layers["macro"].append((box, MACRO))
             continue
+        if name.startswith("spare_"):
+            margin = 2 / scale
+            layers["spare"].append(((box[0] - margin, box[1] - margin, width + 2 * margin, box_height + 2 * margin), SPARE))
+            continue
         colour = unit_colour(name)
         layers["unit" if colour else "other"].append((box, colour or OTHER))
     if args.clocks:
@@ -135,7 +140,7 @@ def main():
             paint(*box, (215, 215, 215))
         draw_clock_routes(text, units, paint, scale)
     else:
-        for layer in ("other", "unit", "macro"):
+        for layer in ("other", "unit", "macro", "spare"):
             for box, colour in layers[layer]:
                 paint(*box, colour)
 
@@ -164,7 +169,9 @@ def main():
     else:
         entries = [(label, colour) for label, colour, _ in UNITS]
         entries += [("other cells", OTHER), ("SRAMs", MACRO)]
-    columns = 5
+        if layers["spare"]:
+            entries.append(("spare cells", SPARE))
+    columns = 6
     step = args.width // columns
     draw = []
     for index, (label, colour) in enumerate(entries):
@@ -184,7 +191,8 @@ def main():
         command += ["-draw", item]
     command += ["-colors", "48", "PNG8:" + args.png]
     subprocess.run(command, check=True)
-    print("picture: %d cells, %d macros, %d pins" % (len(layers["other"]) + len(layers["unit"]), len(layers["macro"]), count))
+    print("picture: %d cells, %d spare cells, %d macros, %d pins" % (len(layers["other"]) + len(layers["unit"]),
+                                                                  len(layers["spare"]), len(layers["macro"]), count))
 
 
 main()
