@@ -102,6 +102,9 @@ foreach net [lreverse [clock_nets [$clock_port getNet]]] {
     if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
     set gate [$driver getInst]
     set master [$gate getMaster]
+    # Each spare clock gate serves one region and stays where the floorplan
+    # put it
+    if {[string match $spare_prefix* [$gate getName]]} continue
     if {$master ne $gate_master && ![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
     set groups [loads_by_region $net]
     set home [lindex [lsort -decreasing -integer -index 1 [lmap {region loads} $groups { list $region [llength $loads] }]] 0 0]

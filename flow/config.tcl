@@ -96,27 +96,28 @@ set scan_stripe 33.0
 set scan_tile 300.0
 
 # Spare cells
-# A metal-only change reaches a spare within spare_reach um, Manhattan, of
-# any row, which costs a path about 0.5 ns at the slow corner (doc/floorplan.rst,
-# Spare cells). Each group has the mix of release 1.2's saturation cones.
+# A metal-only change reaches a group within spare_reach um, Manhattan, of any
+# row, which costs a path at most 0.5 ns at the slow corner. Every output
+# drives like a size-1 inverter or better. scripts/spare_reach.py derives the
+# reach from these cells (doc/floorplan.rst, Spare cells).
 set spare_prefix spare_
-set spare_reach 280.0
+set spare_reach 212.0
 set spare_masters {
     sg13g2_sdfrbpq_1 2
-    sg13g2_nand2_1 2
-    sg13g2_nor2_1 2
+    sg13g2_nand2_2 2
+    sg13g2_nor2_2 2
     sg13g2_inv_1 2
-    sg13g2_a21oi_1 1
-    sg13g2_a22oi_1 1
-    sg13g2_nand4_1 1
-    sg13g2_nor4_1 1
-    sg13g2_xor2_1 1
-    sg13g2_mux2_1 1
+    sg13g2_a21oi_2 1
+    sg13g2_a21o_1 1
+    sg13g2_and4_1 1
+    sg13g2_or4_1 1
+    sg13g2_mux2_1 2
     sg13g2_buf_4 1
 }
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
-# Clear of the macros' keep-outs by four rows, where the capture flops go
+set spare_clock_gate sg13g2_slgcp_1
+# Clear of the macros by 30 um, beyond the rows where the capture flops go
 set spare_macro_clearance 30.0
 set spare_sample 20.0
 

@@ -79,7 +79,8 @@ set_dont_use $hold_dont_use
 repair_timing -hold
 unset_dont_use $hold_dont_use
 
-# Spare flops are held from here on, now that the trees reach their clocks
+# Spare flops and clock gates are held from here on, now that the trees
+# reach them
 foreach inst [$block getInsts] {
     if {[string match $spare_prefix* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
