@@ -8,8 +8,8 @@ RTL := $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
 
-.PHONY: all synth synth-taps equivalence equivalence-scan equivalence-placed equivalence-clock floorplan place images ci-flow check-floorplan check-floorplan-fails check-spares-fails FORCE
-.PHONY: cts route final gds picture views clock-routes-fails
+.PHONY: all synth synth-taps equivalence equivalence-scan equivalence-placed equivalence-clock floorplan place images ci-flow check-floorplan check-floorplan-fails check-spares-fails spare-reach FORCE
+.PHONY: cts route final gds picture views clock-routes-fails lef-compare lef-compare-fails
 .DELETE_ON_ERROR:
 
 all: views
@@ -76,6 +76,10 @@ $(BUILD)/floorplan/inputs.sum: $(BUILD)/synth/tethys_demux.v FORCE
 
 $(BUILD)/floorplan/tethys_demux.odb: $(BUILD)/floorplan/inputs.sum
 	$(call layout,flow/floorplan.tcl,$(BUILD)/floorplan/floorplan.log)
+
+# Reach of the spare cells from the slow-corner Liberty, for doc/floorplan.rst
+spare-reach:
+	$(PYTHON) scripts/spare_reach.py --liberty $(CELL_LIB) --config flow/config.tcl
 
 # Placement: global, scan stitching, detailed, repair
 place: $(BUILD)/place/4_repair.odb $(BUILD)/place/timing_func.rpt $(BUILD)/place/timing_shift.rpt
@@ -245,6 +249,26 @@ $(VIEW_DIR)/tethys_demux_shift_%.lib $(VIEW_DIR)/tethys_demux_shift_%_budgets.sd
 
 $(VIEW_DIR)/tethys_demux_%.sdc: $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_INPUTS) constraints/%.sdc
 	$(call view,VIEW_MODE=$*,$*)
+
+# The LEF's outline and pins against an earlier release's LEF, given as
+# LEF_BEFORE (release 1.3's is written by make views from a checkout of
+# e8194b0, under build/eco/views/)
+LEF_BEFORE ?=
+
+lef-compare: $(VIEW_DIR)/tethys_demux.lef
+	@test -n "$(LEF_BEFORE)" || { echo "lef-compare: set LEF_BEFORE to the earlier release's LEF"; exit 1; }
+	$(PYTHON) scripts/compare_lef.py --before $(LEF_BEFORE) --after $<
+
+# The comparison must fail on a copy of the LEF with one pin 0.42 um higher
+lef-compare-fails: $(VIEW_DIR)/tethys_demux.lef
+	@mkdir -p $(BUILD)/check
+	awk '/^  PIN m_axis_tvalid/ { moved = 1 } moved && /RECT/ { $$3 += 0.42; $$5 += 0.42; moved = 0 } { print }' $< \
+		> $(BUILD)/check/moved_pin.lef
+	@if $(PYTHON) scripts/compare_lef.py --before $< --after $(BUILD)/check/moved_pin.lef > $(BUILD)/check/moved_pin.log 2>&1; then \
+		echo "lef-compare-fails: a moved pin passed"; exit 1; fi
+	@grep -q "^DIFFERS pin m_axis_tvalid shapes" $(BUILD)/check/moved_pin.log \
+		|| { tail -5 $(BUILD)/check/moved_pin.log; echo "lef-compare-fails: the comparison failed for another reason"; exit 1; }
+	@grep -h "^DIFFERS" $(BUILD)/check/moved_pin.log
 
 # Layout pictures
 images: $(BUILD)/floorplan/tethys_demux.odb $(BUILD)/place/4_repair.odb

@@ -259,9 +259,9 @@ judge chain_cover [expr {$chained == $flop_total && $spares_chained == 0}] "$cha
 judge chain_balance [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] "core chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
 # Spare cells
-# Every point of the rows, on a grid of spare_sample um, must lie within
-# spare_reach um (Manhattan) of a spare of each kind, and every spare must be
-# fixed where the floorplan put it.
+# Every point of the rows, on a grid of spare_sample um and at the rows'
+# ends, must lie within spare_reach um (Manhattan) of a spare of each kind,
+# and every spare must be fixed where the floorplan put it.
 set kinds [lmap {master count} $spare_masters { set master }]
 set spare_sites [dict create]
 set loose 0
@@ -285,7 +285,12 @@ foreach row [$block getRows] {
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set y_sample [expr {round($y / $spare_sample) * $spare_sample}]
     if {abs($y - $y_sample) > $row_height / 2} continue
-    for {set x [expr {ceil([um [$box xMin]] / $spare_sample) * $spare_sample}]} {$x <= [um [$box xMax]]} {set x [expr {$x + $spare_sample}]} {
+    set xs {}
+    for {set x [expr {ceil([um [$box xMin]] / $spare_sample) * $spare_sample}]} {$x < [um [$box xMax]]} {set x [expr {$x + $spare_sample}]} {
+        lappend xs $x
+    }
+    lappend xs [um [$box xMin]] [um [$box xMax]]
+    foreach x $xs {
         incr points
         foreach kind $kinds {
             set reached 0
