@@ -262,7 +262,7 @@ lef-compare: $(VIEW_DIR)/tethys_demux.lef
 # The comparison must fail on a copy of the LEF with one pin 0.42 um higher
 lef-compare-fails: $(VIEW_DIR)/tethys_demux.lef
 	@mkdir -p $(BUILD)/check
-	awk '/^  PIN m_axis_tvalid/ { moved = 1 } moved && /RECT/ { $$3 += 0.42; $$5 += 0.42; moved = 0 } { print }' $< \
+	awk '/^  PIN m_axis_tvalid/ { moved = 1 } moved && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42; moved = 0 } { print }' $< \
 		> $(BUILD)/check/moved_pin.lef
 	@if $(PYTHON) scripts/compare_lef.py --before $< --after $(BUILD)/check/moved_pin.lef > $(BUILD)/check/moved_pin.log 2>&1; then \
 		echo "lef-compare-fails: a moved pin passed"; exit 1; fi
