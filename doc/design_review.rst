@@ -205,3 +205,60 @@ R4    The FFT's even bins and subtracting odd sites     Twelve directed chirps c
       clamped only together with every other stage.     site alone. Bin 0 I and bins 2, 4 and 6 can       by hand fail it
                                                         never clamp.
 ===== ================================================= ================================================= ==========================================
+
+Release 2.0: the fold and the spare cells
+-----------------------------------------
+
+The fold of release 1.2's patch into the sources and the first plan of the
+spare cells were read by a reviewer with no part in them, with the
+requirements, the plan, the fold's commit, the patch, and a floorplan and a
+routed trial layout with the first spares in hand. The reviewer applied the
+patch to a checkout of release 1.3 and compared it with the fold, recomputed
+the spares' reach from the Liberty tables and their coverage from every site
+of every row, and read the trial's sign-off report. F1 to F4 are the faults
+found, and the rows after them the cases worked through without one.
+
+========= ========= ================================================= ================================================= ==========================================
+Case      Severity  Failing case                                      Fix                                               Covered by
+========= ========= ================================================= ================================================= ==========================================
+F1        major     The first plan hung 110 spare flops on ``clk``    Each region's spare flops hang on a spare clock   sign-off ``power`` and ``goals``, and
+                    with tree branches of their own. Sign-off read    gate whose enable is a spare flop held in reset,  ``make power-ratio`` (24.10 mW, idle
+                    25.46 mW at the workload against the 25.0 mW      so that timing sees them clocked and the closed   12.4%, two receivers 57.8% in the
+                    goal (0.56 mW in the flops, the rest in 120 more  gate leaves them and their tree without dynamic  trial run 44); ``runs/spares.rst``
+                    clock buffers and 22.6 mm of clock wire).         power. Tying their clocks, or a gate with a
+                                                                      constant enable, leaves them unclocked
+                                                                      (sign-off's ``constrained``), and hanging them
+                                                                      on the nearest leaf broke the clock slew limit.
+F2        major     The reach of 280 um rested on the rising arc of   ``scripts/spare_reach.py`` takes the worse arc of ``make spare-reach``; :doc:`floorplan`
+                    a size-1 NAND2 at 180 to 300 fF. With its         the feeding NAND2 and of every spare output at    (Spare cells)
+                    falling arc and the real loads a fix cost 0.70 ns 23 to 65 fF: 212 um for 0.5 ns. The size-1
+                    at 280 um, and 1.43 ns through the size-1 NOR4.   NOR4, NAND4 and XOR gave way to cells that drive
+                                                                      like a size-1 inverter or better.
+F3        minor     Four points at the east core edge lay 280.2 to    The placing script counts a point as reached only ``make check-floorplan`` (every kind, the
+                    281.6 um from the nearest NAND2, and the check    when every cell of a group is in reach, and both  rows' ends), ``make check-spares-fails``
+                    passed them: its grid stopped 10.9 um short of    sample the rows' ends.
+                    the core edge and the placement measured from
+                    group centres.
+F4        minor     The plan's text claimed two groups in reach of    The text says what the layout shows: 96% of the   :doc:`floorplan` (Spare cells)
+                    every point east of the strips (3.9% had one),    points east of the strips reach two groups, and
+                    gave a wrong group width and inverted the wire    the groups added for reach stand at the west edge
+                    capacitance's corner.                             and the ends of the strips.
+F5        none      The lock against the folded ``tests/``, and       (no fault) The patch applied to release 1.3       ``signoff lock``; sign-off ``bench``
+                    ``design.json``, ``CASE_DIR`` and the crossings   gives the fold's ``rtl/`` and ``model/``          and ``crossings``
+                    against the ECO's configuration.                  exactly, the generated cases equal the lock,
+                                                                      ``CASE_DIR`` falls back to ``tests/cases/``, and
+                                                                      the crossings are the ECO's.
+F6        none      Spares against the keep-outs, the pins and the    (no fault) The nearest spare stands 15.7 um       ``make check-floorplan``
+                    via stacks of the TopMetal1 straps.               outside a keep-out, none overlaps a pin or another
+                                                                      cell, and no spare signal pin comes within
+                                                                      0.18 um of a Via1 array.
+F7        none      Routing, the capture flops' rows, the scan        (no fault) Global route overflowed no more than   trial sign-off runs 42 to 44;
+                    chains and the other sign-off checks with the     without spares, the rows in front of the macro    ``make scan-shift``; ``make
+                    spares in the layout.                             pins stay free, the spare flops stay out of the   equivalence-scan``
+                                                                      chains, the proofs pass with the spares in the
+                                                                      netlist, and every tie cell drives eight inputs,
+                                                                      the Liberty's fanout limit.
+========= ========= ================================================= ================================================= ==========================================
+
+F1 and F2 changed the plan. The review read the first spares, run 42 of
+``runs/spares.rst``, and the plan that came from it is runs 43 to 46.

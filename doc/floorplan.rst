@@ -150,11 +150,9 @@ ring flops lie by the north pins.
 ``build/place/scan_chains.txt`` lists every chain in shift order, from
 ``scan_in`` to ``scan_out``.
 
-Release 1.2's ECO adds 40 scan flops to the core chains without moving any
-other. Each goes just ahead of a rising-edge flop whose predecessor is a
-rising-edge flop too, the closest such places first, and no core chain grows
-past an equal share, so all seven hold 1,329 flops. ``build/eco/scan_chains.txt``
-lists the ECO's chains.
+From release 2.0 the saturation flags are in the RTL, so their 40 flops are
+stitched like every other. The spare flops stay out of the chains (Spare
+cells).
 
 ``scan_en`` and the core reset reach thousands of pins. Placement buffered
 them for fanout alone, as deep chains of small buffers, which left the reset
@@ -310,80 +308,124 @@ Spare cells
 -----------
 
 From release 2.0 the block carries spare gates and flops, so that a late
-change can be made in the metal layers alone. They stand in 55 groups of
-20 cells, placed and fixed by ``flow/spares.tcl`` before global placement,
-and every one of them is named ``spare_NN_KIND_N`` (group, cell, index).
+change can be made in the metal layers alone. They stand in groups of 20
+cells, placed and fixed by ``flow/spares.tcl`` before global placement, and
+every one of them is named ``spare_NN_KIND_N`` (group, cell, index) or
+``spare_REGION_*`` (the spare clocks below).
 
-The groups' reach follows from what a fix may cost at 120 MHz. A metal-only
-fix that uses a spare r um away from the logic it changes adds about r of
-wire to the driver of the spare's input and r to the spare's own output.
-At the slow corner a size-1 gate gains 4.3 ps per fF of load (the
-``sg13g2_nand2_1`` table between 0.18 and 0.30 pF), and a signal wire on
-Metal2 to Metal5 has 0.194 fF/um at sign-off's slow corner (0.173 fF/um
-with 12% added) and 2.07 ohm/um. Each um of the detour then costs 0.84 ps at
-each of the two drivers, and the wires' own RC adds 24 ps at r = 280 um:
+Reach
+~~~~~
 
-=============================== ===========================================
-Delay added by a fix            2 x 0.84 ps/um x r + 0.38 x 2 x RC(r)
-At r = 280 um                   0.47 ns + 0.02 ns = 0.49 ns
-Load on a size-1 driver         54 fF, against its limit of 300 fF
-=============================== ===========================================
+A metal-only fix that uses a spare r um away from the logic it changes adds
+about r of wire to the net that feeds the spare and r to the spare's own
+output. Each leg costs its driver the slope of its delay table, on the worse
+of its rising and falling arcs, and the wires add their own RC. We allow a
+fix 0.5 ns at the slow corner, about the setup slack that the block keeps on
+its worst paths, so that a fix on any but the tightest paths still meets
+timing. ``make spare-reach`` (``scripts/spare_reach.py``) reads the slopes
+from the slow-corner Liberty between 23 and 65 fF and gives the reach:
 
-We allow a fix 0.5 ns, about the setup slack that the block keeps on its
-worst paths at sign-off (0.479 ns in release 1.2), so that a fix on any but
-the tightest paths still meets timing. The reach is therefore 280 um,
-Manhattan, from every point of the rows to a group.
+=================================== ===========================================
+Feeding driver                      ``sg13g2_nand2_1``, 6.82 ps/fF (falling)
+Weakest spare output                ``sg13g2_a21oi_2``, 5.00 ps/fF
+Wire at sign-off's slow corner      0.194 fF/um (0.173 nominal and 12%), 2.07 ohm/um
+Cost of the detour                  2.29 ps/um through both drivers, and 0.00031 ps/um² of wire RC
+Reach for 0.5 ns                    212 um (486 ps in the drivers, 14 ps in the wires)
+Load on each driver                 41 fF, against its limit of 300 fF
+=================================== ===========================================
 
-The mix of each group follows release 1.2's saturation cones, which added 40
-registers and 271 gates (248 copied gates and 23 inverters), about one flop
-for seven gates. Wide NOR and NAND gates, AND-OR inverts, two-input gates,
-inverters and XORs made up most of the gates.
+Every spare output therefore drives at least as well as a size-1 inverter.
+A net that a weaker cell drives, a size-1 NOR2 say (9.07 ps/fF), reaches a
+spare only about 170 um away within the same budget.
+
+Mix
+~~~
+
+Release 1.2's saturation cones added 40 registers and 271 gates (248 copied
+gates and 23 inverters), about one flop for seven gates. Wide NOR and NAND
+gates, AND-OR gates, two-input gates, inverters and XORs made up most of the
+gates. A group holds the same kinds with outputs of the strength above, two
+flops and 13 gates, one flop for 6.5 gates. The NOR4 and NAND4 of size 1
+drive too weakly, so the wide decode comes from AND4 and OR4 with an
+inverter, and an XOR is a MUX2 with an inverter on one data input.
 
 =================== ===== ===============================================
 Cell                Count Use
 =================== ===== ===============================================
 ``sg13g2_sdfrbpq_1`` 2    register, already a scan flop
-``sg13g2_nand2_1``   2    two-input logic, and with an inverter AND
-``sg13g2_nor2_1``    2    two-input logic, and with an inverter OR
+``sg13g2_nand2_2``   2    two-input logic, and with an inverter AND
+``sg13g2_nor2_2``    2    two-input logic, and with an inverter OR
 ``sg13g2_inv_1``     2    inversion
-``sg13g2_a21oi_1``   1    AND-OR invert
-``sg13g2_a22oi_1``   1    AND-OR invert, a two-way select
-``sg13g2_nand4_1``   1    wide decode
-``sg13g2_nor4_1``    1    wide decode, as for the flags' clamp terms
-``sg13g2_xor2_1``    1    comparison and parity
-``sg13g2_mux2_1``    1    select
+``sg13g2_a21oi_2``   1    AND-OR invert
+``sg13g2_a21o_1``    1    AND-OR
+``sg13g2_and4_1``    1    wide decode
+``sg13g2_or4_1``     1    wide decode, as for the flags' clamp terms
+``sg13g2_mux2_1``    2    select, and XOR
 ``sg13g2_buf_4``     1    a long wire or a larger fanout
-``sg13g2_tielo``     5    ties for the 39 inputs, eight to a tie cell
+``sg13g2_tielo``     5    ties for the 35 inputs, eight to a tie cell
 =================== ===== ===============================================
 
-The groups stand on a lattice that follows the data flow. The core is cut
-into 9 by 6 cells of 264.5 by 246.3 um, with a point in the middle of each,
-so that every point of a cell lies within 255 um of its own point. East of
-the strips' west end, where late changes have landed (register file and
-ring, record writer and streamer, and the control of the canceller, rotator
-and coupling unit), every cell has a group, so every point there reaches at
-least two. In the west strip, which holds the filter bank and the FFT and
-whose arithmetic follows the model, only every other cell has one, as on a
-checkerboard, which still leaves every point within 255 um of a group. A
-point that falls in a strip or its keep-out moves to the nearest free place
-of two rows, at least 30 um from any macro, so that the capture flops keep
-their rows in front of the macro pins. Where that leaves a point of the rows
-beyond 280 um, the script adds a group at the first such point until none
-is left. At the frozen outline this gives 45 groups on the lattice and 10
-added beside the strips.
+Placement
+~~~~~~~~~
+
+The groups follow the data flow and the clock plan's regions: the west strip,
+the two bands between the macro strips with the rows east of them, and the
+east strip beside the macro strips (Clock structure). Each region is cut
+into cells of at most 186.6 um a side, the reach less half a group's width
+and a row, with a point in the middle of each, so that a group there reaches
+every point of its cell. In the bands and the east strip, where late changes
+have landed (register file and ring, record writer and streamer, and the
+control of the canceller, rotator and coupling unit), every cell has a
+group. In the west strip, which holds the filter bank and the FFT and whose
+arithmetic follows the model, only every other cell has one, as on a
+checkerboard. A point that falls in a strip's keep-out, or within 30 um of a
+macro, where the capture flops go, moves to the nearest free place of two
+rows. The script then samples the rows every 20 um and at their ends, and
+adds a group at the first point that no group reaches, until none is left.
+A point counts as reached only when every cell of a group lies within the
+reach.
+
+=============== ====== ====================== =========================
+Region          Groups Cells of the lattice   Pattern
+=============== ====== ====================== =========================
+West strip      16     4 by 8, 170 by 185 um  checkerboard
+South band      30     10 by 3, 170 by 151 um every cell
+North band      30     10 by 3, 170 by 151 um every cell
+East strip      6      three of 1 by 2        every cell
+Added for reach 11                            west edge, ends of strips
+Total           93
+=============== ====== ====================== =========================
+
+96% of the row points east of the strips' west end reach two groups or
+more. The 93 groups hold 186 flops, 1,209 gates and 465 tie cells.
+
+Clocks, scan and holds
+~~~~~~~~~~~~~~~~~~~~~~
 
 Every input is tied low through the group's tie cells and every output is
-left open. The flops' reset is tied low as well, so each holds 0. Their
-clocks are on ``clk``: the tree builder balances them with the other sinks,
-a change that uses one needs no new clock wire, which a metal-only change
-could not balance, and sign-off finds no unclocked register. The flops
-stay out of the scan chains, with their scan pins tied, so that the
-delivered chains and test patterns do not change when a spare is taken. A
-spare flop that a change uses is therefore not scanned unless the change
-also stitches it in. The gates and tie cells are held (dont_touch) from the
-floorplan on, and the flops once the trees are built, so that timing repair
-and resizing leave them alone. Each group fills two rows and about 35 um,
-and the 55 groups hold 110 flops, 715 gates and 275 tie cells.
+left open. The flops' reset is tied low as well, so each holds 0.
+
+Sign-off wants every register clocked, and a spare flop with its clock tied
+or behind a gate whose enable is a constant is read as unclocked. On
+``clk`` with a tree branch of their own, 110 spare flops of an earlier trial
+cost 1.71 mW at the workload, which broke the 25.0 mW goal (runs/spares.rst).
+The spare flops of each region therefore hang on a spare clock gate
+(``spare_REGION_gate``, ``sg13g2_slgcp_1``) whose enable comes from a spare
+flop held in reset (``spare_REGION_hold``). Timing sees a gated clock and
+times every spare flop, the tree builder balances them with the rest of the
+region, and the gate stays closed, so the spare flops and the 131 buffers of
+their trees draw no dynamic power. The clock plan leaves these gates where
+the floorplan put them. A change that takes a spare flop ties its region's
+gate open from the group's inverter, which clocks that region's spare flops
+as balanced sinks, or moves the flop's clock to a leaf of the clock that it
+needs.
+
+The spare flops stay out of the scan chains, with their scan pins tied, so
+that the delivered chains and test patterns do not change when a spare is
+taken. A spare flop that a change uses is therefore not scanned unless the
+change also stitches it in. The gates, tie cells and tie nets are held
+(dont_touch) from the floorplan on, and the flops and clock gates once the
+trees are built, so that timing repair and resizing leave them alone.
 
 Checks
 ------
@@ -402,8 +444,10 @@ check-floorplan-fails`` shows that it fails on an outline 10% too narrow.
   their order
 * signals use Metal1 to Metal5, supply pins lie on TopMetal1, and nothing is
   drawn on TopMetal2
-* every point of the rows, on a 20 um grid, lies within 280 um (Manhattan)
-  of a spare cell of each kind, and no spare cell is in a scan chain
+* every point of the rows, on a 20 um grid and at the rows' ends, lies within
+  212 um (Manhattan) of a spare cell of each kind, every spare cell is fixed,
+  and no spare flop is in a scan chain (``make check-spares-fails`` shows the
+  check failing on a layout without group ``spare_00``)
 * the eight chains connect each ``scan_in`` to its ``scan_out`` through every
   scan flop but the spares once, with the falling-edge flops first, each chain on one clock,
   and each core chain ending within 150 um of its pin

@@ -470,6 +470,12 @@ layout: 40 registers, 248 copied gates and 23 inverters, with 72 repair
 buffers, 383 cells added and 34 removed on the same outline (run 36,
 ``runs/eco_saturation.rst``).
 
+Release 2.0 folds the saturation flags into the RTL and lays the block out
+again on the same outline, with 93 groups of spare cells for metal-only
+changes (:doc:`floorplan`, Spare cells): 58,189 synthesized cells, 1.06 mm²
+with scan flops, 1,872 spare cells of 0.031 mm², about 69,700 cells as routed
+and 56.6% starting utilization with the spares (``runs/spares.rst``).
+
 Throughput
 ----------
 
