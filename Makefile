@@ -297,30 +297,29 @@ check-floorplan: $(BUILD)/place/4_repair.odb
 		|| { grep FAIL $(BUILD)/place/check_floorplan.log; tail -1 $(BUILD)/place/check_floorplan.log; exit 1; }
 	@tail -1 $(BUILD)/place/check_floorplan.log
 
-# The check must fail on an outline that is 10% too narrow, and for that
-# reason, not because it could not run
+# The floorplan check must fail on a bad DEF, and for the reason given, not
+# because it could not run: $(call floorplan_fails,TARGET,DEF,LOG,REASON)
+define floorplan_fails
+	@if CHECK_DEF=$(2) CHECK_CHAINS=$(BUILD)/place/scan_chains.txt \
+		$(ROUTER) scripts/check_floorplan.tcl > $(3) 2>&1; then \
+		echo "$(1): a bad layout passed"; exit 1; fi
+	@grep -q "^FAIL $(4)" $(3) || { tail -5 $(3); echo "$(1): the check failed for another reason"; exit 1; }
+	@grep -h FAIL $(3)
+endef
+
+# An outline that is 10% too narrow
 check-floorplan-fails: $(BUILD)/place/4_repair.odb
 	@mkdir -p $(BUILD)/check
 	awk '/^DIEAREA/ { $$7 = int($$7 * 0.9) } { print }' $(BUILD)/place/4_repair.def > $(BUILD)/check/narrow.def
-	@if CHECK_DEF=$(BUILD)/check/narrow.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt \
-		$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/check/narrow.log 2>&1; then \
-		echo "check-floorplan-fails: a wrong outline passed"; exit 1; fi
-	@grep -q "^FAIL aspect" $(BUILD)/check/narrow.log \
-		|| { tail -5 $(BUILD)/check/narrow.log; echo "check-floorplan-fails: the check failed for another reason"; exit 1; }
-	@grep -h FAIL $(BUILD)/check/narrow.log
+	$(call floorplan_fails,$@,$(BUILD)/check/narrow.def,$(BUILD)/check/narrow.log,aspect)
 
-# The spare check must fail on a layout without one group of the west strip
+# A layout without one group of spares in the west strip
 check-spares-fails: $(BUILD)/place/4_repair.odb
 	@mkdir -p $(BUILD)/check
 	DROP_DEF=$(BUILD)/place/4_repair.def DROP_GROUP=spare_00 DROP_OUT=$(BUILD)/check/dropped.def \
 		$(ROUTER) scripts/drop_spares.tcl > $(BUILD)/check/dropped.log 2>&1 || { tail -5 $(BUILD)/check/dropped.log; exit 1; }
 	@grep "^drop:" $(BUILD)/check/dropped.log
-	@if CHECK_DEF=$(BUILD)/check/dropped.def CHECK_CHAINS=$(BUILD)/place/scan_chains.txt \
-		$(ROUTER) scripts/check_floorplan.tcl > $(BUILD)/check/dropped_check.log 2>&1; then \
-		echo "check-spares-fails: a layout without spare_00 passed"; exit 1; fi
-	@grep -q "^FAIL spare_reach" $(BUILD)/check/dropped_check.log \
-		|| { tail -5 $(BUILD)/check/dropped_check.log; echo "check-spares-fails: the check failed for another reason"; exit 1; }
-	@grep -h FAIL $(BUILD)/check/dropped_check.log
+	$(call floorplan_fails,$@,$(BUILD)/check/dropped.def,$(BUILD)/check/dropped_check.log,spare_reach)
 
 # Tests
 include tests/bench.mk
