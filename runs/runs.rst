@@ -36,7 +36,13 @@ configurations in one command, and it gave both layouts of run 37 byte for
 byte (its row gives the ECO's figures). Run 40 is ``make signoff`` with
 ``--release`` from a clean checkout of the release commit e8194b0 with an
 empty build folder, with the same layouts. The ECO's rows count the overflow of
-its incremental global route. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
+its incremental global route. Runs 41 to 44 are release 2.0's trials on the
+work tree of the commits given, run 41 without spare cells and runs 42 to 44
+with three plans of them, with sign-off's checks run by group. Run 45 is
+release 2.0's record run, ``make signoff`` with ``--record`` from a clean
+checkout of commit 830b0b4 with an empty build folder, and run 46 its
+release run from a clean checkout of the release commit. From run 41 on,
+Util. counts the spare cells too. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
 kept from run 13 on. Runs 12 and 22 give sign-off's count, and runs 13 to 21
@@ -112,6 +118,18 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
 40  12-21 e8194b0 signoff   67,156 1,162,459 3,603,025 55.6% +0.39/0         +1.92/0   +0.55/0     +3.11/0    +0.15     0        0
                                                              +0.48/0 (s)               +0.60/0 (s)            +0.15 (s)
+41  12-21 ee9e3b5 extracted 67,686 1,158,625 3,603,025 55.7% +0.28/0         +1.90/0   +1.24/0     +3.18/0    +0.15     64       0
+                                                             +0.38/0 (s)                                      +0.15 (s)
+42  12-21 bd0ba02 extracted n/a    n/a       3,603,025 56.2% +0.34/0         +1.99/0   +0.94/0     +3.17/0    +0.15     n/a      0
+                                                             +0.44/0 (s)                                      +0.15 (s)
+43  12-21 1e06443 extracted n/a    n/a       3,603,025 56.4% +0.40/0         +1.83/0   +1.04/0     +3.25/0    +0.14     n/a      0
+                                                             +0.49/0 (s)                                      +0.14 (s)
+44  12-21 e2a0b43 extracted 69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
+                                                             +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
+45  12-21 830b0b4 signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
+                                                             REC45S
+46  12-21 RELEASE signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
+                                                             REL46S
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -140,4 +158,7 @@ Record                       Runs
 ``views_budgets.rst``        38 to 40: port budgets of the hand-off views
                              counted as sign-off counts them, release 1.3's
                              record and release runs
+``spares.rst``               41 to 46: release 2.0, the folded RTL laid out
+                             again with spare cells, its record and release
+                             runs
 ============================ ==================================================
