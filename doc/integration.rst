@@ -45,7 +45,7 @@ models below.
 Release 1.2
 -----------
 
-Release 1.2 is the delivered block. It adds the SATURATION register as an
+Release 1.2 adds the SATURATION register as an
 ECO on release 1.1's routed layout (``runs/eco_saturation.rst``), so the
 outline, the pins and their order, the supplies and the grid are release
 1.1's, and the top needs no change beyond the new views. Its views are
@@ -81,9 +81,8 @@ earlier ones by the ID, 0x54440002 (:doc:`interface`).
 Release 1.3
 -----------
 
-Release 1.3 changes no layout. The delivered block is release 1.2's ECO
-layout, and the views to hand off are release 1.3's, written from it by
-``make eco-views``. The timing models, the LEF, the netlist and the SPEF are
+Release 1.3 changes no layout. Its block is release 1.2's ECO layout, and
+its views were written from it by ``make eco-views`` of its commit. The timing models, the LEF, the netlist and the SPEF are
 those of release 1.2. New are four budget files, one beside each model,
 which give every port budget as a number counted from the clock edge at the
 block's clock pin (see Port budgets below). With them the views read back
@@ -103,13 +102,65 @@ Stream setup through views  1.255 ns (sign-off 1.459 ns)     1.448 ns (sign-off 
 Stream hold through views   0.469 ns (sign-off 0.651 ns)     0.656 ns (sign-off 0.651 ns)
 =========================== ================================ ================================
 
+Release 2.0
+-----------
+
+Release 2.0 is the delivered block. Its RTL holds the saturation flags of
+release 1.2, and its layout is new, with 93 groups of spare cells for
+metal-only changes (:doc:`floorplan`, Spare cells; ``runs/spares.rst``). The
+die, the pins and the port budgets are release 1.3's. ``make lef-compare``
+finds the LEF's outline, its 137 pins and their directions, layers and
+shapes unchanged against release 1.3's LEF, so the top needs no change at
+the pins. What changed for the top:
+
+* The antenna figures of 95 pins, which follow the routes inside the block,
+  and the obstructions (15,055 rectangles against 14,470).
+* The clock insertion delay. The new tree reaches the reference register of
+  ``clk`` about 0.10 ns later at the slow corner (2.097 ns against 1.994 ns
+  late), so the budget files' delays move with it. The specification's
+  budgets are unchanged and counted the same way, so a top that clocks its
+  neighbours at the reference register's arrival, as below, sees them
+  unchanged.
+* The netlist, the SPEF and the models, which are the new layout's. The
+  spare cells appear in the netlist with every input tied and no output
+  connected, under names that begin with ``spare_``.
+* Nothing in the register map, the ring or the test pins. The ID still reads
+  0x54440002.
+
+The figures that the top reads changed as follows, from release 2.0's
+record run 45 (release run 46 has the same layout):
+
+=============================== ==================================== ==================================================
+Figure                          Release 1.3 (run 40)                 Release 2.0 (run 45)
+=============================== ==================================== ==================================================
+Reference register, clk slow    ``u_regs.g_weight[9].value[15]``     ``u_history.g_line[0].g_entry[10].value[10]``
+Its arrival, early and late     1.804, 1.994 ns                      1.897, 2.097 ns
+Reference register, clk fast    ``u_canceller.lower_i[11]``          ``u_canceller.g_entry[0].contents[48]``
+Its arrival, early and late     0.766, 0.847 ns                      0.806, 0.891 ns
+Reference, ring_clk slow        ``u_ring.read_buffer[25]``           ``u_ring.u_ready_sync.first_stage``
+Its arrival, early and late     0.779, 0.861 ns                      0.762, 0.842 ns
+Reference, ring_clk fast        ``u_ring.ring_wdata[15]``            ``u_ring.ring_wdata[30]``
+Its arrival, early and late     0.370, 0.409 ns                      0.338, 0.374 ns
+Port registers from the mean    48 ps slow, 33 ps fast               56 ps slow, 32 ps fast
+Views against flat timing       within 5 ps                          within 8 ps, in both modes and at both corners
+Flat timing against sign-off    within 45 ps                         within 24 ps
+Views above sign-off            at most 20 ps (stream hold, slow)    at most 22 ps (``ring_out_frame`` hold, slow)
+Stream through the views        setup 1.448, hold 0.656 ns (slow)    setup 1.454, hold 0.713 ns (slow), hold 0.255 ns
+                                                                     (fast)
+Static IR drop inside the block 0.053% VDD, 0.049% VSS               0.097% VDD, 0.066% VSS
+Power at the workload           23.91 mW                             24.10 mW
+Scan chains, ``clk``            1,329 flops each                     1,328 to 1,330 flops, no spare flop
+=============================== ==================================== ==================================================
+
+The budget files of a release state the reference register that they count
+from in their first lines. The read-back takes sign-off's, whose arrivals
+lie within 0.3% of these.
+
 Views
 -----
 
-``make views`` writes release 1.1's hand-off views under ``build/views/``
-from its routed layout in ``build/final/``, and ``make eco-views`` writes
-release 1.2's under ``build/eco/views/``, which are the ones to hand off.
-The files are the same for both.
+``make views`` writes the hand-off views under ``build/views/`` from the
+routed layout in ``build/final/``.
 
 ===================================== ======================================================================
 File                                  Content and use
@@ -200,16 +251,16 @@ and each budget file states the result as a plain delay from the clock edge
 at the block's pin, taken behind the constraints' ``sg13g2_buf_4`` driver.
 A top reads the budget file of the model's mode and corner at the block's
 ports, with propagated clocks. The files name the register that they count
-from in their first lines. For release 1.2's layout (run 38) they are:
+from in their first lines. For release 2.0's layout (run 45) they are:
 
-=========== ========== ======================================= ========== ==========
-Corner      Clock      Reference register                      Early, ns  Late, ns
-=========== ========== ======================================= ========== ==========
-slow        clk        ``u_regs.g_weight[9].value[15]``        1.804      1.994
-slow        ring_clk   ``u_ring.read_buffer[25]``              0.779      0.861
-fast        clk        ``u_canceller.lower_i[11]``             0.766      0.847
-fast        ring_clk   ``u_ring.ring_wdata[15]``               0.370      0.409
-=========== ========== ======================================= ========== ==========
+=========== ========== ============================================== ========== ==========
+Corner      Clock      Reference register                             Early, ns  Late, ns
+=========== ========== ============================================== ========== ==========
+slow        clk        ``u_history.g_line[0].g_entry[10].value[10]``  1.897      2.097
+slow        ring_clk   ``u_ring.u_ready_sync.first_stage``            0.762      0.842
+fast        clk        ``u_canceller.g_entry[0].contents[48]``        0.806      0.891
+fast        ring_clk   ``u_ring.ring_wdata[30]``                      0.338      0.374
+=========== ========== ============================================== ========== ==========
 
 The sample and stream budgets at the slow corner then read as follows, and
 every other port follows the same pattern. In shift the same arrivals apply
@@ -217,20 +268,20 @@ to the 16 ns window.
 
 .. code-block:: tcl
 
-   set_input_delay -clock clk -max 5.2936 [get_ports {smp_valid smp_rx[1] ...}]
-   set_input_delay -clock clk -min 1.8037 [get_ports {smp_valid smp_rx[1] ...}]
-   set_output_delay -clock clk -max 3.4064 [get_ports {m_axis_tdata[63] ...}]
-   set_output_delay -clock clk -min -1.8037 [get_ports {m_axis_tdata[63] ...}]
+   set_input_delay -clock clk -max 5.3971 [get_ports {smp_valid smp_rx[1] ...}]
+   set_input_delay -clock clk -min 1.8974 [get_ports {smp_valid smp_rx[1] ...}]
+   set_output_delay -clock clk -max 3.3029 [get_ports {m_axis_tdata[63] ...}]
+   set_output_delay -clock clk -min -1.8974 [get_ports {m_axis_tdata[63] ...}]
 
 The budgets thus hold at the top when its tree clocks each neighbour at the
 reference register's arrival after the block's clock pin, at the late
 arrival for setup and at the early one for hold. A neighbour clocked at the
 mean of the two loses half the spread on output setup and output hold
-against the block's figures (0.095 ns at the slow corner and 0.040 ns at the
-fast corner on ``clk``, 0.041 ns and 0.020 ns on ``ring_clk``) and gains as
-much on the inputs. The smallest output slacks through the views, stream
-setup 1.448 ns and hold 0.656 ns at the slow corner and hold 0.234 ns at the
-fast corner, leave room for that.
+against the block's figures (0.100 ns at the slow corner and 0.043 ns at the
+fast corner on ``clk``, 0.040 ns and 0.018 ns on ``ring_clk``, in release
+2.0) and gains as much on the inputs. The smallest output slacks through the
+views, stream setup 1.454 ns and hold 0.713 ns at the slow corner and hold
+0.255 ns at the fast corner, leave room for that.
 
 Until release 1.2 the top counted output setup from the early arrival and
 output hold from the late one, as the router reads a budget with a
@@ -284,24 +335,25 @@ figures are lowered by 50 ps. ``make views-paths`` reports the worst stream
 output and ``scan_out[0]`` through the views, in flat timing and in
 sign-off's timer on sign-off's own extraction.
 
-On the views of release 1.3 (run 38, both layouts) every port figure agreed
-with flat timing within 5 ps in both modes and at both corners, flat timing
-agreed with sign-off within 45 ps (the ring inputs at the slow corner, where
-flat timing reads less slack), and no port read more than 20 ps above
-sign-off through the views (the stream's hold at the slow corner). Before
+On the views of release 2.0 (run 45) every port figure agreed with flat
+timing within 8 ps in both modes and at both corners, flat timing agreed
+with sign-off within 24 ps (the stream's setup and the ring outputs' setup
+at the slow corner), and no port read more than 22 ps above sign-off through
+the views (``ring_out_frame`` hold at the slow corner). On release 1.3's
+views (run 38) the figures were 5 ps, 45 ps and 20 ps. Before
 release 1.3 the slow corner failed in both modes on the stream outputs and
 on ``scan_out[0]`` to ``[6]``, by up to 0.17 ns, for the reason given under
 Port budgets. The slacks that the top sees on the scan ports through the
-shift models of release 1.2's layout are, setup at the slow corner and hold
-at the fast corner (run 38):
+shift models of release 2.0 are, setup at the slow corner and hold at the
+fast corner (run 45):
 
 ========================== ============ ========= ========
 Ports                      Clock        Setup, ns Hold, ns
 ========================== ============ ========= ========
-``scan_in[0]`` to ``[6]``  ``clk``      1.971     20.235
-``scan_out[0]`` to ``[6]`` ``clk``      22.663    0.313
-``scan_in[7]``             ``ring_clk`` 22.027    0.447
-``scan_out[7]``            ``ring_clk`` 21.860    0.532
+``scan_in[0]`` to ``[6]``  ``clk``      1.998     20.153
+``scan_out[0]`` to ``[6]`` ``clk``      22.714    0.235
+``scan_in[7]``             ``ring_clk`` 22.218    0.336
+``scan_out[7]``            ``ring_clk`` 21.949    0.484
 ========================== ============ ========= ========
 
 The setup slack of ``scan_in[0]`` to ``[6]`` is small because the chain
@@ -407,19 +459,18 @@ time from the clock edge at the reference register to the data at the
 block's pin. An output delay is what the neighbour needs after the pin, for
 its wire and setup. A minimum delay of 0 means that an input may not change
 before the clock edge, and that the neighbour's hold at the pin is at most 0.
-The slacks are those that the top sees through release 1.3's views of
-release 1.2's layout (run 38), setup at the slow corner and hold at the fast
-corner.
+The slacks are those that the top sees through release 2.0's views (run
+45), setup at the slow corner and hold at the fast corner.
 
 ========================================= ===== ====== ========== ======== ======== ========= ========
 Ports                                     Dir   Edge   Clock      Max, ns  Min, ns  Setup, ns Hold, ns
 ========================================= ===== ====== ========== ======== ======== ========= ========
-``smp_*``                                 in    west   clk        3.3      0.0      3.077     0.165
-``chirp_start``                           in    north  clk        4.2      0.0      2.761     0.176
-``m_axis_tready``                         in    east   clk        5.4      0.0      0.768     0.181
-``m_axis_tdata``, ``tvalid``, ``tlast``   out   east   clk        5.4      0.0      1.448     0.234
-``ring_in_*``                             in    north  ring_clk   18.0     0.0      16.465    0.271
-``ring_out_*``                            out   north  ring_clk   18.0     0.0      20.077    0.324
+``smp_*``                                 in    west   clk        3.3      0.0      2.950     0.139
+``chirp_start``                           in    north  clk        4.2      0.0      2.402     0.244
+``m_axis_tready``                         in    east   clk        5.4      0.0      0.586     0.254
+``m_axis_tdata``, ``tvalid``, ``tlast``   out   east   clk        5.4      0.0      1.454     0.255
+``ring_in_*``                             in    north  ring_clk   18.0     0.0      16.927    0.297
+``ring_out_*``                            out   north  ring_clk   18.0     0.0      20.128    0.279
 ========================================= ===== ====== ========== ======== ======== ========= ========
 
 The test ports are timed against the clock of their chain (``scan_in[7]``

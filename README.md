@@ -10,48 +10,121 @@ profile and streams 128-sample records of the sixteen virtual channels on a
 2400.96 by 1500.66 um with six 512x64 SRAMs, configured over an 8-bit
 register ring.
 
-![Placed cells by unit, SRAMs and pins of release 1.2](doc/layout.png)
+![Placed cells by unit, SRAMs, spare cells and pins of release 2.0](doc/layout.png)
 
-The picture shows the placed cells of release 1.2 (the ECO layout of runs 34 to 40, which release 1.3 keeps) by unit, the six SRAMs in
-three strips, and the pins as black marks: samples on the west edge, the
-stream on the east edge, clocks, resets and ring on the north edge west of
-the SRAMs, and the scan pins on the south edge (`make picture`).
+The picture shows the placed cells of release 2.0 by unit, the six SRAMs in
+three strips, the 93 groups of spare cells in black, and the pins as black
+marks: samples on the west edge, the stream on the east edge, clocks,
+resets and ring on the north edge west of the SRAMs, and the scan pins on
+the south edge (`make picture`).
 
 ## Targets and results
 
-The block is signed off. The figures are those of release 1.3 from run 40,
-the release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of the release commit e8194b0 with an empty build folder. It gave
-SIGNOFF PASS for release 1.1's layout (30 checks) and for the ECO of
-release 1.2 (31 checks, record included), and every project check passed
-on both, so `make signoff` exited 0
-([runs/views_budgets.rst](runs/views_budgets.rst)). Release 1.3 changes no
-layout, so the layout figures are release 1.2's.
+The block is signed off. The figures are those of release 2.0's record run
+45: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+830b0b4 with an empty build folder, which gave SIGNOFF PASS (28 checks) and
+passed every project check, so `make signoff` exited 0
+([runs/spares.rst](runs/spares.rst)).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.479 ns (func), +0.604 ns (shift) | sign-off, run 40 |
-| Hold | at the slow and fast corners | +0.147 ns worst (fast) | sign-off, run 40 |
-| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 40 |
-| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 40 |
-| Port registers from their clock's mean | within 300 ps | 48 ps (slow), 33 ps (fast) | `make eco-checks`, run 40 |
-| Clock skew at the registers | about 0.2 ns after routing | 0.200 ns (slow), 0.104 ns (fast) | `make eco-checks`, run 40 |
-| Frozen start | release 1.1's ports, pins, pin order, outline, placement and clock tree | unchanged but the 34 replaced gates and the 40 new clock sinks | sign-off `frozen`, run 40 |
-| ECO size | at most 1,500 cells added | 383 added, 34 removed, 0 resized, 1,060 nets rerouted | sign-off goals, run 40 |
-| Outline | 1.6 wide by 1 high, frozen at 3,603,025 um² | 2400.96 by 1500.66 um | sign-off, run 40 |
-| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 40 |
-| Static IR drop | within 3% per rail | 0.05% (VDD), 0.05% (VSS) | sign-off, run 40 |
-| Power at the workload | at most 25.0 mW, release 1.1's target | 23.91 mW (release 1.1: 23.83 mW) | sign-off, run 40 |
-| Idle power | at most 15% of full load | 11.7% | `make eco-checks`, run 40 |
-| Two receivers | at most 60% of full load | 57.4% | `make eco-checks`, run 40 |
-| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 40 |
-| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 40 |
-| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the patched bench passes on the RTL and on the routed netlist; flags one cycle late fail | sign-off bench and gatesim, run 40; `make eco-visibility-fails` |
-| Mutants | at least 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | sign-off, run 40 |
-| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 67,156 placed and routed | sign-off, run 40 |
-| DRC and LVS | no marker | 0 markers, LVS clean (with DRC's extra rules, 862 rules, 0 markers in run 39 on both layouts) | sign-off, runs 40 and 39 |
-| Scan | full scan, eight chains | eight chains shift end to end, the 40 new flops in seven of them | `make eco-checks`, run 40 |
-| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 5 ps of flat timing, flat timing within 45 ps of sign-off, no port more than 20 ps above sign-off | `make eco-checks`, run 40 |
+| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.331 ns (func), +0.655 ns (shift) | sign-off, run 45 |
+| Hold | at the slow and fast corners | +0.144 ns worst (fast) | sign-off, run 45 |
+| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 45 |
+| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 45 |
+| Port registers from their clock's mean | within 300 ps | 56 ps (slow), 32 ps (fast) | `make clock-report`, run 45 |
+| Clock skew at the registers | about 0.2 ns after routing | 0.202 ns (slow), 0.100 ns (fast) | `make clock-report`, run 45 |
+| Outline and pins | 1.6 wide by 1 high, frozen at 3,603,025 um²; release 1.3's pins | 2400.96 by 1500.66 um; the LEF's outline and 137 pins equal release 1.3's | sign-off and `make lef-compare`, run 45 |
+| Starting utilization | 54% at RTL freeze | 55.7% of the netlist, 56.6% with the spare cells | `build/floorplan/outline.txt`, run 45 |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 45 |
+| Static IR drop | within 3% per rail | 0.10% (VDD), 0.07% (VSS) | sign-off, run 45 |
+| Power at the workload | at most 25.0 mW, release 1.1's target | 24.10 mW (clock network 5.22 mW, spare cells 0.03 mW) | sign-off, run 45 |
+| Idle power | at most 15% of full load | 12.4% | `make power-ratio`, run 45 |
+| Two receivers | at most 60% of full load | 57.8% | `make power-ratio`, run 45 |
+| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 45 |
+| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 45 |
+| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the locked bench passes on the RTL and on the routed netlist; flags one cycle late fail | sign-off bench and gatesim, run 45; `make visibility-fails` |
+| Mutants and coverage | at least 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30 (90%), 20 of 20; lines 99.90%, branches 99.64% | sign-off, run 45 |
+| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 69,717 placed and routed, 1,872 of them spare cells | sign-off, run 45 |
+| DRC and LVS | no marker | 0 markers of 862 rules (extra rules on), LVS clean | sign-off, run 45 |
+| Scan | full scan, eight chains | eight chains shift end to end, the spare flops outside them | `make scan-shift`, run 45 |
+| Spare cells | reach of every kind from every row, derived in the floorplan document | 93 groups, every row point within 212 um of every kind | `make check-floorplan`, run 45 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 8 ps of flat timing, flat timing within 24 ps of sign-off, no port more than 22 ps above sign-off | `make views-readback`, run 45 |
+
+## Release 2.0
+
+Release 2.0 has one source of its function and a new base layout with spare
+cells, and it is a drop-in replacement for release 1.3 at the SoC top.
+
+* The saturation patch of release 1.2 is folded into `rtl/`, `model/`,
+  `tests/` and `design.json`. The testbench and its cases equal the locked
+  ones, the RTL is frozen again at that commit (ee9e3b5), and the patch,
+  its patched copy and the ECO's sign-off configuration have left main. The
+  functional ECO scripts stay in `eco/` for a later change, taking a changed
+  copy of the sources (`ECO_SOURCE`), and the late-flag proof runs on
+  `rtl/` (`make visibility-fails`).
+* The block is laid out again from that RTL by the project's flow, from
+  synthesis to GDS, on release 1.3's outline, pins and port budgets.
+* 93 groups of spare cells stand on the standard-cell rows, 1,872 cells of
+  0.031 mm² (2.56% of the cell area), so that a late change can be made in
+  the metal layers alone. Their reach of 212 um, their mix of two flops and
+  13 gates, and their placement from the clock plan's regions are derived
+  in [doc/floorplan.rst](doc/floorplan.rst) (Spare cells), and
+  `flow/spares.tcl` places and fixes them before global placement. Each
+  region's spare flops hang on a spare clock gate that stays closed, so they
+  are timed, balanced and draw no dynamic power. `make check-floorplan`
+  holds every point of the rows to the reach of every kind of spare, in CI
+  as well, and `make check-spares-fails` shows it failing without one
+  group. A name pattern, `spare_*`, finds every spare cell.
+* The fold and the first spare plan were reviewed with the first trial
+  layout, before the record run, and the two major findings (the spare
+  flops' power and the reach's slope) changed the plan ([doc/design_review.rst](doc/design_review.rst), F1 to F7).
+
+Runs 41 to 44 were trials, one without spares and three plans of them,
+and run 45 was the record run of commit 830b0b4. Its figures are those
+above, and `runs/signoff.csv` is recorded from it
+([runs/spares.rst](runs/spares.rst)).
+
+Closed in this release:
+
+* The function has one source, and the delivered netlist is reached by
+  `make` from the RTL, without an ECO on an older layout.
+* The block has spare cells for metal-only changes, with their reach held
+  by a check.
+* The LEF's outline and pins equal release 1.3's (`make lef-compare`), so
+  the SoC top needs no change at the pins
+  ([runs/spares.rst](runs/spares.rst)).
+
+Open, with their figures:
+
+* The worst setup slack fell from +0.479 to +0.331 ns (func, slow), now on
+  the canceller's weights into its high products. The folded RTL laid out
+  without spares read +0.380 ns on the same path (run 41), so about 0.05 ns
+  of it comes with the spares.
+* The clock insertion delay rose by about 0.10 ns at the slow corner, so the
+  budget files' delays move with it; the specification's budgets and the
+  pins are unchanged ([doc/integration.rst](doc/integration.rst)).
+* No metal-only change has been made with the spares, so their reach and the
+  opening of a spare clock gate rest on the derivation and on timing. A
+  spare flop that a change takes is not scanned unless the change stitches
+  it into a chain.
+* Three lost-reset mutants survive, as in release 1.2. No run within the
+  specification can show them
+  ([runs/eco_saturation.rst](runs/eco_saturation.rst)).
+* Only the coupling flag is held to the visibility bound without slack, and
+  a clear and a clamp in the same cycle cannot be seen from the ports.
+* The FFT's clamp code repeats about 17 lines between its even and odd
+  bins, and it stays as the frozen RTL has it.
+* The typical corner is not read back through the views, and a top that
+  clocks its neighbours at the reference register's mean arrival has 0.100
+  ns less on output setup and hold at the slow corner than the figures.
+
+Older releases are rebuilt from clean checkouts of their commits, each into
+an empty build folder, with `make signoff`: release 1.3 from e8194b0 (run
+40), release 1.2 from 63df4d4 (run 37), release 1.1 from 989280e (run 32)
+and release 1.0 from aff37e0 (run 23). Release 1.3's hand-off views, which
+`make lef-compare` takes as `LEF_BEFORE`, are written under
+`build/eco/views/` by that checkout.
 
 ## Release 1.3
 
@@ -64,8 +137,8 @@ then agree with flat timing within 5 ps and with sign-off within the
 check's limits on every port, in both modes and at both corners, on both
 layouts, and `make signoff` passes
 ([runs/views_budgets.rst](runs/views_budgets.rst),
-[doc/integration.rst](doc/integration.rst)). The views of release 1.3 are
-the ones to hand off, written from release 1.2's layout.
+[doc/integration.rst](doc/integration.rst)). The views of release 1.3 were
+written from release 1.2's layout.
 
 Release 1.3 is commit e8194b0. Run 39 was `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout of commit 01fcf8d with an
@@ -77,7 +150,7 @@ with an empty build folder. Both gave release 1.1's and release 1.2's
 layouts with the SHA-256 of runs 36 and 37, SIGNOFF PASS on both
 configurations, and every project check passing, so `make signoff` exited
 0. Release 1.3 is rebuilt the same way from a clean checkout of its
-commit.
+commit, e8194b0.
 
 Closed in this release:
 
@@ -129,8 +202,8 @@ Release 1.2 adds the SATURATION register at 0x0008, one sticky flag per
 receiver and stage that tells gain control which receiver clipped and in
 which stage ([doc/interface.rst](doc/interface.rst)), and the identifier
 reads 0x54440002. It is made as a functional ECO on release 1.1's routed
-database. `make` still builds release 1.1's layout from the unchanged
-sources (runs 35 and 37 gave run 32's figures, and runs 36 and 37 the same
+database. At release 1.2, `make` still built release 1.1's layout from the
+unchanged sources (runs 35 and 37 gave run 32's figures, and runs 36 and 37 the same
 DEF byte for byte), applies `eco/saturation.patch` to a copy of the RTL,
 model and testbench under `build/eco/src`, and synthesizes that copy. The
 scripts in `eco/` then take the cones of the new and changed registers into
@@ -214,9 +287,7 @@ but the read-back of the views, whose listed miss stands in
 `signoff/pending`.
 
 Release 1.1 is rebuilt from a clean checkout of commit 989280e with `make
-signoff`, as run 32 was, into an empty build folder. Main keeps release
-1.1's sources as they are, so `make final` on main builds the same layout,
-the start of release 1.2's ECO, and `make signoff-base` signs it off.
+signoff`, as run 32 was, into an empty build folder.
 
 Its figures, from run 32:
 
@@ -352,16 +423,16 @@ Open, with their figures:
 | Command | What it does |
 |---|---|
 | `make test` | model tests, generated-case check and the twelve testbench runs |
-| `make ci` | what CI runs: `make test`, the sign-off's function groups of both configurations, the flow through placement with its checks and equivalence, and the early sign-off |
+| `make ci` | what CI runs: `make test`, the sign-off's function groups, the flow through placement with its checks and equivalence, the spare check's proof, and the early sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through timing repair, and the final layout with its timing and clock reports |
 | `make views` | the hand-off views with their port budgets, and `make views-readback` to read them back |
-| `make signoff` | release 1.1's flow to GDS and views, its equivalence, sign-off and own checks, then the same for release 1.2's ECO; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
-| `make signoff-base`, `make eco-signoff` | each half of `make signoff` alone |
-| `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-final` | release 1.2's patched copy, its synthesis, the ECO's layout stages on release 1.1's database, and its final layout with timing |
-| `make eco-views`, `make eco-equivalence`, `make eco-checks` | release 1.2's hand-off views, the proofs of its netlists, and the project's own checks on its layout |
+| `make signoff` | the flow to GDS and views, the proofs of the netlists, sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
+| `make check-floorplan`, `make spare-reach` | the floorplan, scan and spare targets on the placed layout, and the spares' reach from the Liberty |
+| `make lef-compare LEF_BEFORE=...` | the LEF's outline and pins against an earlier release's |
+| `make eco-synth`, `make eco-layout`, `make eco-final` | a functional ECO from a changed copy of the sources in `ECO_SOURCE`, on the routed database |
 | `make views-paths` | the worst stream output and `scan_out[0]` through the views, in flat timing and in sign-off's timer, for the record |
-| `make views-readback-fails`, `make views-readback-shift-fails`, `make views-readback-signoff-fails`, `make eco-visibility-fails` | the project checks' own proofs, each on a bad input that must fail |
-| `make picture` | the README's picture and the clock routes of `runs/`, from release 1.2's layout |
+| `make views-readback-fails`, `make views-readback-shift-fails`, `make views-readback-signoff-fails`, `make visibility-fails`, `make check-floorplan-fails`, `make check-spares-fails`, `make lef-compare-fails` | the project checks' own proofs, each on a bad input that must fail |
+| `make picture` | the README's picture and the clock routes of `runs/` |
 | `make power-breakdown` | sign-off's power at the workload by class and unit, from the folder of a whole sign-off run |
 
 CI calls `.ci/run`, which installs what it needs and runs `make ci`.
