@@ -138,8 +138,8 @@ E2        moderate  Every free site of the routed database holds a    Fill goes 
                     locked no new cell can be placed. Removing all    are filled again after routing, and all other
                     fill would count against the frozen placement.    fill stays as it was.
 E3        moderate  The bench, its cases and the model still expect   The patch updates the model (flags, clear, reset,  all twelve runs of the patched bench;
-                    ID 0x54440001, the ring case writes 0x0008 as an  ID), the bench's ID, and the generator: the       ``make eco-signoff-function``
-                    unmapped address, and the reset-value reads stop  unmapped probe moves to 0x0009 and 0x0008 joins
+                    ID 0x54440001, the ring case writes 0x0008 as an  ID), the bench's ID, and the generator: the       ``make signoff-function`` (folded in
+                    unmapped address, and the reset-value reads stop  unmapped probe moves to 0x0009 and 0x0008 joins   release 2.0)
                     at 0x0007.                                        the reset reads.
 E4        minor     "No saturation is lost" read as a promise per     The interface says that the flags are not kept    :doc:`interface` (SATURATION)
                     chirp: a clear written about 160 cycles after a   per chirp and that a clamp near a chirp boundary
@@ -147,7 +147,7 @@ E4        minor     "No saturation is lost" read as a promise per     The interf
 E5        minor     The coupling flag is set one cycle before the     The patched bench reads SATURATION as soon as     ``idle`` (from release 1.3 a read timed
                     macro write, but a bench read lands 70 or more    the stream offers the bank's first word, about    to the write of the clamped coupling
                     cycles later, so a clamp bit late by about 20     36 cycles after it. A flag late by 60 cycles      sample, without slack); ``make
-                    cycles would pass.                                fails that run, one late by 20 still passes.      eco-visibility-fails``; the other flags are
+                    cycles would pass.                                fails that run, one late by 20 still passes.      visibility-fails``; the other flags are
                                                                       Release 1.3 adds a read timed to the write.       still read after the bank fills
 E6        minor     Nearest-chain stitching would put all 16 flags    The closest places are taken first, with no core  ECO layout log; ``build/eco/scan_chains
                     on two chains and unbalance them.                 chain longer than an equal share: seven chains    .txt``; scan shift simulation of the
@@ -187,7 +187,7 @@ neither the ECO's RTL nor its layout changed for them.
 ===== ================================================= ================================================= ==========================================
 Item  Finding                                           Outcome                                           Settled by
 ===== ================================================= ================================================= ==========================================
-R1    The visibility bound had no check: a flag late by The idle run times a SATURATION read to the       ``idle``; ``make eco-visibility-fails``
+R1    The visibility bound had no check: a flag late by The idle run times a SATURATION read to the       ``idle``; ``make visibility-fails``
       up to about 40 cycles passed the patched bench.   write of a clamped coupling sample, without       (flags one cycle late fail); the other
                                                         slack. The bench before passed flags 52 cycles    stages' flags are not held to the bound
                                                         late.
@@ -224,7 +224,7 @@ Case      Severity  Failing case                                      Fix       
 F1        major     The first plan hung 110 spare flops on ``clk``    Each region's spare flops hang on a spare clock   sign-off ``power`` and ``goals``, and
                     with tree branches of their own. Sign-off read    gate whose enable is a spare flop held in reset,  ``make power-ratio`` (24.10 mW, idle
                     25.46 mW at the workload against the 25.0 mW      so that timing sees them clocked and the closed   12.4%, two receivers 57.8% in the
-                    goal (0.56 mW in the flops, the rest in 120 more  gate leaves them and their tree without dynamic  trial run 44); ``runs/spares.rst``
+                    goal (0.56 mW in the flops, the rest in 120 more  gate leaves them and their tree without dynamic   trial run 44); ``runs/spares.rst``
                     clock buffers and 22.6 mm of clock wire).         power. Tying their clocks, or a gate with a
                                                                       constant enable, leaves them unclocked
                                                                       (sign-off's ``constrained``), and hanging them
@@ -249,9 +249,9 @@ F5        none      The lock against the folded ``tests/``, and       (no fault)
                                                                       ``CASE_DIR`` falls back to ``tests/cases/``, and
                                                                       the crossings are the ECO's.
 F6        none      Spares against the keep-outs, the pins and the    (no fault) The nearest spare stands 15.7 um       ``make check-floorplan``
-                    via stacks of the TopMetal1 straps.               outside a keep-out, none overlaps a pin or another
-                                                                      cell, and no spare signal pin comes within
-                                                                      0.18 um of a Via1 array.
+                    via stacks of the TopMetal1 straps.               outside a keep-out, none overlaps a pin or
+                                                                      another cell, and no spare signal pin comes
+                                                                      within 0.18 um of a Via1 array.
 F7        none      Routing, the capture flops' rows, the scan        (no fault) Global route overflowed no more than   trial sign-off runs 42 to 44;
                     chains and the other sign-off checks with the     without spares, the rows in front of the macro    ``make scan-shift``; ``make
                     spares in the layout.                             pins stay free, the spare flops stay out of the   equivalence-scan``

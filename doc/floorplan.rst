@@ -349,21 +349,21 @@ flops and 13 gates, one flop for 6.5 gates. The NOR4 and NAND4 of size 1
 drive too weakly, so the wide decode comes from AND4 and OR4 with an
 inverter, and an XOR is a MUX2 with an inverter on one data input.
 
-=================== ===== ===============================================
-Cell                Count Use
-=================== ===== ===============================================
-``sg13g2_sdfrbpq_1`` 2    register, already a scan flop
-``sg13g2_nand2_2``   2    two-input logic, and with an inverter AND
-``sg13g2_nor2_2``    2    two-input logic, and with an inverter OR
-``sg13g2_inv_1``     2    inversion
-``sg13g2_a21oi_2``   1    AND-OR invert
-``sg13g2_a21o_1``    1    AND-OR
-``sg13g2_and4_1``    1    wide decode
-``sg13g2_or4_1``     1    wide decode, as for the flags' clamp terms
-``sg13g2_mux2_1``    2    select, and XOR
-``sg13g2_buf_4``     1    a long wire or a larger fanout
-``sg13g2_tielo``     5    ties for the 35 inputs, eight to a tie cell
-=================== ===== ===============================================
+====================== ===== ===============================================
+Cell                   Count Use
+====================== ===== ===============================================
+``sg13g2_sdfrbpq_1``   2     register, already a scan flop
+``sg13g2_nand2_2``     2     two-input logic, and with an inverter AND
+``sg13g2_nor2_2``      2     two-input logic, and with an inverter OR
+``sg13g2_inv_1``       2     inversion
+``sg13g2_a21oi_2``     1     AND-OR invert
+``sg13g2_a21o_1``      1     AND-OR
+``sg13g2_and4_1``      1     wide decode
+``sg13g2_or4_1``       1     wide decode, as for the flags' clamp terms
+``sg13g2_mux2_1``      2     select, and XOR
+``sg13g2_buf_4``       1     a long wire or a larger fanout
+``sg13g2_tielo``       5     ties for the 35 inputs, eight to a tie cell
+====================== ===== ===============================================
 
 Placement
 ~~~~~~~~~

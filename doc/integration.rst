@@ -48,11 +48,10 @@ Release 1.2
 Release 1.2 adds the SATURATION register as an
 ECO on release 1.1's routed layout (``runs/eco_saturation.rst``), so the
 outline, the pins and their order, the supplies and the grid are release
-1.1's, and the top needs no change beyond the new views. Its views are
-written by ``make eco-views`` under ``build/eco/views/`` from the ECO's final
-layout in ``build/eco/final/``, with the same scripts and in the same way as
-release 1.1's, and ``make views-readback`` reads them back with the ECO's
-folders (``make eco-checks``).
+1.1's, and the top needs no change beyond the new views. Its views were
+written by ``make eco-views`` of its commit under ``build/eco/views/`` from
+the ECO's final layout, with the same scripts and in the same way as release
+1.1's, and read back with the ECO's folders (``make eco-checks``).
 
 The figures that the top reads changed as follows, from the ECO's record
 run 36 (release run 37 has the same layout):
@@ -608,7 +607,7 @@ Inside the SRAMs                    Sign-off takes the kit's SRAMs as black boxe
                                     they are the kit's own, and checks only their pins and the spacing
                                     and shorts to their metal.
                                     The chip's DRC of the merged GDS is the first to look inside them.
-Output budgets at the mean         The budgets count as sign-off reads them, from the reference
+Output budgets at the mean          The budgets count as sign-off reads them, from the reference
                                     register's late arrival for setup and early arrival for hold. The
                                     views were not read back with the neighbours at the mean arrival,
                                     where outputs lose half the spread (see Port budgets).

@@ -20,7 +20,7 @@ Run Commit  Layout
             region's spare clock gate, held closed
 45  830b0b4 record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
             checkout with an empty build folder
-46  REL46C  release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+46          release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
             checkout of the release commit with an empty build folder
 === ======= ===================================================================
 
@@ -115,7 +115,7 @@ project check passed, and ``make signoff`` exited 0::
 
 ``runs/signoff.csv`` is recorded from it. The checkout had no lock beside
 it, so ``lock`` had nothing to compare there; ``signoff lock`` passes in the
-repository's own folder. REL46TEXT
+repository's own folder.
 
 Reach
 -----
