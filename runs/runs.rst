@@ -127,9 +127,7 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
 44  12-21 e2a0b43 extracted 69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
                                                              +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
 45  12-21 830b0b4 signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
-                                                             REC45S
-46  12-21 RELEASE signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
-                                                             REL46S
+                                                             +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
