@@ -41,7 +41,8 @@ work tree of the commits given, run 41 without spare cells and runs 42 to 44
 with three plans of them, with sign-off's checks run by group. Run 45 is
 release 2.0's record run, ``make signoff`` with ``--record`` from a clean
 checkout of commit 830b0b4 with an empty build folder, and run 46 its
-release run from a clean checkout of the release commit. From run 41 on,
+release run from a clean checkout of the release commit 2a5d71d, with the
+same layout. From run 41 on,
 Util. counts the spare cells too. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
@@ -127,6 +128,8 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
 44  12-21 e2a0b43 extracted 69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
                                                              +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
 45  12-21 830b0b4 signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
+                                                             +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
+46  12-21 2a5d71d signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
                                                              +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 

@@ -20,7 +20,7 @@ Run Commit  Layout
             region's spare clock gate, held closed
 45  830b0b4 record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
             checkout with an empty build folder
-46          release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+46  2a5d71d release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
             checkout of the release commit with an empty build folder
 === ======= ===================================================================
 
@@ -116,6 +116,19 @@ project check passed, and ``make signoff`` exited 0::
 ``runs/signoff.csv`` is recorded from it. The checkout had no lock beside
 it, so ``lock`` had nothing to compare there; ``signoff lock`` passes in the
 repository's own folder.
+
+Run 46 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+the release commit 2a5d71d with an empty build folder, 19 minutes. It built
+the same DEF (SHA-256 529f4937...), gave every figure of run 45 again, and
+``make signoff`` exited 0. Release runs leave out the kit's extra DRC rules,
+which run 45 had passed::
+
+    PASS  drc          3 of 3 items passed, 622 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tethys_demux: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    power-ratio: PASS, idle 12.4% (bar 15%), two_rx 57.8% (bar 60%)
+    views above sign-off: at most +0.022 ns (ring_out_frame hold)
 
 Reach
 -----

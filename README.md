@@ -20,36 +20,37 @@ the south edge (`make picture`).
 
 ## Targets and results
 
-The block is signed off. The figures are those of release 2.0's record run
-45: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-830b0b4 with an empty build folder, which gave SIGNOFF PASS (28 checks) and
-passed every project check, so `make signoff` exited 0
+The block is signed off. The figures are those of release 2.0's release run
+46: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
+release commit 2a5d71d with an empty build folder. It gave SIGNOFF PASS (29
+checks, the record included) and passed every project check, so `make
+signoff` exited 0, with the final DEF of the record run 45 byte for byte
 ([runs/spares.rst](runs/spares.rst)).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.331 ns (func), +0.655 ns (shift) | sign-off, run 45 |
-| Hold | at the slow and fast corners | +0.144 ns worst (fast) | sign-off, run 45 |
-| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 45 |
-| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 45 |
-| Port registers from their clock's mean | within 300 ps | 56 ps (slow), 32 ps (fast) | `make clock-report`, run 45 |
-| Clock skew at the registers | about 0.2 ns after routing | 0.202 ns (slow), 0.100 ns (fast) | `make clock-report`, run 45 |
-| Outline and pins | 1.6 wide by 1 high, frozen at 3,603,025 um²; release 1.3's pins | 2400.96 by 1500.66 um; the LEF's outline and 137 pins equal release 1.3's | sign-off and `make lef-compare`, run 45 |
-| Starting utilization | 54% at RTL freeze | 55.7% of the netlist, 56.6% with the spare cells | `build/floorplan/outline.txt`, run 45 |
-| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 45 |
-| Static IR drop | within 3% per rail | 0.10% (VDD), 0.07% (VSS) | sign-off, run 45 |
-| Power at the workload | at most 25.0 mW, release 1.1's target | 24.10 mW (clock network 5.22 mW, spare cells 0.03 mW) | sign-off, run 45 |
-| Idle power | at most 15% of full load | 12.4% | `make power-ratio`, run 45 |
-| Two receivers | at most 60% of full load | 57.8% | `make power-ratio`, run 45 |
-| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 45 |
-| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 45 |
-| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the locked bench passes on the RTL and on the routed netlist; flags one cycle late fail | sign-off bench and gatesim, run 45; `make visibility-fails` |
-| Mutants and coverage | at least 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30 (90%), 20 of 20; lines 99.90%, branches 99.64% | sign-off, run 45 |
-| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 69,717 placed and routed, 1,872 of them spare cells | sign-off, run 45 |
-| DRC and LVS | no marker | 0 markers of 862 rules (extra rules on), LVS clean | sign-off, run 45 |
-| Scan | full scan, eight chains | eight chains shift end to end, the spare flops outside them | `make scan-shift`, run 45 |
-| Spare cells | reach of every kind from every row, derived in the floorplan document | 93 groups, every row point within 212 um of every kind | `make check-floorplan`, run 45 |
-| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 8 ps of flat timing, flat timing within 24 ps of sign-off, no port more than 22 ps above sign-off | `make views-readback`, run 45 |
+| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.331 ns (func), +0.655 ns (shift) | sign-off, run 46 |
+| Hold | at the slow and fast corners | +0.144 ns worst (fast) | sign-off, run 46 |
+| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 46 |
+| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 46 |
+| Port registers from their clock's mean | within 300 ps | 56 ps (slow), 32 ps (fast) | `make clock-report`, run 46 |
+| Clock skew at the registers | about 0.2 ns after routing | 0.202 ns (slow), 0.100 ns (fast) | `make clock-report`, run 46 |
+| Outline and pins | 1.6 wide by 1 high, frozen at 3,603,025 um²; release 1.3's pins | 2400.96 by 1500.66 um; the LEF's outline and 137 pins equal release 1.3's | sign-off and `make lef-compare`, run 46 |
+| Starting utilization | 54% at RTL freeze | 55.7% of the netlist, 56.6% with the spare cells | `build/floorplan/outline.txt`, run 46 |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 46 |
+| Static IR drop | within 3% per rail | 0.10% (VDD), 0.07% (VSS) | sign-off, run 46 |
+| Power at the workload | at most 25.0 mW, release 1.1's target | 24.10 mW (clock network 5.22 mW, spare cells 0.03 mW) | sign-off, run 46 |
+| Idle power | at most 15% of full load | 12.4% | `make power-ratio`, run 46 |
+| Two receivers | at most 60% of full load | 57.8% | `make power-ratio`, run 46 |
+| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 46 |
+| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 46 |
+| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the locked bench passes on the RTL and on the routed netlist; flags one cycle late fail | sign-off bench and gatesim, run 46; `make visibility-fails` |
+| Mutants and coverage | at least 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30 (90%), 20 of 20; lines 99.90%, branches 99.64% | sign-off, run 46 |
+| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 69,717 placed and routed, 1,872 of them spare cells | sign-off, run 46 |
+| DRC and LVS | no marker | 0 markers, LVS clean; with the kit's extra rules (862 rules) 0 markers in run 45 | sign-off, runs 46 and 45 |
+| Scan | full scan, eight chains | eight chains shift end to end, the spare flops outside them | `make scan-shift`, run 46 |
+| Spare cells | reach of every kind from every row, derived in the floorplan document | 93 groups, every row point within 212 um of every kind | `make check-floorplan`, run 46 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 8 ps of flat timing, flat timing within 24 ps of sign-off, no port more than 22 ps above sign-off | `make views-readback`, run 46 |
 
 ## Release 2.0
 
@@ -80,10 +81,17 @@ cells, and it is a drop-in replacement for release 1.3 at the SoC top.
   layout, before the record run, and the two major findings (the spare
   flops' power and the reach's slope) changed the plan ([doc/design_review.rst](doc/design_review.rst), F1 to F7).
 
-Runs 41 to 44 were trials, one without spares and three plans of them,
-and run 45 was the record run of commit 830b0b4. Its figures are those
-above, and `runs/signoff.csv` is recorded from it
-([runs/spares.rst](runs/spares.rst)).
+Release 2.0 is commit 2a5d71d. Runs 41 to 44 were trials, one without
+spares and three plans of them. Run 45 was `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 830b0b4 with an
+empty build folder (SIGNOFF PASS with 28 checks, every project check
+passing, 46 minutes), and `runs/signoff.csv` is recorded from it. Run 46,
+the release run, was `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of 2a5d71d with an empty build folder: the same DEF, SIGNOFF PASS
+with 29 checks under the release bars, the same results of every project
+check, and exit 0 ([runs/spares.rst](runs/spares.rst)). The commits after
+2a5d71d change only documents. Release 2.0 is rebuilt the same way from a
+clean checkout of its commit.
 
 Closed in this release:
 
