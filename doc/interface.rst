@@ -137,6 +137,10 @@ What meets on one resource
   between chirps.
 * Receiver enables written during a chirp take effect at the next strobe. The
   stream of a chirp always uses the enables that were active for that chirp.
+* I/Q swaps written during a chirp take effect at the next strobe too, so
+  every sample of a chirp is taken with the swaps that were in force for that
+  chirp. A write of RX_ENABLE or IQ_SWAP in the strobe's own cycle is applied
+  at the strobe after it.
 * A chirp strobe while the streamer sends a bank changes nothing in that bank's
   stream.
 * A read frame or a write frame that arrives while an access is pending is
@@ -150,7 +154,8 @@ Resets
 
 * ``rst_n`` alone: the datapath stops within three ``clk`` cycles,
   ``m_axis_tvalid`` falls, both banks are freed, the register file takes its
-  reset values, the counters and the saturation flags clear. From the moment ``rst_n`` falls the
+  reset values, the counters, the saturation flags, IQ_SWAP and the swaps in
+  force clear. From the moment ``rst_n`` falls the
   node refuses every frame for itself until the core is ready again, three
   ``clk`` cycles after ``rst_n`` rises plus two ``ring_clk`` cycles. The ring
   keeps forwarding frames for other nodes. An access that the core had
@@ -159,7 +164,8 @@ Resets
 * ``ring_rst_n`` alone: ``ring_out_frame`` and ``ring_out_data`` are 0 from
   the third ``ring_clk`` edge after ``ring_rst_n`` falls, because the reset is
   synchronized, and the datapath and the register file keep
-  running. The saturation flags keep their values and go on collecting. After the release the node forwards and decodes nothing until
+  running. The saturation flags keep their values and go on collecting, and
+  IQ_SWAP and the swaps in force keep theirs. After the release the node forwards and decodes nothing until
   ``ring_in_frame`` has been low for one byte, so a frame cut by the reset is
   neither forwarded nor performed. An access that the core had already started
   is performed once.
@@ -174,15 +180,16 @@ registers are ignored, except where a write clears a counter.
 =============== ===================== ===== ========== ================================================
 Address         Name                  Type  Reset      Content
 =============== ===================== ===== ========== ================================================
-0x0000          ID                    RO    0x54440002 block identifier, 0x54440001 before release 1.2
+0x0000          ID                    RO    0x54440003 block identifier, 0x54440002 in releases 1.2 to 2.0, 0x54440001 before
 0x0001          RX_ENABLE             RW    0          bits 3:0 receiver enables, applied at the next strobe
 0x0002          CHIRP_CONTROL         RW    1          bit 0 restart: the next strobe loads the start phases, then clears it
 0x0003          COUPLING_ENABLE       RW    0          bits 15:0 subtract the profile of channel 15 to 0
-0x0004          STATUS                RO    0          bits 3:0 active enables, 5:4 bank 0 state, 7:6 bank 1 state
+0x0004          STATUS                RO    0          bits 3:0 active enables, 5:4 bank 0 state, 7:6 bank 1 state, 11:8 swaps in force
 0x0005          CHIRP_COUNT           RC    0          strobes since reset, 16 bits, wraps; a write clears it
 0x0006          SHORT_COUNT           RC    0          short chirps, 16 bits, saturates; a write clears it
 0x0007          OVERRUN_COUNT         RC    0          chirps without a free bank, 16 bits, saturates; a write clears it
 0x0008          SATURATION            W1C   0          bit 4s + r: stage s clamped a sample of receiver r, sticky
+0x0009          IQ_SWAP               RW    0          bit r: take receiver r's samples with I and Q exchanged, applied at the next strobe
 0x0100 + 8l + p COEFFICIENT           RW    0          bits 15:0 g_p[l], for l < TAPS
 0x0200 + 2ch    WEIGHT_A              RW    0          bits 15:0 A.i, 31:16 A.q of channel ch
 0x0201 + 2ch    WEIGHT_B              RW    0          bits 15:0 B.i, 31:16 B.q of channel ch
@@ -206,6 +213,19 @@ clears it stays set, so a clamp is never lost to the write that meets it. A
 flag is set no later than the cycle in which the band sample that it
 concerns is written to its bank, so a read that starts after a chirp's
 records are full shows every saturation of that chirp.
+
+IQ_SWAP came with release 2.1, for boards that route a receiver's I and Q
+lines the other way round. Such a receiver sees a mirrored spectrum, and its
+transmitter bands land in the wrong FFT bins. With bit r set, every sample of
+receiver r is taken as ``smp_q + j*smp_i`` instead of ``smp_i + j*smp_q``,
+before any processing, so the saturation flags and the records see the
+exchanged sample. The exchange is exact, so the outputs stay bit-exact
+against the model. A write is applied at the next strobe, as RX_ENABLE's is,
+so that no chirp is processed half swapped, and STATUS bits 11:8 show the
+swaps in force as bits 3:0 show the enables in force. A read of IQ_SWAP
+returns the value written, which can differ from the swaps in force until
+the next strobe. Bits 31 to 4 read 0. A block that reads ID as 0x54440003
+has the register, and earlier blocks read 0 at its address.
 
 The flags are not kept per chirp. A ring access takes about nine ring
 cycles, by which time the next chirp's first samples can already have set

@@ -49,6 +49,11 @@ counts the receiver's accepted samples within the current chirp, from 0 to
 filtered from a zero history. The histories are not cleared. Instead the
 bank zeroes tap l of a sample while ``n - 8*l < 0``.
 
+Some boards route a receiver's I and Q lines the other way round. Bit r of
+the IQ_SWAP register (release 2.1) makes the block take receiver r's samples
+as ``x_r[n] = smp_q + j*smp_i``, before any processing. The swaps in force
+change only at a strobe, as the active enables do (Chirps and records).
+
 Vector m of a receiver is formed from its samples ``n = 8*m + j`` for j = 0
 to 7. Sample j feeds branch ``p = 7 - j``, so the first sample of a vector
 is branch 7 and the vector completes on its eighth sample, branch 0. All eight
@@ -231,8 +236,10 @@ Chirps and records
 
 A strobe on ``chirp_start`` ends the current chirp and starts the next. A
 sample in the same cycle as the strobe still belongs to the chirp that the
-strobe ends. At the strobe the receiver enables of the register file become
-the chirp's active enables, and each receiver's sample count restarts at 0.
+strobe ends. At the strobe the receiver enables and I/Q swaps of the
+register file become the chirp's active enables and swaps in force, and each
+receiver's sample count restarts at 0. A sample is taken with the swap in
+force for its receiver in the same cycle in which its enable is judged.
 Samples of receivers that are not enabled in the active set are dropped, and
 so are samples past the 1024th of a receiver.
 
@@ -302,6 +309,13 @@ again to the register that loads, and their gates sit behind a gate of the
 receiver, whose clock moves only on that receiver's samples. These are the
 only places where one clock gate drives another.
 
+The input stage registers the swap in force for the sample's receiver beside
+the sample (``s_swap``), in the cycle that judges its enable, and the
+history exchanges the parts as it takes the sample, ahead of both the entry
+write and tap 0. The exchange sits at the history and not at the input's
+stage register because it was added by a metal-only change on release 2.0's
+spare cells, of which the west edge has too few (:doc:`design_review`).
+
 Each receiver's history is a circular buffer of 16 entries of 24 bits with a
 4-bit write pointer. A sample is written once, into the entry at the pointer,
 and the pointer then advances. Tap l of the arriving sample is the entry
@@ -313,8 +327,8 @@ the chirp's start is zeroed by the index anyway.
 ============== ====================================================== ======
 Unit           Job                                                    Cycles
 ============== ====================================================== ======
-Input          port registers, receiver filter, counts, flags         2
-History        circular buffer per receiver, tap select and zeroing   1
+Input          port registers, receiver filter, counts, flags, swap   2
+History        I/Q swap, circular buffer, tap select and zeroing      1
 Polyphase      L products per part, sum, rounding, phase offset       4
 FFT            vector register per receiver, three radix-2 stages     3
 Canceller      four-vector FIFO, one kept band a cycle                4 + wait
