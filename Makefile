@@ -203,9 +203,9 @@ $(BUILD)/final/tethys_demux.gds: $(BUILD)/final/tethys_demux.def flow/gds.py
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-picture: doc/layout.png runs/clock_routes.png
+picture: doc/layout.png runs/clock_routes.png $(BUILD)/final/layout.png
 
-doc/layout.png: $(BUILD)/final/tethys_demux.def flow/picture.py
+$(BUILD)/final/layout.png: $(BUILD)/final/tethys_demux.def flow/picture.py
 	$(PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/layout.ppm --png $@
 
 runs/clock_routes.png: $(BUILD)/final/tethys_demux.def flow/picture.py

@@ -12,6 +12,7 @@ signatures are not a proof; the equivalence checks that follow the edit are.
 
 import argparse
 import hashlib
+import json
 import os
 import re
 
@@ -31,7 +32,7 @@ DECLARATION = re.compile(r'^\s*(input|output|wire)\s*(\[(\d+):(\d+)\])?\s*([^;]+
 BALANCE = 24
 
 # Probability of a 1 in each pattern, in turn
-BIASES = numpy.array([0.5, 0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98])
+BIASES = numpy.array([0.5, 0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98, 0.25, 0.75, 0.05, 0.95])
 
 
 def odb_name(token):
@@ -140,12 +141,13 @@ class Netlist:
 class Signatures:
     """Random-simulation words of the nets of one netlist."""
 
-    def __init__(self, netlist, library, width, seed):
+    def __init__(self, netlist, library, width, seed, held=()):
         self.netlist = netlist
         self.library = library
         self.width = width
         self.mask = (1 << width) - 1
         self.seed = seed
+        self.held = set(held)
         self.values = {}
 
     def word(self, key):
@@ -179,7 +181,7 @@ class Signatures:
             master, pins, _ = self.netlist.instances[instance]
             kind = self.library.kinds.get(master, 'macro')
             if kind == 'flop':
-                state = self.word('state:' + instance)
+                state = 0 if instance in self.held else self.word('state:' + instance)
                 function = self.library.functions[master][pin]
                 self.values[net] = eval(function, {}, {'IQ': state, 'IQN': ~state}) & self.mask
                 stack.pop()
@@ -259,6 +261,7 @@ def main():
     parser.add_argument('--new', required=True, help='netlist of the changed RTL')
     parser.add_argument('--edits', required=True, help='edit list for the import stage')
     parser.add_argument('--report', required=True)
+    parser.add_argument('--json', help='the edits as JSON, for the spare-cell mapping')
     parser.add_argument('--patterns', type=int, default=4096)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--prefix', default='eco')
@@ -310,6 +313,36 @@ def main():
                 if pin not in base_pins or new_values.net(pins[pin]) != base_values.net(base_pins[pin]) \
                         or new_check.net(pins[pin]) != base_check.net(base_pins[pin]):
                     changed.append((key, pin))
+    # Random patterns rarely reach a new register through an address decode,
+    # so every register whose input depends on a new one is compared over all
+    # patterns of its support, or taken as changed where that is too large.
+    added_keys = {'state:' + key for key in added}
+    suspects = {}
+    for key in sorted(flops):
+        if key not in base_flops:
+            continue
+        _, pins, _ = flops[key]
+        _, base_pins, _ = base.instances[key]
+        for pin in ('D', 'RESET_B', 'SET_B'):
+            if pin not in pins or pin not in base_pins:
+                continue
+            own = support(new, library, pins[pin], EXACT_INPUTS)
+            if own is not None and not own & added_keys:
+                continue
+            if own is None:
+                deep = support(new, library, pins[pin], 4 * EXACT_INPUTS)
+                if deep is not None and not deep & added_keys:
+                    continue
+            suspects[(key, pin)] = own
+            if (key, pin) in changed:
+                continue
+            theirs = support(base, library, base_pins[pin], EXACT_INPUTS) if own is not None else None
+            if theirs is None or len(own | theirs) > EXACT_INPUTS:
+                changed.append((key, pin))
+                continue
+            inputs = own | theirs
+            if Exact(new, library, inputs).net(pins[pin]) != Exact(base, library, inputs).net(base_pins[pin]):
+                changed.append((key, pin))
     report.append(f'registers added {len(added)}, changed {len(set(k for k, _ in changed))}, removed {len(removed)}')
     if removed:
         report += ['removed register ' + key for key in removed]
@@ -341,10 +374,7 @@ def main():
     # Cone copies
     edits = []
     mapped = {}
-    counts = {'copied': 0, 'matched': 0, 'inverted': 0, 'boundary': 0, 'rejected': 0, 'exact': 0}
-
-    def new_net(net):
-        return f'{args.prefix}_n{len(mapped)}'
+    counts = {'copied': 0, 'matched': 0, 'inverted': 0, 'boundary': 0, 'rejected': 0, 'exact': 0, 'moved': 0}
 
     def map_net(start):
         stack = [start]
@@ -375,7 +405,7 @@ def main():
                 mapped[net] = ('base', [odb_name(base.tokens[base_net])])
                 counts['boundary'] += 1
             elif kind != 'logic':
-                sys.exit(f'cones: {net} is driven by {kind} {driver[0]}')
+                sys.exit(f'cones: {net} is driven by {kind} {driver[0] if driver else None}')
             else:
                 value = new_values.net(net)
                 instance, pin = driver
@@ -395,10 +425,10 @@ def main():
                         theirs = support(base, library, item, EXACT_INPUTS)
                         if theirs is None or len(own | theirs) > EXACT_INPUTS:
                             continue
-                        inputs = own | theirs
-                        left = Exact(new, library, inputs).net(net)
-                        right = Exact(base, library, inputs).net(item)
-                        full = (1 << (1 << len(inputs))) - 1
+                        together = own | theirs
+                        left = Exact(new, library, together).net(net)
+                        right = Exact(base, library, together).net(item)
+                        full = (1 << (1 << len(together))) - 1
                         if left == (right if polarity == 0 else ~right & full):
                             (kept_same if polarity == 0 else kept_opposite).append(item)
                     counts['exact'] += 1
@@ -480,17 +510,176 @@ def main():
         edits.append(('register', odb_name(flops[key][2]), master, connections))
         edits.append(('clock', odb_name(flops[key][2]), [odb_name(flops[item][2]) for item in siblings]))
 
-    # Changed registers: new input cones
-    for key, pin in changed:
+    # Departures
+    # With the new registers held at their reset value 0, the changed design
+    # equals the routed one almost everywhere. A changed net whose value there
+    # equals a routed net is that net departing: the routed net's loads move
+    # to a copy of the changed net, and everything behind them follows without
+    # a copied gate. This keeps a mux inserted ahead of a wide fan-out to the
+    # mux alone. The earliest departures are taken first, and the result is
+    # simulated against the changed netlist; a register that still differs
+    # gets its cone copied as before.
+    zero_values = Signatures(new, library, args.patterns, args.seed, held=added)
+    zero_check = Signatures(new, library, args.patterns, args.seed + 1, held=added)
+
+    def source(netlist, net):
+        while True:
+            driver = netlist.driver.get(net)
+            if driver is None or not netlist.instances[driver[0]][0].startswith('sg13g2_buf_'):
+                return net
+            net = netlist.instances[driver[0]][1]['A']
+
+    def matched(net):
+        value = new_values.net(net)
+        return matchable(value) and any(base_check.net(item) == new_check.net(net) for item in table.get(value, []))
+
+    depths = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            item = stack[-1]
+            if item in depths:
+                stack.pop()
+                continue
+            driver = base.driver.get(item)
+            if driver is None or library.kinds.get(base.instances[driver[0]][0]) != 'logic':
+                depths[item] = 0
+                stack.pop()
+                continue
+            master, pins, _ = base.instances[driver[0]]
+            inputs = [pins[p] for p, d in library.directions[master].items() if d == 'input' and p in pins]
+            missing = [item for item in inputs if item not in depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            depths[item] = 1 + max([depths[item] for item in inputs] + [0])
+            stack.pop()
+        return depths[net]
+
+    candidates = []
+    seen = set()
+    stack = [flops[key][1][pin] for key, pin in changed if not constant(flops[key][1][pin])]
+    while stack:
+        net = stack.pop()
+        if net in seen or constant(net) or net in new.inputs:
+            continue
+        seen.add(net)
+        driver = new.driver.get(net)
+        if driver is None or library.kinds.get(new.instances[driver[0]][0]) != 'logic' or matched(net):
+            continue
+        value = zero_values.net(net)
+        if matchable(value):
+            for item in table.get(value, []):
+                if base_check.net(item) == zero_check.net(net):
+                    origin = source(base, item)
+                    candidates.append((depth(origin), origin, net))
+                    break
+        master, pins, _ = new.instances[driver[0]]
+        stack.extend(pins[p] for p, d in library.directions[master].items() if d == 'input' and p in pins)
+
+    # A departure behind a taken one is expected to follow it and is not
+    # taken. The check below finds any that does not.
+    taken = {}
+    covered = set()
+    for _, origin, net in sorted(candidates):
+        if origin in covered or origin in taken:
+            continue
+        taken[origin] = net
+        work = [origin]
+        while work:
+            item = work.pop()
+            covered.add(item)
+            for instance, _ in base.loads.get(item, []):
+                if library.kinds.get(base.instances[instance][0]) == 'logic':
+                    for output in [n for p, n in base.instances[instance][1].items()
+                                   if library.directions[base.instances[instance][0]].get(p) == 'output']:
+                        if output not in covered:
+                            work.append(output)
+
+    for origin, net in taken.items():
+        replacement = use(net)
+        for instance, pin in base.loads.get(origin, []):
+            master = base.instances[instance][0]
+            if pin in ('SCD', 'SCE') or master not in library.cells:
+                continue
+            edits.append(('connect', odb_name(base.instances[instance][2]), [(pin, *replacement)]))
+            counts['moved'] += 1
+
+    # Check by simulation of the edited routed netlist
+    def edited_netlist():
+        edited = Netlist.__new__(Netlist)
+        edited.inputs = base.inputs
+        edited.outputs = base.outputs
+        edited.instances = dict(base.instances)
+        edited.driver = dict(base.driver)
+        edited.tokens = base.tokens
+        by_name = {odb_name(item[2]): key for key, item in base.instances.items()}
+
+        def key_of(kind, names):
+            if kind == 'const':
+                return "1'b" + names
+            name = names[0] if isinstance(names, list) else names
+            return name.replace('\\[', '[').replace('\\]', ']')
+
+        for edit in edits:
+            if edit[0] in ('cell', 'register'):
+                _, name, master, connections = edit
+                key = key_of('new', name)
+                pins = {pin: key_of(kind, names) for pin, kind, names in connections}
+                edited.instances[key] = (master, pins, name)
+                for pin, net in pins.items():
+                    if library.directions[master].get(pin) == 'output':
+                        edited.driver[net] = (key, pin)
+            elif edit[0] == 'connect':
+                _, name, connections = edit
+                key = by_name[name]
+                master, pins, token = edited.instances[key]
+                pins = dict(pins)
+                for pin, kind, names in connections:
+                    pins[pin] = key_of(kind, names)
+                edited.instances[key] = (master, pins, token)
+        return edited
+
+    def differing():
+        edited = edited_netlist()
+        result = []
+        for seed, reference in ((args.seed, new_values), (args.seed + 1, new_check)):
+            values = Signatures(edited, library, args.patterns, seed)
+            for key, pin in changed:
+                if (key, pin) not in result and values.net(edited.instances[key][1][pin]) != reference.net(flops[key][1][pin]):
+                    result.append((key, pin))
+        for (key, pin), own in suspects.items():
+            if (key, pin) in result or own is None:
+                continue
+            theirs = support(edited, library, edited.instances[key][1][pin], EXACT_INPUTS)
+            if theirs is None or len(own | theirs) > EXACT_INPUTS:
+                result.append((key, pin))
+                continue
+            inputs = own | theirs
+            if Exact(edited, library, inputs).net(edited.instances[key][1][pin]) != \
+                    Exact(new, library, inputs).net(flops[key][1][pin]):
+                result.append((key, pin))
+        return result
+
+    fallback = differing()
+    kept = len(changed) - len(fallback)
+    for key, pin in fallback:
         net = flops[key][1][pin]
         if constant(net):
             edits.append(('connect', odb_name(flops[key][2]), [(pin, 'const', net[-1])]))
         else:
             edits.append(('connect', odb_name(flops[key][2]), [(pin, *use(net))]))
-
+    left = differing()
+    if left:
+        sys.exit('cones: registers still differ after their cones were copied: '
+                 + ' '.join(key for key, _ in left[:10]))
     # The new registers' outputs reach only cones copied above, or nothing
     report.append('copied gates {copied}, matched nets {matched}, inverters {inverted}, boundary nets {boundary}'
                   .format(**counts))
+    report.append('departures {} (routed nets whose loads move to a new net), loads moved {}, registers left on '
+                  'their routed input {}, registers copied after the check {}'
+                  .format(len(taken), counts['moved'], kept, len(fallback)))
     report.append(f'other changes {other}')
     report.append(f"matches rejected by the second patterns {counts['rejected']}, nets compared over all patterns {counts['exact']}")
     for key, pin in changed:
@@ -504,6 +693,10 @@ def main():
             names = net if isinstance(net, list) else [net]
             items.append('{%s %s {%s}}' % (pin, kind, ' '.join('{%s}' % name for name in names)))
         return ' '.join(items)
+
+    if args.json:
+        with open(args.json, 'w') as handle:
+            json.dump({'edits': edits, 'added': [odb_name(flops[key][2]) for key in added]}, handle, indent=1)
 
     with open(args.edits, 'w') as handle:
         handle.write('# Generated by eco/cones.py from the routed and the changed netlist\n')

@@ -1,9 +1,9 @@
-# Functional ECO on the routed database: cones, placement, scan,
-# clocks and routes of the changed nets
+# Metal-only ECO on the routed database: spare cells rewired, spare flops
+# clocked and stitched into the scan chains, changed nets routed again
 #
-# The cones come from build/eco/cones.edits (eco/cones.py). Every cell of the
-# start stays where it is. Only new cells are placed, and only nets whose
-# pins changed are routed again.
+# The edits come from eco/spares.py. No cell is added, moved, resized or
+# removed: every change is a connection, so only the metal and via layers
+# change.
 
 source flow/config_route.tcl
 set base_dir $::env(ECO_BASE)
@@ -43,64 +43,7 @@ proc touch {net} {
     dict set touched [$net getName] $net
 }
 
-# Edit list
-set edits {}
-set handle [open $build_dir/cones.edits]
-while {[gets $handle line] >= 0} {
-    if {[string match "#*" $line] || $line eq ""} continue
-    lappend edits $line
-}
-close $handle
-
-global_route -start_incremental
-
-# New nets and cells
-set new_nets [dict create]
-proc edit_net {kind names} {
-    global block new_nets
-    if {[llength $names] != 1} { error "eco: one net expected, got $names" }
-    set name [lindex $names 0]
-    switch $kind {
-        base {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { error "eco: net $name is not in the start database" }
-        }
-        new {
-            if {![dict exists $new_nets $name]} {
-                dict set new_nets $name [odb::dbNet_create $block $name]
-            }
-            set net [dict get $new_nets $name]
-        }
-        default { error "eco: unknown net kind $kind" }
-    }
-    touch $net
-    return $net
-}
-
-# A pin that may take any of several equal nets (a buffer tree, say) is
-# joined after placement, to the nearest of them.
-set deferred {}
-proc make_cell {name master connections} {
-    global db block deferred
-    set cell_master [$db findMaster $master]
-    if {$cell_master eq "NULL"} { error "eco: no master $master" }
-    set inst [odb::dbInst_create $block $cell_master $name]
-    if {$inst eq "NULL"} { error "eco: cannot create $name" }
-    foreach connection $connections {
-        lassign $connection pin kind net_names
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} { error "eco: $master has no pin $pin" }
-        if {[llength $net_names] > 1} {
-            lappend deferred [list $iterm $net_names]
-        } else {
-            $iterm connect [edit_net $kind $net_names]
-        }
-    }
-    return $inst
-}
-
-# Connect a pin to a net that may be dont_touch, as the scan-enable and reset
-# trees are
+# Tie and tree nets are dont_touch; a pin joins or leaves them all the same
 proc join_net {iterm net} {
     set held [$net isDoNotTouch]
     if {$held} { $net setDoNotTouch 0 }
@@ -109,15 +52,25 @@ proc join_net {iterm net} {
     touch $net
 }
 
+proc leave_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
+    $iterm disconnect
+    if {$held} { $net setDoNotTouch 1 }
+    touch $net
+}
+
 # Nearest of several nets to a point, by their drivers, preferring one with
 # fewer loads than the limit
 proc nearest_net {nets point limit} {
+    global dbu
     set best ""
     foreach net $nets {
         set driver [driver_of $net]
         if {$driver eq ""} {
             set box [[lindex [$net getBTerms] 0] getBBox]
-            global dbu
             set place [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
         } else {
             set place [center $driver]
@@ -133,230 +86,137 @@ proc nearest_net {nets point limit} {
     return $best
 }
 
-set new_cells {}
-set new_registers {}
-set clock_siblings [dict create]
-set changed_nets {}
+# Tie-high nets of the layout, for pins that the change holds high
+set high_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} {
+        set net [[$inst findITerm L_HI] getNet]
+        if {$net ne "NULL"} { lappend high_nets $net }
+    }
+}
+
+set new_nets [dict create]
+proc edit_net {iterm kind names} {
+    global block new_nets high_nets spare_tie_fanout
+    set point [center [$iterm getInst]]
+    switch $kind {
+        base {
+            set nets {}
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} { error "eco: net $name is not in the start database" }
+                lappend nets $net
+            }
+            return [nearest_net $nets $point 8]
+        }
+        new {
+            set name [lindex $names 0]
+            if {![dict exists $new_nets $name]} {
+                dict set new_nets $name [odb::dbNet_create $block $name]
+            }
+            return [dict get $new_nets $name]
+        }
+        tie_high {
+            return [nearest_net $high_nets $point $spare_tie_fanout]
+        }
+        tie_low { return "" }
+        default { error "eco: unknown net kind $kind" }
+    }
+}
+
+# Pins of a spare: each input leaves its tie net for its new net, and an
+# input held low stays on its tie. Spares are dont_touch, and stay so.
+proc rewire {inst connections} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach connection $connections {
+        lassign $connection pin kind names
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+        set net [edit_net $iterm $kind $names]
+        if {$net eq ""} continue
+        leave_net $iterm
+        join_net $iterm $net
+    }
+    $inst setDoNotTouch $held
+}
+
+# Edit list
+set edits {}
+set handle [open $build_dir/spares.edits]
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} continue
+    lappend edits $line
+}
+close $handle
+
+global_route -start_incremental
+
+set used 0
+set registers {}
 foreach edit $edits {
     switch [lindex $edit 0] {
-        cell {
-            lassign $edit - name master connections
-            lappend new_cells [make_cell $name $master $connections]
+        use {
+            lassign $edit - name connections
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "eco: spare $name is not in the start database" }
+            rewire $inst $connections
+            incr used
         }
         register {
-            lassign $edit - name master connections
-            set inst [make_cell $name [dict get $scan_masters $master] $connections]
-            lappend new_cells $inst
-            lappend new_registers $inst
-        }
-        clock {
-            lassign $edit - name siblings
-            dict set clock_siblings $name $siblings
+            lassign $edit - name rtl connections siblings
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "eco: spare $name is not in the start database" }
+            rewire $inst $connections
+            lappend registers [list $inst $rtl $siblings]
+            incr used
         }
         connect {
             lassign $edit - name connections
             set inst [$block findInst $name]
-            if {$inst eq "NULL"} { error "eco: register $name is not in the start database" }
+            if {$inst eq "NULL"} { error "eco: $name is not in the start database" }
             foreach connection $connections {
-                lassign $connection pin kind net_names
+                lassign $connection pin kind names
                 set iterm [$inst findITerm $pin]
-                set old [$iterm getNet]
-                $iterm disconnect
-                touch $old
-                lappend changed_nets $old
-                if {[llength $net_names] > 1} {
-                    lappend deferred [list $iterm $net_names]
-                } else {
-                    $iterm connect [edit_net $kind $net_names]
-                }
+                set net [edit_net $iterm $kind $names]
+                leave_net $iterm
+                join_net $iterm $net
             }
         }
     }
 }
-puts "eco: [llength $new_cells] new cells, [llength $new_registers] of them registers, [llength $changed_nets] register inputs reconnected"
+puts "eco: $used spare cells taken, [llength $registers] of them flops"
 
-# Sweep
-# Gates of the replaced cones that now drive nothing go, back to the first
-# gate that still has a load.
-set removed 0
-set work [lmap net $changed_nets { $net getName }]
-while {[llength $work]} {
-    set net [$block findNet [lindex $work 0]]
-    set work [lrange $work 1 end]
-    if {$net eq "NULL"} continue
-    if {[loads_of $net] || [llength [$net getBTerms]]} continue
-    set inst [driver_of $net]
-    if {$inst eq "" || [[$inst getMaster] isBlock]} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    set master [[$inst getMaster] getName]
-    if {[string match {sg13g2_*df*} $master] || [string match {sg13g2_*lgcp*} $master]} continue
-    set busy 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads_of [$iterm getNet]]} { set busy 1 }
+# Clocks
+# Each spare flop leaves its region's spare clock, whose gate stays shut,
+# for the leaf of its register's own clock that is nearest and has room
+# under the fanout limit. The leaves are those of registers on the same
+# clock in the changed netlist.
+foreach item $registers {
+    lassign $item inst rtl siblings
+    set leaves {}
+    foreach sibling $siblings {
+        set other [$block findInst $sibling]
+        if {$other eq "NULL"} continue
+        set leaf [[$other findITerm CLK] getNet]
+        if {$leaf ne "NULL" && [lsearch -exact $leaves $leaf] < 0} { lappend leaves $leaf }
     }
-    if {$busy} continue
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        set pin_net [$iterm getNet]
-        if {$pin_net eq "NULL"} continue
-        if {[$iterm isInputSignal]} { lappend inputs $pin_net }
-    }
-    puts "eco: removed [$inst getName] ($master)"
-    odb::dbInst_destroy $inst
-    incr removed
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        dict unset touched [$net getName]
-        odb::dbNet_destroy $net
-    }
-    foreach pin_net $inputs {
-        touch $pin_net
-        lappend work [$pin_net getName]
-    }
-}
-puts "eco: $removed gates swept"
-
-# Placement
-# New gates are pulled towards the cells that they connect to, in a few rounds
-# of averaging, and detailed placement then finds each a legal site. Every
-# other cell is locked.
-proc neighbours {inst} {
-    set found {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[llength [$net getITerms]] > 40} continue
-        foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst} { lappend found [$other getInst] }
-        }
-    }
-    return $found
-}
-
-# A new register sits beside a register of its own unit on the same clock
-# whose leaf net has room for one more sink under the fanout limit, and it
-# joins that leaf. New registers of one group take different neighbours from
-# the middle of the group outwards, so that they spread. The gates of the
-# cones then settle between their ends.
-set position [dict create]
-foreach inst $new_cells { dict set position $inst {} }
-set taken [dict create]
-set leaf_sinks [dict create]
-set chosen_leaf [dict create]
-foreach inst $new_registers {
-    set name [$inst getName]
-    set unit [lindex [split $name .] 0]
-    set siblings [dict get $clock_siblings $name]
-    set own [lsearch -all -inline -glob $siblings "$unit.*"]
-    if {[llength $own]} { set siblings $own }
-    set places [lmap sibling $siblings { center [$block findInst $sibling] }]
-    set middle [list [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}] \
-        [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]]
-    set ranked [lsort -real -index 0 [lmap sibling $siblings place $places { list [distance $place $middle] $sibling $place }]]
-    set chosen ""
-    foreach pass {free any} {
-        foreach item $ranked {
-            lassign $item - sibling place
-            if {$pass eq "free" && [dict exists $taken $sibling]} continue
-            set leaf [[[$block findInst $sibling] findITerm CLK] getNet]
-            if {![dict exists $leaf_sinks [$leaf getName]]} { dict set leaf_sinks [$leaf getName] [loads_of $leaf] }
-            if {[dict get $leaf_sinks [$leaf getName]] >= $clock_fanout} continue
-            set chosen $place
-            dict set taken $sibling 1
-            dict incr leaf_sinks [$leaf getName]
-            dict set chosen_leaf $inst $leaf
-            break
-        }
-        if {$chosen ne ""} break
-    }
-    if {$chosen eq ""} { error "eco: no clock leaf of $name has room for another sink" }
-    dict set position $inst $chosen
-}
-for {set round 0} {$round < 30} {incr round} {
-    set next [dict create]
-    foreach inst $new_cells {
-        if {[lsearch -exact $new_registers $inst] >= 0} {
-            dict set next $inst [dict get $position $inst]
-            continue
-        }
-        set xs {}
-        set ys {}
-        foreach other [neighbours $inst] {
-            if {[dict exists $position $other]} {
-                set place [dict get $position $other]
-                if {$place eq ""} continue
-            } elseif {[$other isPlaced]} {
-                set place [center $other]
-            } else continue
-            lappend xs [lindex $place 0]
-            lappend ys [lindex $place 1]
-        }
-        if {[llength $xs]} {
-            dict set next $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        } else {
-            dict set next $inst [dict get $position $inst]
-        }
-    }
-    set position $next
-}
-foreach inst $new_cells {
-    set place [dict get $position $inst]
-    if {$place eq ""} { error "eco: [$inst getName] touches no placed cell" }
-    $inst setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round([lindex $place 1] * $dbu)}]
-    $inst setPlacementStatus PLACED
-}
-
-# Room
-# Fill cells under and beside each new cell go, and the gaps are filled again
-# after routing. All other fill stays where it is.
-set fill_masters [lmap name $fill_cells { $db findMaster $name }]
-set room_x [expr {round(12.0 * $dbu)}]
-set room_y [expr {round($row_height * $dbu)}]
-set removed_fill 0
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $room_x}]
-    set x1 [expr {[$box xMax] + $room_x}]
-    set y0 [expr {[$box yMin] - $room_y}]
-    set y1 [expr {[$box yMax] + $room_y}]
-    foreach other [$block getInsts] {
-        if {[lsearch -exact $fill_masters [$other getMaster]] < 0} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
-        odb::dbInst_destroy $other
-        incr removed_fill
-    }
-}
-puts "eco: $removed_fill fill cells removed to make room"
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Pins with a choice of equal nets
-foreach item $deferred {
-    lassign $item iterm names
-    set nets [lmap name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set net
-    }]
-    if {![llength $nets]} { error "eco: none of the nets $names is left for [[$iterm getInst] getName]" }
-    join_net $iterm [nearest_net $nets [center [$iterm getInst]] $clock_fanout]
+    if {![llength $leaves]} { error "eco: no clock leaf for $rtl" }
+    set leaf [nearest_net $leaves [center $inst] $clock_fanout]
+    if {[loads_of $leaf] >= $clock_fanout} { error "eco: every clock leaf of $rtl is full" }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    leave_net [$inst findITerm CLK]
+    join_net [$inst findITerm CLK] $leaf
+    $inst setDoNotTouch $held
+    puts "eco: [$inst getName] ($rtl) clocked from [$leaf getName], [format %.1f [distance [center [driver_of $leaf]] [center $inst]]] um from its buffer"
 }
 
 # Scan
-# Each new register goes into a core chain just ahead of a rising-edge flop
+# Each spare flop goes into a core chain just ahead of a rising-edge flop
 # whose predecessor is a rising-edge flop as well, so that no new shift path
 # crosses a clock edge. The closest places are taken first, and no chain
-# grows past an equal share of all core flops, so the chains stay within one
-# flop of each other.
+# grows past an equal share of all core flops.
 set chains {}
 set handle [open $base_dir/place/scan_chains.txt]
 while {[gets $handle line] >= 0} {
@@ -380,15 +240,16 @@ foreach register [all_registers -edge_triggered -fall_clock clk] {
 
 set scan_enable_nets [dict create]
 foreach inst [$block getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]]} continue
     set pin [$inst findITerm SCE]
     if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { dict set scan_enable_nets [[$pin getNet] getName] [$pin getNet] }
 }
 set scan_enable_nets [dict values $scan_enable_nets]
 
-# Nearest place in each core chain for each new register
 set core [lsearch -all -inline -not -exact [lsort -integer [lmap item [lsearch -all $chains *] { set item }]] $ring_chain]
 set offers {}
-foreach inst $new_registers {
+foreach item $registers {
+    set inst [lindex $item 0]
     set point [center $inst]
     foreach chain $core {
         set members [lindex $chains $chain]
@@ -407,7 +268,7 @@ foreach inst $new_registers {
     }
 }
 
-set total [llength $new_registers]
+set total [llength $registers]
 foreach chain $core { incr total [llength [lindex $chains $chain]] }
 set cap [expr {($total + [llength $core] - 1) / [llength $core]}]
 set placed [dict create]
@@ -418,17 +279,20 @@ foreach offer [lsort -real -index 0 $offers] {
     set members [lindex $chains $chain]
     set index [lsearch -exact $members $member]
     set after [$block findInst $member]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set scan_net [[$after findITerm SCD] getNet]
-    [$after findITerm SCD] disconnect
-    [$inst findITerm SCD] connect $scan_net
-    [$after findITerm SCD] connect [[$inst findITerm Q] getNet]
+    leave_net [$after findITerm SCD]
+    leave_net [$inst findITerm SCD]
+    join_net [$inst findITerm SCD] $scan_net
+    join_net [$after findITerm SCD] [[$inst findITerm Q] getNet]
+    leave_net [$inst findITerm SCE]
     join_net [$inst findITerm SCE] [nearest_net $scan_enable_nets [center $inst] $scan_enable_fanout]
-    touch $scan_net
-    touch [[$inst findITerm Q] getNet]
+    $inst setDoNotTouch $held
     lset chains $chain [linsert $members $index [$inst getName]]
     puts "eco: [$inst getName] into chain $chain ahead of $member, [format %.1f $gap] um away"
 }
-if {[dict size $placed] != [llength $new_registers]} { error "eco: [expr {[llength $new_registers] - [dict size $placed]}] new registers found no chain" }
+if {[dict size $placed] != [llength $registers]} { error "eco: [expr {[llength $registers] - [dict size $placed]}] spare flops found no chain" }
 
 set handle [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -437,24 +301,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $handle
 
-# Clocks
-foreach inst $new_registers {
-    set leaf [dict get $chosen_leaf $inst]
-    join_net [$inst findITerm CLK] $leaf
-    set driver [driver_of $leaf]
-    puts "eco: [$inst getName] clocked from [$leaf getName], [format %.1f [distance [center $driver] [center $inst]]] um from its buffer"
-}
-
-# Supplies of the new cells
-global_connect
-
 # Routes of the changed nets
 dict for {name net} $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        dict unset touched $name
-        continue
-    }
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }

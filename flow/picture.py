@@ -18,6 +18,7 @@ UNITS = [
 ]
 OTHER = (200, 200, 200)
 SPARE = (0, 0, 0)
+TAKEN = (255, 0, 0)
 MACRO = (80, 80, 80)
 PIN = (0, 0, 0)
 BACKGROUND = (255, 255, 255)
@@ -92,6 +93,7 @@ def main():
     parser.add_argument("--ppm", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--clocks", action="store_true", help="draw the clock routes over the macros instead of the cells")
+    parser.add_argument("--taken", help="table of the spare cells that an ECO took (first column), drawn apart")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -116,7 +118,13 @@ def main():
     placed = re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M)
     if not placed:
         raise SystemExit("picture: no placed components in " + args.def_file)
-    layers = {"other": [], "unit": [], "macro": [], "spare": []}
+    taken = set()
+    if args.taken:
+        for line in open(args.taken):
+            if line.startswith(("#", "spare\t")):
+                continue
+            taken.add(line.split("\t")[0].replace("\\", ""))
+    layers = {"other": [], "unit": [], "macro": [], "spare": [], "taken": []}
     for name, master, x, y, orient in placed:
         if master.startswith("sg13g2_fill"):
             continue
@@ -131,7 +139,9 @@ def main():
             continue
         if name.startswith("spare_"):
             margin = 2 / scale
-            layers["spare"].append(((box[0] - margin, box[1] - margin, width + 2 * margin, box_height + 2 * margin), SPARE))
+            layer = "taken" if name.replace("\\", "") in taken else "spare"
+            layers[layer].append(((box[0] - margin, box[1] - margin, width + 2 * margin, box_height + 2 * margin),
+                                  TAKEN if layer == "taken" else SPARE))
             continue
         colour = unit_colour(name)
         layers["unit" if colour else "other"].append((box, colour or OTHER))
@@ -140,7 +150,7 @@ def main():
             paint(*box, (215, 215, 215))
         draw_clock_routes(text, units, paint, scale)
     else:
-        for layer in ("other", "unit", "macro", "spare"):
+        for layer in ("other", "unit", "macro", "spare", "taken"):
             for box, colour in layers[layer]:
                 paint(*box, colour)
 
@@ -171,6 +181,8 @@ def main():
         entries += [("other cells", OTHER), ("SRAMs", MACRO)]
         if layers["spare"]:
             entries.append(("spare cells", SPARE))
+        if layers["taken"]:
+            entries.append(("spares taken", TAKEN))
     columns = 6
     step = args.width // columns
     draw = []
@@ -191,8 +203,11 @@ def main():
         command += ["-draw", item]
     command += ["-colors", "48", "PNG8:" + args.png]
     subprocess.run(command, check=True)
-    print("picture: %d cells, %d spare cells, %d macros, %d pins" % (len(layers["other"]) + len(layers["unit"]),
-                                                                  len(layers["spare"]), len(layers["macro"]), count))
+    print("picture: %d cells, %d spare cells (%d taken), %d macros, %d pins" % (
+        len(layers["other"]) + len(layers["unit"]), len(layers["spare"]) + len(layers["taken"]), len(layers["taken"]),
+        len(layers["macro"]), count))
+    if args.taken and len(layers["taken"]) != len(taken):
+        raise SystemExit("picture: %d of the %d taken spares found" % (len(layers["taken"]), len(taken)))
 
 
 main()
