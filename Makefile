@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: cts route final gds picture views clock-routes-fails lef-compare lef-compare-fails
 .DELETE_ON_ERROR:
 
-all: views
+all: views eco-views
 
 # Stage inputs
 # A stage's sum file changes only when the content of its inputs does, so a
@@ -332,7 +332,7 @@ PYTHON ?= python3
 SIGNOFF = signoff run signoff/tethys_demux.toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: test model-test signoff-function signoff-early ci signoff final-checks power-breakdown
+.PHONY: test model-test signoff-function signoff-early ci signoff signoff-base final-checks power-breakdown
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -346,8 +346,8 @@ signoff-function:
 signoff-early: $(BUILD)/place/3_detail.odb
 	$(SIGNOFF) --early $(BUILD)/place/3_detail.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Continuous integration
-ci: test signoff-function ci-flow check-floorplan-fails check-spares-fails signoff-early
+# Continuous integration, with the function checks of release 2.1's ECO
+ci: test signoff-function eco-signoff-function ci-flow check-floorplan-fails check-spares-fails signoff-early
 
 # The project's own checks on the routed layout
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final/tethys_demux.v CHECK_LAYOUT=$(BUILD)/final/tethys_demux.odb \
@@ -362,8 +362,15 @@ final-checks: final
 # refuses both in one run
 SIGNOFF_FLAGS ?=
 
-# Every check runs even where one fails, and the target fails if any did.
-signoff: final gds views equivalence-placed equivalence-clock
+# Release 2.0 first, then the ECO of release 2.1 on its database. Each runs
+# all its checks even where one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+signoff-base: final gds views equivalence-placed equivalence-clock
 	@status=0; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k final-checks check-floorplan power-breakdown views-readback || status=1; \

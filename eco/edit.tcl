@@ -215,8 +215,10 @@ foreach item $registers {
 # Scan
 # Each spare flop goes into a core chain just ahead of a rising-edge flop
 # whose predecessor is a rising-edge flop as well, so that no new shift path
-# crosses a clock edge. The closest places are taken first, and no chain
-# grows past an equal share of all core flops.
+# crosses a clock edge, and never beside a synchronizer stage. The ring_clk
+# chain takes none, since the spare flops are on clk. Each flop joins one of
+# the shortest chains at its nearest link there, so the chains end within
+# one flop of each other.
 set chains {}
 set handle [open $base_dir/place/scan_chains.txt]
 while {[gets $handle line] >= 0} {
@@ -246,36 +248,48 @@ foreach inst [$block getInsts] {
 }
 set scan_enable_nets [dict values $scan_enable_nets]
 
-set core [lsearch -all -inline -not -exact [lsort -integer [lmap item [lsearch -all $chains *] { set item }]] $ring_chain]
-set offers {}
-foreach item $registers {
-    set inst [lindex $item 0]
-    set point [center $inst]
-    foreach chain $core {
-        set members [lindex $chains $chain]
-        set best_gap ""
-        for {set index 1} {$index < [llength $members]} {incr index} {
-            set member [lindex $members $index]
-            set previous [lindex $members [expr {$index - 1}]]
-            if {[dict exists $falling $member] || [dict exists $falling $previous]} continue
-            set gap [distance [center [$block findInst $member]] $point]
-            if {$best_gap eq "" || $gap < $best_gap} {
-                set best_gap $gap
-                set best_member $member
-            }
-        }
-        lappend offers [list $best_gap $inst $chain $best_member]
+proc link_allowed {member previous} {
+    global falling
+    foreach name [list $member $previous] {
+        if {[dict exists $falling $name]} { return 0 }
+        if {[string match "*_sync.*" $name] || [string match "u_core_reset.*" $name] || [string match "u_ring_reset.*" $name]} { return 0 }
     }
+    return 1
 }
 
-set total [llength $registers]
-foreach chain $core { incr total [llength [lindex $chains $chain]] }
-set cap [expr {($total + [llength $core] - 1) / [llength $core]}]
-set placed [dict create]
-foreach offer [lsort -real -index 0 $offers] {
-    lassign $offer gap inst chain member
-    if {[dict exists $placed $inst] || [llength [lindex $chains $chain]] >= $cap} continue
-    dict set placed $inst 1
+set core [lsearch -all -inline -not -exact [lsort -integer [lmap item [lsearch -all $chains *] { set item }]] $ring_chain]
+
+# Nearest allowed link of a chain to a flop, as {gap member}
+proc nearest_link {chain inst} {
+    global chains block
+    set point [center $inst]
+    set best {}
+    set members [lindex $chains $chain]
+    for {set index 1} {$index < [llength $members]} {incr index} {
+        set member [lindex $members $index]
+        if {[string match "${::spare_prefix}*" $member]} continue
+        if {![link_allowed $member [lindex $members [expr {$index - 1}]]]} continue
+        set gap [distance [center [$block findInst $member]] $point]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $member] }
+    }
+    return $best
+}
+
+set waiting [lmap item $registers { lindex $item 0 }]
+while {[llength $waiting]} {
+    set shortest [tcl::mathfunc::min {*}[lmap chain $core { llength [lindex $chains $chain] }]]
+    set best {}
+    foreach inst $waiting {
+        foreach chain $core {
+            if {[llength [lindex $chains $chain]] != $shortest} continue
+            set link [nearest_link $chain $inst]
+            if {$link eq ""} continue
+            if {$best eq "" || [lindex $link 0] < [lindex $best 0]} { set best [list [lindex $link 0] $inst $chain [lindex $link 1]] }
+        }
+    }
+    if {$best eq ""} { error "eco: no allowed scan link for [llength $waiting] spare flops" }
+    lassign $best gap inst chain member
+    set waiting [lsearch -all -inline -not -exact $waiting $inst]
     set members [lindex $chains $chain]
     set index [lsearch -exact $members $member]
     set after [$block findInst $member]
@@ -292,7 +306,7 @@ foreach offer [lsort -real -index 0 $offers] {
     lset chains $chain [linsert $members $index [$inst getName]]
     puts "eco: [$inst getName] into chain $chain ahead of $member, [format %.1f $gap] um away"
 }
-if {[dict size $placed] != [llength $registers]} { error "eco: [expr {[llength $registers] - [dict size $placed]}] spare flops found no chain" }
+puts "eco: core chain lengths [lmap chain $core { llength [lindex $chains $chain] }]"
 
 set handle [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
