@@ -262,3 +262,64 @@ F7        none      Routing, the capture flops' rows, the scan        (no fault)
 
 F1 and F2 changed the plan. The review read the first spares, run 42 of
 ``runs/spares.rst``, and the plan that came from it is runs 43 to 46.
+
+Release 2.1: the I/Q swap on the spare cells
+--------------------------------------------
+
+The change (IQ_SWAP, :doc:`interface`) and the plan of its metal-only ECO
+were reviewed before the patch and the layout were written, with release
+2.0's DEF, netlist and timing at hand. The review worked through where the
+swap sits, a write in mid-chirp and in the strobe's cycle, each reset, the
+clocks and scan of the spare flops, the read path, the spares by kind and
+the long nets.
+
+========= ========= ================================================= ================================================= ==========================================
+Case      Severity  Failing case                                      Fix                                               Covered by
+========= ========= ================================================= ================================================= ==========================================
+G1        major     The plan's scan rule took the nearest links of    The ring_clk chain takes no spare flop, no link   ``make eco-checks`` (scan shift through
+                    all eight chains. Chain 7 is the ring_clk chain,  beside a synchronizer stage is used, and each     every chain of the ECO netlist),
+                    where the flops of group 69 would sit between     flop joins one of the shortest core chains:       ``make eco-check-floorplan``; sign-off
+                    two synchronizer stages and miss hold by about    1330 or 1331 flops in each (``eco/edit.tcl``).    ``slack`` in shift mode
+                    0.3 ns in shift, and by distance alone chain 5
+                    would take seven of the nine flops.
+G2        major     The plan left the spare flops' RESET_B pins       The cones give every net of the core reset tree   sign-off ``equiv`` and ``rtl`` (resets),
+                    open. On their tie they hold iq_swap at 0, the    as equal candidates and the layout takes the      ``electrical`` (fanout); bench
+                    nearest core-reset leaves carry 8 loads already,  nearest with room. s_swap, which has no reset in  ``core_reset`` and ``ring_reset``
+                    and the nearest net with room near group 69 is    the RTL, takes a tie-high net with room.
+                    the raw rst_n branch.
+G3        minor     Three of the stage clock's leaves near s_i and    The spare flop of s_swap (group 10) takes leaf    sign-off ``clocks``; ``make eco-checks``
+                    s_q are full. From group 08 the only free leaf    3 of the stage clock, about 211 um away, for an   (clock report)
+                    is 498 um away, about 255 ps of slew against the  estimated 116 ps at the typical corner.
+                    150 ps limit.
+G4        minor     The plan's power figures for opening a spare      Corrected: run 42 had 110 spare flops on clk      sign-off ``power`` and ``goals``;
+                    clock gate were wrong. Opening the north gate     (+1.71 mW), so the north band's 60 flops and 45   ``make power-ratio`` on the ECO layout
+                    costs about 0.55 to 0.93 mW (24.7 to 25.0 mW),    tree buffers cost 0.55 to 0.93 mW. The flops go
+                    the nine flops on leaves about 0.08 mW.           on leaves and every spare clock gate stays shut.
+G5        minor     Random patterns find the identifier's departure   Every register whose input depends on a new       sign-off ``equiv`` and ``rtl``;
+                    at address 0 with about 2**-17 per pattern, so    register is compared over all patterns of its     ``make eco-equivalence``
+                    ten thousand patterns miss it.                    support where that has at most 20 inputs, and
+                                                                      taken as changed otherwise (``eco/cones.py``).
+                                                                      read_change bits 0 to 3 and 8 to 11 are found.
+G6        minor     At the input stage register only 4 groups lie     The swap sits at the history's input, where 7     ``build/eco/spares.tsv`` (every spare
+                    within reach, about 18 muxes against 27 (24 and   groups offer about 28 muxes. A mux2 that is not   within 212 um of its cone's box);
+                    the select). A greedy order can still leave the   the nearest way gives way to an a21o or a21oi     ``runs/eco_iq_swap.rst``
+                    select unplaced.                                  with a nor2 and an inverter of one group.
+G7        none      The swap's paths through spares at the slow       (no fault) The s_i and s_q paths into the         sign-off ``slack``
+                    corner.                                           history had 4.97 to 5.18 ns of slack, and the
+                                                                      spares add 0.42 to 1.05 ns.
+G8        none      The four active_swaps nets of up to 1.56 mm.      (no fault with a source buffer) Nets longer than  sign-off ``electrical`` and ``slack``
+                                                                      twice the reach get spare buffers on the way,
+                                                                      and no net drives more than 8 pins.
+G9        none      A write in mid-chirp and in the strobe's cycle,   (no fault) accept and s_swap read the old enables bench ``iq_swap`` and ``enables``
+                    and a sample in the strobe's cycle.               and swaps in the strobe's cycle and both change
+                                                                      at the same edge, and s_swap moves with its
+                                                                      sample on the same gated clock.
+G10       none      The read path through read_change for 0x0000,     (no fault) Only 0x0000, 0x0004 and 0x0009 change, bench ``ring``
+                    0x0004, 0x0008 and 0x0009.                        and the new decodes include page 0.
+G11       none      Crossings, X after reset and the metal-only       (no fault) No new crossing source, s_swap is      sign-off ``crossings`` and ``frozen``;
+                    rule.                                             masked until its sample is valid, and the fill    ``make eco-checks`` (reset check)
+                                                                      stays.
+========= ========= ================================================= ================================================= ==========================================
+
+G1 and G2 changed the plan before the layout was made, and G3 and G6 chose
+the spares of s_swap and of the muxes.
