@@ -446,8 +446,9 @@ check-floorplan-fails`` shows that it fails on an outline 10% too narrow.
   drawn on TopMetal2
 * every point of the rows, on a 20 um grid and at the rows' ends, lies within
   212 um (Manhattan) of a spare cell of each kind, every spare cell is fixed,
-  and no spare flop is in a scan chain (``make check-spares-fails`` shows the
-  check failing on a layout without group ``spare_00``)
+  no free spare flop is in a scan chain and every spare flop that a change
+  took is (``make check-spares-fails`` shows the check failing on a layout
+  without group ``spare_00``)
 * the eight chains connect each ``scan_in`` to its ``scan_out`` through every
   scan flop but the spares once, with the falling-edge flops first, each chain on one clock,
   and each core chain ending within 150 um of its pin

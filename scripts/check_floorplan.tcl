@@ -203,10 +203,23 @@ foreach register [all_registers -fall_clock clk -edge_triggered] { dict set fall
 set ring {}
 foreach register [all_registers -rise_clock ring_clk -edge_triggered] { dict set ring [get_full_name $register] 1 }
 
+# A spare flop that a metal-only change took has left its tie nets, and
+# belongs in a chain like any other flop. Free spare flops stay out.
+proc spare_taken {inst} {
+    global spare_prefix
+    set net [[$inst findITerm D] getNet]
+    expr {$net ne "NULL" && ![string match "${spare_prefix}*_low" [$net getName]]}
+}
+
 set flop_total 0
+set spares_taken 0
 foreach inst [$block getInsts] {
-    if {[string match $spare_prefix* [$inst getName]]} continue
-    if {[[$inst getMaster] getName] in [dict values $scan_masters]} { incr flop_total }
+    if {[[$inst getMaster] getName] ni [dict values $scan_masters]} continue
+    if {[string match $spare_prefix* [$inst getName]]} {
+        if {![spare_taken $inst]} continue
+        incr spares_taken
+    }
+    incr flop_total
 }
 set chained 0
 set spares_chained 0
@@ -221,8 +234,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set seen_rising 0
     set on_clock 1
     foreach name $flops {
-        if {[string match $spare_prefix* $name]} { incr spares_chained }
         set inst [$block findInst $name]
+        if {[string match $spare_prefix* $name] && ($inst eq "NULL" || ![spare_taken $inst])} { incr spares_chained }
         if {$inst eq "NULL" || [source_net [[$inst findITerm SCD] getNet]] ne $previous} {
             set stitched 0
             break
@@ -255,7 +268,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
     judge chain_${chain}_tail $tail_ok $detail
 }
-judge chain_cover [expr {$chained == $flop_total && $spares_chained == 0}] "$chained of $flop_total scan flops in chains, $spares_chained spare flops"
+judge chain_cover [expr {$chained == $flop_total && $spares_chained == 0}] "$chained of $flop_total scan flops in chains ($spares_taken of them spares taken by a change), $spares_chained free spare flops"
 judge chain_balance [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 2}] "core chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
 # Spare cells
