@@ -19,7 +19,8 @@ SPARE_PREFIX := spare_
 SPARE_REACH := $(shell awk '$$1 == "set" && $$2 == "spare_reach" { print $$3 }' flow/config.tcl)
 
 .PHONY: eco-source eco-synth eco-cones eco-layout eco-final eco-gds eco-views eco-equivalence eco-signoff \
-	eco-signoff-function eco-checks eco-check-floorplan eco-picture eco-lef-compare
+	eco-signoff-function eco-checks eco-check-floorplan eco-picture eco-lef-compare eco-unchanged-cones \
+	eco-unchanged-cones-fails
 
 # Patched copy
 # Any hunk that does not apply exactly, without offset or fuzz, stops the
@@ -167,11 +168,45 @@ $(ECO_VIEW_DIR)/tethys_demux_shift_%.lib $(ECO_VIEW_DIR)/tethys_demux_shift_%_bu
 $(ECO_VIEW_DIR)/tethys_demux_%.sdc: $(ECO_VIEW_DIR)/tethys_demux_slow.spef $(ECO_VIEW_INPUTS) constraints/%.sdc
 	$(call eco_view,VIEW_MODE=$*,$*)
 
-# Equivalence of the changed RTL with its synthesis, and of that netlist with
-# the routed ECO netlist, which holds the clock plan's copies of clock gates
-eco-equivalence: $(ECO)/final/tethys_demux.v $(ECO)/synth/tethys_demux.v
+# The synthesized netlist with the registers that the ECO put on spare flops
+# under the spares' names, for sign-off's proof, which pairs them by name
+$(ECO)/synth/tethys_demux_spares.v: $(ECO)/synth/tethys_demux.v $(ECO)/spares.edits eco/name_registers.py
+	$(PYTHON) eco/name_registers.py --edits $(ECO)/spares.edits --netlist $< --out $@
+
+# Equivalence of the changed RTL with its synthesis. A proof of the routed
+# ECO netlist against that synthesis (eqcheck, registers paired, the spare
+# flops under their registers' names) left 45 products of the polyphase bank
+# undecided in 600 s, as sign-off's equiv does, because release 2.0's
+# synthesis and the new one build the unchanged multipliers differently. It
+# is not run here; eco-unchanged-cones covers those registers.
+eco-equivalence: $(ECO)/synth/tethys_demux.v
 	$(call prove,eco_synth,$(ECO)/synth/tethys_demux.v,,$(ECO_RTL),$(ECO)/synth)
-	$(call prove_copies,eco_layout,$(ECO)/synth/tethys_demux.v,$(ECO)/final/tethys_demux.v,$(FUNCTIONAL_MODE))
+
+# Sign-off's equiv leaves registers undecided between release 2.0's logic in
+# the ECO layout and the resynthesis of the patched RTL (signoff/pending).
+# Each must keep release 2.0's cone, which that release's proofs cover.
+ECO_POINTS ?= $(BUILD)/signoff/eco/equiv/points.txt
+
+eco-unchanged-cones: $(ECO)/final/tethys_demux.v $(BUILD)/final/tethys_demux.v eco/unchanged_cones.py
+	@test -s $(ECO_POINTS) || { echo "eco-unchanged-cones: no undecided registers in $(ECO_POINTS)"; exit 1; }
+	$(PYTHON) eco/unchanged_cones.py --liberty $(CELL_LIB) --before $(BUILD)/final/tethys_demux.v \
+		--after $(ECO)/final/tethys_demux.v --points $(ECO_POINTS) --patch $(ECO_PATCH) > $(ECO)/unchanged_cones.log 2>&1 \
+		|| { grep FAIL $(ECO)/unchanged_cones.log | head; tail -1 $(ECO)/unchanged_cones.log; exit 1; }
+	@tail -1 $(ECO)/unchanged_cones.log
+
+# The check must fail on a copy of the ECO netlist whose register
+# u_polyphase.pair_i[10] takes its neighbour's output
+eco-unchanged-cones-fails: $(ECO)/final/tethys_demux.v $(BUILD)/final/tethys_demux.v eco/unchanged_cones.py
+	@mkdir -p $(ECO)/check
+	perl -0pe 's/(\\u_polyphase\.pair_i\[10\]\$$\S*\s+\((?:(?!;).)*?\.D\()[^)]*\)/$${1}\\u_polyphase.pair_i[11] )/s' \
+		$(ECO)/final/tethys_demux.v > $(ECO)/check/moved_input.v
+	@printf 'undecided registers u_polyphase.pair_i[10]\n' > $(ECO)/check/points.txt
+	@if $(PYTHON) eco/unchanged_cones.py --liberty $(CELL_LIB) --before $(BUILD)/final/tethys_demux.v \
+		--after $(ECO)/check/moved_input.v --points $(ECO)/check/points.txt --patch $(ECO_PATCH) \
+		> $(ECO)/check/moved_input.log 2>&1; then echo "eco-unchanged-cones-fails: a moved input passed"; exit 1; fi
+	@grep -q "^FAIL u_polyphase.pair_i\[10\]: .* cone entries differ" $(ECO)/check/moved_input.log \
+		|| { tail -3 $(ECO)/check/moved_input.log; echo "eco-unchanged-cones-fails: the check failed for another reason"; exit 1; }
+	@grep "^FAIL" $(ECO)/check/moved_input.log
 
 # Sign-off of the ECO and the project's own checks on its layout
 ECO_CHECKS = CHECK_DIR=$(ECO)/checks CHECK_NETLIST=$(ECO)/final/tethys_demux.v CHECK_LAYOUT=$(ECO)/final/tethys_demux.odb \
@@ -194,10 +229,10 @@ eco-lef-compare: $(ECO_VIEW_DIR)/tethys_demux.lef $(VIEW_DIR)/tethys_demux.lef
 eco-checks: eco-final eco-views
 	$(MAKE) -k scan-shift reset-xcheck clock-report power-ratio power-breakdown views-readback $(ECO_CHECKS)
 
-eco-signoff: eco-final eco-gds eco-views eco-equivalence
+eco-signoff: eco-final eco-gds eco-views eco-equivalence $(ECO)/synth/tethys_demux_spares.v
 	@status=0; \
 	$(ECO_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
-	$(MAKE) -k eco-checks eco-check-floorplan eco-lef-compare || status=1; \
+	$(MAKE) -k eco-checks eco-check-floorplan eco-lef-compare eco-unchanged-cones eco-unchanged-cones-fails || status=1; \
 	exit $$status
 
 # Function checks of the ECO for every landing

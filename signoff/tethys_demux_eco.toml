@@ -5,8 +5,10 @@ name = "tethys_demux-eco"
 design = "build/eco/design.json"
 patience = 3
 
+# The synthesized netlist of the patched RTL, with the registers that the
+# ECO put on spare flops under the spares' names (eco/name_registers.py)
 [files]
-synth = "build/eco/synth/tethys_demux.v"
+synth = "build/eco/synth/tethys_demux_spares.v"
 def = "build/eco/final/tethys_demux.def"
 gds = "build/eco/final/tethys_demux.gds"
 
