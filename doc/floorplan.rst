@@ -427,6 +427,30 @@ change also stitches it in. The gates, tie cells and tie nets are held
 (dont_touch) from the floorplan on, and the flops and clock gates once the
 trees are built, so that timing repair and resizing leave them alone.
 
+What the first change showed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's I/Q swap (``runs/eco_iq_swap.rst``) is the first change
+carried by the spares: 111 cells in 23 groups, every one within the reach,
+with every spare clock gate left shut. It also shows what the next base
+layout should change in the plan.
+
+* The west strip's checkerboard is too thin where the datapath is wide. Only
+  four groups reach the input stage registers, so the swap had to move into
+  the history, and the seven groups that reach it gave up every mux2, a21o,
+  a21oi, nor2 and inverter they had. The next base should place the west
+  strip's lattice in full within 400 um of the input pins, and give each
+  group four mux2 instead of two: 30 of the 48 muxes had to be built from
+  three cells.
+* Clock and reset leaves were full where the spare flops landed: three of
+  the input stage clock's four leaves by the stage registers, and 243 of the
+  244 core reset leaves. The tree and reset builders should leave one sink
+  of room on each leaf (a fanout of 7), so that a spare flop joins a leaf
+  beside it rather than one 211 um away.
+* One buf_4 a group was enough here (9 taken), but the repeaters and
+  fanout buffers of a wider change would run out first in the west strip,
+  where six of the seven groups near the history gave theirs.
+
 Checks
 ------
 
