@@ -42,7 +42,15 @@ with three plans of them, with sign-off's checks run by group. Run 45 is
 release 2.0's record run, ``make signoff`` with ``--record`` from a clean
 checkout of commit 830b0b4 with an empty build folder, and run 46 its
 release run from a clean checkout of the release commit 2a5d71d, with the
-same layout. From run 41 on,
+same layout. Runs 47 to 50 are release 2.1's metal-only ECO on run 46's
+layout: run 47 the first layout on the work tree of commit 4d90394, run 48
+the layout of commit e408c83 on the work tree of later commits, run 49 the
+record run, ``make signoff`` with ``--record`` from a clean checkout of
+commit 6797d7b with an empty build folder, which gave run 46's layout and
+run 48's ECO layout byte for byte, and run 50 the release run from a clean
+checkout of the release commit 3a8230e. The ECO's rows give its layout's
+figures, and their overflow is that of its incremental global route, which
+stored no new congestion marker. From run 41 on,
 Util. counts the spare cells too. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
@@ -131,6 +139,12 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
 46  12-21 2a5d71d signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.63/0     +3.14/0    +0.14     39       0
                                                              +0.33/0 (s)               +0.66/0 (s)            +0.14 (s)
+47  12-22 4d90394 extracted 69,717 1,197,611 3,603,025 56.6% +0.19/0         +1.86/0   +0.19/0     +3.14/0    +0.09     0        0
+48  12-22 e408c83 extracted 69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
+49  12-22 6797d7b signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
+                                                             +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
+50  12-22 3a8230e signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
+                                                             +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -162,4 +176,7 @@ Record                       Runs
 ``spares.rst``               41 to 46: release 2.0, the folded RTL laid out
                              again with spare cells, its record and release
                              runs
+``eco_iq_swap.rst``          47 to 50: release 2.1's I/Q swap as a metal-only
+                             ECO on release 2.0's spare cells, its record and
+                             release runs
 ============================ ==================================================
