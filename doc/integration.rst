@@ -101,11 +101,63 @@ Stream setup through views  1.255 ns (sign-off 1.459 ns)     1.448 ns (sign-off 
 Stream hold through views   0.469 ns (sign-off 0.651 ns)     0.656 ns (sign-off 0.651 ns)
 =========================== ================================ ================================
 
+Release 2.1
+-----------
+
+Release 2.1 is the delivered block. It is release 2.0's layout with a
+metal-only change on its spare cells, which adds the IQ_SWAP register
+(0x0009) and STATUS bits 11:8 (:doc:`interface`), and ID reads 0x54440003.
+Software that finds 0x54440002 or lower there has no IQ_SWAP, and reads 0
+at its address. No cell was added, moved, resized or removed, so the
+base layers of the GDS are release 2.0's. ``make eco-lef-compare`` finds
+the LEF's outline and 137 pins equal to release 2.0's. What changed for the
+top:
+
+* The register map and the identifier, as above. Nothing at the pins, the
+  ring or the test pins.
+* The obstructions of the LEF (14,906 rectangles against 15,055), which
+  follow the routes inside the block.
+* The netlist, SPEF and models. The nine new registers are spare flops
+  under their spare names (``spare_NN_sdfrbpq_1_K``, listed with their
+  registers in ``build/eco/spares.tsv``), and the 102 other spares that the
+  change took are wired in. The scan chains hold the nine flops: chains 0
+  to 6 have 1,330 or 1,331 flops, so a tester's patterns must be
+  generated again from the new netlist.
+* The clock trees are release 2.0's with nine more sinks, so the insertion
+  delays and the budget files' figures stay within a few ps of release
+  2.0's.
+
+The figures that the top reads changed as follows, from the record runs
+of both releases (release 2.1's release run 50 has the same layouts):
+
+=============================== ==================================== ==================================================
+Figure                          Release 2.0 (run 45)                 Release 2.1 (run 49)
+=============================== ==================================== ==================================================
+Reference register, clk slow    ``u_history.g_line[0].g_entry[10]    ``u_canceller.g_entry[2].contents[54]``
+                                .value[10]``
+Its arrival, early and late     1.897, 2.097 ns                      1.894, 2.094 ns
+Reference register, clk fast    ``u_canceller.g_entry[0]             ``u_regs.g_coefficient[7].value[14]``
+                                .contents[48]``
+Its arrival, early and late     0.806, 0.891 ns                      0.807, 0.892 ns
+Reference, ring_clk fast        ``u_ring.ring_wdata[30]``            ``u_ring.ring_wdata[30]``
+Its arrival, early and late     0.338, 0.374 ns                      0.339, 0.375 ns
+Port registers from the mean    56 ps slow, 32 ps fast               85 ps slow (``u_chirp_ctrl.strobe``)
+Views against flat timing       within 8 ps                          within 4 ps, in both modes and at both corners
+Flat timing against sign-off    within 24 ps                         within 24 ps
+Views above sign-off            at most 22 ps (``ring_out_frame``    at most 22 ps (``ring_out_frame`` hold, slow)
+                                hold, slow)
+Stream through the views        setup 1.454, hold 0.713 ns (slow),   setup 1.455, hold 0.719 ns (slow), hold 0.255 ns
+                                hold 0.255 ns (fast)                 (fast)
+Static IR drop inside the block 0.097% VDD, 0.066% VSS               0.097% VDD, 0.066% VSS
+Power at the workload           24.10 mW                             24.23 mW
+Scan chains, ``clk``            1,328 to 1,330 flops, no spare flop  1,330 and 1,331 flops, nine spare flops in them
+=============================== ==================================== ==================================================
+
 Release 2.0
 -----------
 
-Release 2.0 is the delivered block. Its RTL holds the saturation flags of
-release 1.2, and its layout is new, with 93 groups of spare cells for
+Release 2.0 was the delivered block before release 2.1. Its RTL holds the
+saturation flags of release 1.2, and its layout is new, with 93 groups of spare cells for
 metal-only changes (:doc:`floorplan`, Spare cells; ``runs/spares.rst``). The
 die, the pins and the port budgets are release 1.3's. ``make lef-compare``
 finds the LEF's outline, its 137 pins and their directions, layers and

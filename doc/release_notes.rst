@@ -3,6 +3,53 @@ Release notes
 
 This document keeps the notes of each release of Tethys-DEMUX, newest first.
 
+Release 2.1
+-----------
+
+Release 2.1 adds the IQ_SWAP register (0x0009) as a metal-only change on
+release 2.0's spare cells. A receiver whose board routes its I and Q lines
+the other way round gets its samples exchanged before any processing, from
+the next strobe on, and STATUS bits 11:8 show the swaps in force. ID reads
+0x54440003. Nothing changes at the pins.
+
+* The RTL, model, testbench and case generator changes are one patch,
+  ``eco/iq_swap.patch``, which ``make`` applies to a copy. ``rtl/``,
+  ``model/``, ``tests/``, the constraints and the flow stay release 2.0's,
+  and ``make`` still builds release 2.0's layout with the final DEF of runs
+  45 and 46.
+* The swap sits at the history's input and not at the input stage register,
+  because only four spare groups reach the latter (design review G6). The
+  input stage registers the swap in force beside the sample.
+* The ECO scripts find where the patched netlist departs from release 2.0's
+  (24 stage-register outputs and 8 bits of the flags' read register), map
+  the changed cones to the spare kinds and onto the nearest free spares
+  within the reach, move the nine spare flops to clock leaves and into the
+  scan chains, and route only the changed nets. 111 spares in 23 groups were
+  taken, every one within 212 um of its cone, no cell was added, moved,
+  resized or removed, and every spare clock gate stays shut
+  (``runs/eco_iq_swap.rst``).
+* The ECO has its own sign-off configuration,
+  ``signoff/tethys_demux_eco.toml``, with the same limits and a [frozen]
+  table that keeps release 2.0's base layers, pins, pin order and outline.
+  The record run 49 (``make signoff SIGNOFF_FLAGS=--record`` from a clean
+  checkout of 6797d7b) rebuilt release 2.0's DEF byte for byte with SIGNOFF
+  PASS, and gave the ECO SIGNOFF OPEN: 28 checks passed, with cells added,
+  removed, moved and resized all 0 and 277 nets rerouted, and equiv open
+  (below). Every project check passed on both layouts. Setup slack is
+  +0.331 ns (func) and +0.645 ns (shift) at the slow corner, hold +0.092 ns
+  at the fast corner, and the workload power 24.23 mW. The release run 50
+  (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+  3a8230e) gave both layouts again byte for byte, SIGNOFF PASS for release
+  2.0's, and for the ECO 29 checks passing and SIGNOFF FAIL on equiv alone,
+  since a release run allows no open item.
+* Sign-off's equiv stays open as a limit of the command: 45 products of the
+  polyphase bank are undecided between release 2.0's cells and the
+  resynthesis of the patched RTL, at patience 3 and 12.
+  ``make eco-unchanged-cones`` holds their cones to release 2.0's, whose
+  proofs cover them.
+* The README keeps only the current release, and the notes of every release
+  are here.
+
 Release 2.0
 -----------
 
