@@ -10,71 +10,87 @@ profile and streams 128-sample records of the sixteen virtual channels on a
 2400.96 by 1500.66 um with six 512x64 SRAMs, configured over an 8-bit
 register ring.
 
-![Placed cells by unit, SRAMs, spare cells and pins of release 2.0](doc/layout.png)
+![Placed cells by unit, SRAMs, spare cells and pins of release 2.1](doc/layout.png)
 
-The picture shows the placed cells of release 2.0 by unit, the six SRAMs in
-three strips, the 93 groups of spare cells in black, and the pins as black
-marks: samples on the west edge, the stream on the east edge, clocks,
-resets and ring on the north edge west of the SRAMs, and the scan pins on
-the south edge (`make picture`).
+The picture shows the placed cells of release 2.1 by unit, the six SRAMs in
+three strips, the 93 groups of spare cells in black with the 111 spares that
+release 2.1's change took in red, and the pins as black marks: samples on
+the west edge, the stream on the east edge, clocks, resets and ring on the
+north edge west of the SRAMs, and the scan pins on the south edge (`make
+eco-picture`).
 
 ## Targets and results
 
-The block is signed off. The figures are those of release 2.0's release run
-46: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the
-release commit 2a5d71d with an empty build folder. It gave SIGNOFF PASS (29
-checks, the record included) and passed every project check, so `make
-signoff` exited 0, with the final DEF of the record run 45 byte for byte
-([runs/spares.rst](runs/spares.rst)).
+Release 2.1 is release 2.0's signed-off layout with the IQ_SWAP register
+added as a metal-only change on its spare cells. It is not fully signed off:
+sign-off's equiv of the change stays open as a limit of the command, with
+every other check passing (see Status). The figures are those of release
+2.1's release run 50: `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of the release commit 3a8230e with an empty build folder. It rebuilt
+release 2.0's layout byte for byte with SIGNOFF PASS (29 checks, the record
+included), and gave the change its record run's layout byte for byte with 29
+checks passing, the record included, and SIGNOFF FAIL on equiv alone, since
+a release run allows no open item. Every project check passed on both, and
+`make signoff` exited non-zero on that verdict alone. The record run 49 gave
+the change SIGNOFF OPEN with the same figures
+([runs/eco_iq_swap.rst](runs/eco_iq_swap.rst)).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.331 ns (func), +0.655 ns (shift) | sign-off, run 46 |
-| Hold | at the slow and fast corners | +0.144 ns worst (fast) | sign-off, run 46 |
-| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked, the flags' read register among them | sign-off, run 46 |
-| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 46 |
-| Port registers from their clock's mean | within 300 ps | 56 ps (slow), 32 ps (fast) | `make clock-report`, run 46 |
-| Clock skew at the registers | about 0.2 ns after routing | 0.202 ns (slow), 0.100 ns (fast) | `make clock-report`, run 46 |
-| Outline and pins | 1.6 wide by 1 high, frozen at 3,603,025 um²; release 1.3's pins | 2400.96 by 1500.66 um; the LEF's outline and 137 pins equal release 1.3's | sign-off and `make lef-compare`, run 46 |
-| Starting utilization | 54% at RTL freeze | 55.7% of the netlist, 56.6% with the spare cells | `build/floorplan/outline.txt`, run 46 |
-| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 46 |
-| Static IR drop | within 3% per rail | 0.10% (VDD), 0.07% (VSS) | sign-off, run 46 |
-| Power at the workload | at most 25.0 mW, release 1.1's target | 24.10 mW (clock network 5.22 mW, spare cells 0.03 mW) | sign-off, run 46 |
-| Idle power | at most 15% of full load | 12.4% | `make power-ratio`, run 46 |
-| Two receivers | at most 60% of full load | 57.8% | `make power-ratio`, run 46 |
-| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 46 |
-| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 46 |
-| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the locked bench passes on the RTL and on the routed netlist; flags one cycle late fail | sign-off bench and gatesim, run 46; `make visibility-fails` |
-| Mutants and coverage | at least 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30 (90%), 20 of 20; lines 99.90%, branches 99.64% | sign-off, run 46 |
-| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,189 synthesized, 69,717 placed and routed, 1,872 of them spare cells | sign-off, run 46 |
-| DRC and LVS | no marker | 0 markers, LVS clean; with the kit's extra rules (862 rules) 0 markers in run 45 | sign-off, runs 46 and 45 |
-| Scan | full scan, eight chains | eight chains shift end to end, the spare flops outside them | `make scan-shift`, run 46 |
-| Spare cells | reach of every kind from every row, derived in the floorplan document | 93 groups, every row point within 212 um of every kind | `make check-floorplan`, run 46 |
-| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 8 ps of flat timing, flat timing within 24 ps of sign-off, no port more than 22 ps above sign-off | `make views-readback`, run 46 |
+| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.331 ns (func), +0.645 ns (shift) | sign-off, run 50 |
+| Hold | at the slow and fast corners | +0.092 ns worst (fast) | sign-off, run 50 |
+| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked | sign-off, run 50 |
+| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 50 |
+| Port registers from their clock's mean | within 300 ps | 85 ps (slow), 45 ps (typical) | sign-off, run 50 |
+| Clock skew at the registers | about 0.2 ns after routing | 0.202 ns (slow), 0.103 ns (fast) | `make clock-report`, run 50 |
+| Outline and pins | 1.6 wide by 1 high, frozen at 3,603,025 um²; release 2.0's pins | 2400.96 by 1500.66 um; the LEF's outline and 137 pins equal release 2.0's | sign-off and `make eco-lef-compare`, run 50 |
+| Metal-only change | no cell added, removed, moved or resized; release 2.0's base layers | 0, 0, 0, 0; base layers, pins, pin order and outline kept; 277 nets rerouted; 111 spares taken, 1,284 left beside the tie cells | sign-off `frozen` and `goals`, run 50 |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 50 |
+| Static IR drop | within 3% per rail | 0.10% (VDD), 0.07% (VSS) | sign-off, run 50 |
+| Power at the workload | at most 25.0 mW, release 1.1's target | 24.23 mW (clock network 5.24 mW, spare cells 0.10 mW) | sign-off, run 50 |
+| Idle power | at most 15% of full load | 12.5% | `make power-ratio`, run 50 |
+| Two receivers | at most 60% of full load | 57.9% | `make power-ratio`, run 50 |
+| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 50 |
+| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 50 |
+| I/Q swap | each receiver alone and all four, writes in mid-chirp and at the strobe, each reset alone, reads after each reset, ID 0x54440003 | the patched bench passes on the RTL and on the routed netlist; fourteen faults of the swap fail it | sign-off bench and gatesim, run 50; tests/README.rst in the patch |
+| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the patched bench passes on the RTL and on the routed netlist, with a swapped front-end clamp added | sign-off bench and gatesim, run 50 |
+| Mutants and coverage | at least 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30 (90%), 20 of 20; lines 99.90%, branches 99.65% | sign-off, run 50 |
+| Equivalence | the routed netlist proved equal to the synthesized one | open: 45 polyphase products undecided (50 in run 49), their cones release 2.0's | sign-off `equiv` (pending, `tool:`), `make eco-unchanged-cones`, run 50 |
+| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,442 synthesized from the patched RTL; 69,717 placed and routed, as in release 2.0 | sign-off, run 50 |
+| DRC and LVS | no marker | 0 markers, LVS clean; with the kit's extra rules 0 markers in run 49 | sign-off, run 50 |
+| Scan | full scan, eight chains | eight chains shift end to end, with the nine new flops in chains of 1,330 and 1,331 | `make scan-shift`, run 50 |
+| Spare cells | reach of every kind from every row, derived in the floorplan document; the change within the reach | every row point within 212 um of every kind; every spare taken within 212 um of its cone (at most 209.9 um) | `make eco-check-floorplan`, `build/eco/spares.tsv`, run 50 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 4 ps of flat timing, flat timing within 24 ps of sign-off, no port more than 22 ps above sign-off | `make views-readback`, run 50 |
 
 ## Status
 
-Release 2.0 is the current release, and it is signed off. Its function has
-one source, so the delivered netlist is reached by `make` from the RTL
-without an ECO on an older layout. It has spare cells for metal-only
-changes, with their reach held by a check, and its LEF's outline and pins
-equal release 1.3's, so the SoC top needs no change at the pins.
+Release 2.1 is the current release. It adds IQ_SWAP (0x0009), a per-receiver
+exchange of I and Q applied at the next strobe, with STATUS bits 11:8 and ID
+0x54440003, as a metal-only change on release 2.0's spare cells: no cell
+was added, moved, resized or removed, and the LEF's outline and pins are
+release 2.0's. `make` still builds release 2.0's layout byte for byte, and
+the change is a patch and a scripted ECO on it (`eco/`).
 
 These items are open:
 
-* The worst setup slack fell from +0.479 to +0.331 ns (func, slow), about
-  0.05 ns of it with the spares.
-* The clock insertion delay rose by about 0.10 ns at the slow corner, and the
-  budget files' delays moved with it.
-* No metal-only change has been made with the spares.
+* Sign-off's equiv of the ECO leaves 45 to 50 products of the polyphase bank
+  undecided between release 2.0's cells and the resynthesis of the patched
+  RTL, at any patience, so the ECO's verdict is SIGNOFF OPEN and a release
+  run cannot pass it. `make eco-unchanged-cones` stands in: the cones of those
+  registers are release 2.0's, whose proofs cover them (`signoff/pending`).
+* The worst hold slack fell from +0.144 to +0.092 ns, on the scan input of
+  the new `s_swap` flop, whose clock leaf is 211 um away.
+* The west strip's spares near the input are used up, and the first change
+  showed what the next base should change in the spare plan
+  (doc/floorplan.rst, Spare cells).
 * Three lost-reset mutants survive, and no run within the specification can
   show them.
 * Only the coupling flag is held to the visibility bound without slack.
 * The FFT's clamp code repeats about 17 lines between its even and odd bins.
 * The typical corner is not read back through the views.
 
-Their figures and causes are in the notes of release 2.0 in
-[doc/release_notes.rst](doc/release_notes.rst).
+Their figures and causes are in [doc/release_notes.rst](doc/release_notes.rst)
+and [runs/eco_iq_swap.rst](runs/eco_iq_swap.rst).
 
 ## Releases
 
@@ -88,7 +104,8 @@ every release, with what it closed and what it left open, are in
 
 | Release | Commit | Record and release runs | How it is rebuilt |
 |---|---|---|---|
-| 2.0 | 2a5d71d | record run 45 from commit 830b0b4, release run 46 from 2a5d71d | `make signoff` from a clean checkout of 2a5d71d, as run 46 was |
+| 2.1 | 3a8230e | record run 49 from commit 6797d7b, release run 50 from 3a8230e | `make signoff` from a clean checkout of 3a8230e, as run 50 was, which builds release 2.0 and then the ECO; `make eco-signoff` for the ECO's half alone |
+| 2.0 | 2a5d71d | record run 45 from commit 830b0b4, release run 46 from 2a5d71d | `make signoff` from a clean checkout of 2a5d71d, as run 46 was; its layout is also the first half of release 2.1's |
 | 1.3 | e8194b0 | record run 39 from commit 01fcf8d, release run 40 from e8194b0 | `make signoff` from a clean checkout of e8194b0, as run 40 was |
 | 1.2 | 63df4d4 | record runs 35 (`make signoff-base` on 8f3056c) and 36 (`make eco-signoff` on b50850c), release run 37 from 63df4d4 | `make signoff` from a clean checkout of 63df4d4, as run 37 was, with both configurations in one command |
 | 1.1 | 989280e | record run 31 from commit 5d3caa5, release run 32 from 989280e | `make signoff` from a clean checkout of 989280e, as run 32 was |
@@ -103,16 +120,17 @@ commit.
 | Command | What it does |
 |---|---|
 | `make test` | model tests, generated-case check and the twelve testbench runs |
-| `make ci` | what CI runs: `make test`, the sign-off's function groups, the flow through placement with its checks and equivalence, the spare check's proof, and the early sign-off |
+| `make ci` | what CI runs: `make test`, the sign-off's function groups of release 2.0 and of the ECO's patched copy, the flow through placement with its checks and equivalence, the spare check's proof, and the early sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through timing repair, and the final layout with its timing and clock reports |
 | `make views` | the hand-off views with their port budgets, and `make views-readback` to read them back |
-| `make signoff` | the flow to GDS and views, the proofs of the netlists, sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
+| `make signoff` | release 2.0's flow to GDS and views, the proofs of the netlists, sign-off and the project's own checks, then the same for the ECO of release 2.1; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
 | `make check-floorplan`, `make spare-reach` | the floorplan, scan and spare targets on the placed layout, and the spares' reach from the Liberty |
 | `make lef-compare LEF_BEFORE=...` | the LEF's outline and pins against an earlier release's |
-| `make eco-synth`, `make eco-layout`, `make eco-final` | a functional ECO from a changed copy of the sources in `ECO_SOURCE`, on the routed database |
+| `make eco-final`, `make eco-views`, `make eco-signoff` | release 2.1's metal-only ECO on release 2.0's routed database: the patched copy, the cones on the spare cells (`make eco-cones`), the rewired layout, its views, and its sign-off with the project's checks |
+| `make eco-unchanged-cones`, `make eco-unchanged-cones-fails`, `make eco-lef-compare` | the registers that sign-off's equiv leaves undecided held to release 2.0's cones, that check's proof on a bad input, and the ECO's LEF against release 2.0's |
 | `make views-paths` | the worst stream output and `scan_out[0]` through the views, in flat timing and in sign-off's timer, for the record |
 | `make views-readback-fails`, `make views-readback-shift-fails`, `make views-readback-signoff-fails`, `make visibility-fails`, `make check-floorplan-fails`, `make check-spares-fails`, `make lef-compare-fails` | the project checks' own proofs, each on a bad input that must fail |
-| `make picture` | the README's picture and the clock routes of `runs/` |
+| `make picture`, `make eco-picture` | the clock routes of `runs/`, and the README's picture of release 2.1 with the spares taken |
 | `make power-breakdown` | sign-off's power at the workload by class and unit, from the folder of a whole sign-off run |
 
 CI calls `.ci/run`, which installs what it needs and runs `make ci`.
