@@ -174,8 +174,8 @@ $(ECO)/synth/tethys_demux_spares.v: $(ECO)/synth/tethys_demux.v $(ECO)/spares.ed
 	$(PYTHON) eco/name_registers.py --edits $(ECO)/spares.edits --netlist $< --out $@
 
 # Equivalence of the changed RTL with its synthesis. A proof of the routed
-# ECO netlist against that synthesis (eqcheck, registers paired, the spare
-# flops under their registers' names) left 45 products of the polyphase bank
+# ECO netlist against that synthesis (registers paired, the spare flops
+# under their registers' names) left 45 products of the polyphase bank
 # undecided in 600 s, as sign-off's equiv does, because release 2.0's
 # synthesis and the new one build the unchanged multipliers differently. It
 # is not run here; eco-unchanged-cones covers those registers.

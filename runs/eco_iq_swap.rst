@@ -186,19 +186,19 @@ release 2.0's synthesis, whose cells the ECO layout keeps, and the solver
 gives up on them. Run 48 tried twice: with patience 3 equiv ended after 1,584
 s with 45 undecided, and with patience 12 after 1,671 s with the same 45,
 so its limit is the solver's effort on each point and not the time. The
-record run 49 left 50 undecided after 2,014 s, all in the same unit. eqcheck,
-pairing the same registers, left the same 45 undecided after its 600 s
-budget.
+record run 49 left 50 undecided after 2,014 s, all in the same unit. The
+project's own equivalence proof (``tools/``), pairing the same registers,
+left the same 45 undecided after its 600 s budget.
 
 The row in ``signoff/pending`` keeps this open as a limit of the command.
 ``make eco-unchanged-cones`` stands in: it reads equiv's list of undecided
 registers and requires each one's input cone, back to registers, ports and
 macros, to hold the same cells on the same nets as in release 2.0's routed
 netlist, and the patch to leave its unit's RTL alone. Release 2.0's equiv
-proved those cones against its synthesis, and eqcheck proved that synthesis
-against the same polyphase RTL. ``make eco-unchanged-cones-fails`` shows
-the check failing on a copy of the ECO netlist whose
-``u_polyphase.pair_i[10]`` takes its neighbour's output.
+proved those cones against its synthesis, and the project's equivalence
+proof showed that synthesis equal to the same polyphase RTL. ``make
+eco-unchanged-cones-fails`` shows the check failing on a copy of the ECO
+netlist whose ``u_polyphase.pair_i[10]`` takes its neighbour's output.
 
 The record and release runs
 ---------------------------
