@@ -347,7 +347,7 @@ signoff-early: $(BUILD)/place/3_detail.odb
 	$(SIGNOFF) --early $(BUILD)/place/3_detail.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # Continuous integration, with the function checks of release 2.1's ECO
-ci: test signoff-function eco-signoff-function ci-flow check-floorplan-fails check-spares-fails signoff-early
+ci: test signoff-function eco-signoff-function eco-reference-fails ci-flow check-floorplan-fails check-spares-fails signoff-early
 
 # The project's own checks on the routed layout
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final/tethys_demux.v CHECK_LAYOUT=$(BUILD)/final/tethys_demux.odb \

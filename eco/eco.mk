@@ -9,6 +9,7 @@
 # 2.0's final database. ECO_SOURCE may name another changed copy instead.
 
 ECO := $(BUILD)/eco
+COMMA := ,
 ECO_PATCH := eco/iq_swap.patch
 ECO_COPY := $(ECO)/src
 ECO_SOURCE ?= $(ECO_COPY)
@@ -18,9 +19,8 @@ ECO_SIGNOFF = signoff run signoff/tethys_demux_eco.toml
 SPARE_PREFIX := spare_
 SPARE_REACH := $(shell awk '$$1 == "set" && $$2 == "spare_reach" { print $$3 }' flow/config.tcl)
 
-.PHONY: eco-source eco-synth eco-cones eco-layout eco-final eco-gds eco-views eco-equivalence eco-signoff \
-	eco-signoff-function eco-checks eco-check-floorplan eco-picture eco-lef-compare eco-unchanged-cones \
-	eco-unchanged-cones-fails
+.PHONY: eco-source eco-synth eco-cones eco-layout eco-final eco-gds eco-views eco-reference eco-reference-fails \
+	eco-equivalence eco-signoff eco-signoff-function eco-checks eco-check-floorplan eco-picture eco-lef-compare
 
 # Patched copy
 # Any hunk that does not apply exactly, without offset or fuzz, stops the
@@ -168,45 +168,63 @@ $(ECO_VIEW_DIR)/tethys_demux_shift_%.lib $(ECO_VIEW_DIR)/tethys_demux_shift_%_bu
 $(ECO_VIEW_DIR)/tethys_demux_%.sdc: $(ECO_VIEW_DIR)/tethys_demux_slow.spef $(ECO_VIEW_INPUTS) constraints/%.sdc
 	$(call eco_view,VIEW_MODE=$*,$*)
 
-# The synthesized netlist with the registers that the ECO put on spare flops
-# under the spares' names, for sign-off's proof, which pairs them by name
-$(ECO)/synth/tethys_demux_spares.v: $(ECO)/synth/tethys_demux.v $(ECO)/spares.edits eco/name_registers.py
+# Reference for sign-off's equivalence: the patched RTL synthesized as an
+# ECO's revised netlist is. Every unit whose source the patch leaves alone
+# keeps release 2.0's synthesized module, the top and the changed units come
+# from the synthesis of the patched copy (eco/reference.py, which chooses by
+# the sources and stops if a changed unit would be taken from release 2.0,
+# or if a cell differs from the flat netlist of the synthesis it came from).
+# Both syntheses write each kept unit as a module beside the flat netlist.
+ECO_REFERENCE := $(ECO)/reference
+ECO_REFERENCE_ARGS = --base $(BUILD)/synth/tethys_demux_units.v --new $(ECO)/synth/tethys_demux_units.v \
+	--base-rtl rtl --new-rtl $(ECO_SOURCE)/rtl --liberty $(CELL_LIB) --liberty $(MACRO_LIB)
+ECO_REFERENCE_FLATS = --base-flat $(BUILD)/synth/tethys_demux.v --new-flat $(ECO)/synth/tethys_demux.v
+
+$(BUILD)/synth/tethys_demux_units.v: $(BUILD)/synth/tethys_demux.v
+	@test -s $@ || { echo "eco: synthesis wrote no netlist of units, $@"; exit 1; }
+
+$(ECO)/synth/tethys_demux_units.v: $(ECO)/synth/tethys_demux.v
+	@test -s $@ || { echo "eco: synthesis wrote no netlist of units, $@"; exit 1; }
+
+eco-reference: $(ECO_REFERENCE)/tethys_demux.v
+
+$(ECO_REFERENCE)/tethys_demux.v: $(BUILD)/synth/tethys_demux_units.v $(ECO)/synth/tethys_demux_units.v \
+		eco/reference.py tests/scan/cell_models.py $(RTL) $(ECO_RTL)
+	@mkdir -p $(@D)
+	$(PYTHON) eco/reference.py $(ECO_REFERENCE_ARGS) $(ECO_REFERENCE_FLATS) --out $@ --report $(ECO_REFERENCE)/units.tsv
+
+# The reference must stop when a unit that the patch changes, the input
+# stage, is forced to come from release 2.0, and when its cells are held
+# against the wrong flat netlist (the patched copy's for release 2.0's)
+define eco_reference_fails
+	@if $(PYTHON) eco/reference.py $(ECO_REFERENCE_ARGS) $(2) --out $(ECO)/check/reference_$(1).v \
+		--report $(ECO)/check/reference_$(1).tsv > $(ECO)/check/reference_$(1).log 2>&1; then \
+		echo "eco-reference-fails: $(1) passed"; exit 1; fi
+	@grep -q "$(3)" $(ECO)/check/reference_$(1).log || { tail -3 $(ECO)/check/reference_$(1).log; \
+		echo "eco-reference-fails: $(1) failed for another reason"; exit 1; }
+	@tail -1 $(ECO)/check/reference_$(1).log
+endef
+
+eco-reference-fails: $(BUILD)/synth/tethys_demux_units.v $(ECO)/synth/tethys_demux_units.v eco/reference.py
+	@mkdir -p $(ECO)/check
+	$(call eco_reference_fails,changed_unit,$(ECO_REFERENCE_FLATS) --take u_input,^reference: u_input would be taken from release 2.0$(COMMA) but the patch changes tethys_input$$)
+	$(call eco_reference_fails,wrong_flat,--base-flat $(ECO)/synth/tethys_demux.v --new-flat $(ECO)/synth/tethys_demux.v,^reference: [0-9]* cells differ from the syntheses they come from$$)
+
+# The reference with the registers that the ECO put on spare flops under the
+# spares' names, for sign-off's proof, which pairs them by name
+$(ECO_REFERENCE)/tethys_demux_spares.v: $(ECO_REFERENCE)/tethys_demux.v $(ECO)/spares.edits eco/name_registers.py
 	$(PYTHON) eco/name_registers.py --edits $(ECO)/spares.edits --netlist $< --out $@
 
-# Equivalence of the changed RTL with its synthesis. A proof of the routed
-# ECO netlist against that synthesis (registers paired, the spare flops
-# under their registers' names) left 45 products of the polyphase bank
-# undecided in 600 s, as sign-off's equiv does, because release 2.0's
-# synthesis and the new one build the unchanged multipliers differently. It
-# is not run here; eco-unchanged-cones covers those registers.
-eco-equivalence: $(ECO)/synth/tethys_demux.v
+# Equivalence of the reference with the patched RTL, unit by unit over the
+# kept hierarchy. The top and the changed units are the patched synthesis's
+# modules, proven with that synthesis against the patched RTL; the unchanged
+# units are release 2.0's, proven with release 2.0's synthesis against its
+# RTL (equivalence), which is theirs byte for byte. A proof of the flat
+# reference against the patched RTL ended undecided, since no one set of
+# synthesis stages leads to both kinds of units; tools/README.rst says what
+# the unit proof rests on.
+eco-equivalence: equivalence $(ECO_REFERENCE)/tethys_demux.v
 	$(call prove,eco_synth,$(ECO)/synth/tethys_demux.v,,$(ECO_RTL),$(ECO)/synth)
-
-# Sign-off's equiv leaves registers undecided between release 2.0's logic in
-# the ECO layout and the resynthesis of the patched RTL (signoff/pending).
-# Each must keep release 2.0's cone, which that release's proofs cover.
-ECO_POINTS ?= $(BUILD)/signoff/eco/equiv/points.txt
-
-eco-unchanged-cones: $(ECO)/final/tethys_demux.v $(BUILD)/final/tethys_demux.v eco/unchanged_cones.py
-	@test -s $(ECO_POINTS) || { echo "eco-unchanged-cones: no undecided registers in $(ECO_POINTS)"; exit 1; }
-	$(PYTHON) eco/unchanged_cones.py --liberty $(CELL_LIB) --before $(BUILD)/final/tethys_demux.v \
-		--after $(ECO)/final/tethys_demux.v --points $(ECO_POINTS) --patch $(ECO_PATCH) > $(ECO)/unchanged_cones.log 2>&1 \
-		|| { grep FAIL $(ECO)/unchanged_cones.log | head; tail -1 $(ECO)/unchanged_cones.log; exit 1; }
-	@tail -1 $(ECO)/unchanged_cones.log
-
-# The check must fail on a copy of the ECO netlist whose register
-# u_polyphase.pair_i[10] takes its neighbour's output
-eco-unchanged-cones-fails: $(ECO)/final/tethys_demux.v $(BUILD)/final/tethys_demux.v eco/unchanged_cones.py
-	@mkdir -p $(ECO)/check
-	perl -0pe 's/(\\u_polyphase\.pair_i\[10\]\$$\S*\s+\((?:(?!;).)*?\.D\()[^)]*\)/$${1}\\u_polyphase.pair_i[11] )/s' \
-		$(ECO)/final/tethys_demux.v > $(ECO)/check/moved_input.v
-	@printf 'undecided registers u_polyphase.pair_i[10]\n' > $(ECO)/check/points.txt
-	@if $(PYTHON) eco/unchanged_cones.py --liberty $(CELL_LIB) --before $(BUILD)/final/tethys_demux.v \
-		--after $(ECO)/check/moved_input.v --points $(ECO)/check/points.txt --patch $(ECO_PATCH) \
-		> $(ECO)/check/moved_input.log 2>&1; then echo "eco-unchanged-cones-fails: a moved input passed"; exit 1; fi
-	@grep -q "^FAIL u_polyphase.pair_i\[10\]: .* cone entries differ" $(ECO)/check/moved_input.log \
-		|| { tail -3 $(ECO)/check/moved_input.log; echo "eco-unchanged-cones-fails: the check failed for another reason"; exit 1; }
-	@grep "^FAIL" $(ECO)/check/moved_input.log
 
 # Sign-off of the ECO and the project's own checks on its layout
 ECO_CHECKS = CHECK_DIR=$(ECO)/checks CHECK_NETLIST=$(ECO)/final/tethys_demux.v CHECK_LAYOUT=$(ECO)/final/tethys_demux.odb \
@@ -229,10 +247,10 @@ eco-lef-compare: $(ECO_VIEW_DIR)/tethys_demux.lef $(VIEW_DIR)/tethys_demux.lef
 eco-checks: eco-final eco-views
 	$(MAKE) -k scan-shift reset-xcheck clock-report power-ratio power-breakdown views-readback $(ECO_CHECKS)
 
-eco-signoff: eco-final eco-gds eco-views eco-equivalence $(ECO)/synth/tethys_demux_spares.v
+eco-signoff: eco-final eco-gds eco-views eco-equivalence $(ECO_REFERENCE)/tethys_demux_spares.v
 	@status=0; \
 	$(ECO_SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
-	$(MAKE) -k eco-checks eco-check-floorplan eco-lef-compare eco-unchanged-cones eco-unchanged-cones-fails || status=1; \
+	$(MAKE) -k eco-checks eco-check-floorplan eco-lef-compare || status=1; \
 	exit $$status
 
 # Function checks of the ECO for every landing

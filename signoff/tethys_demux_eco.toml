@@ -5,10 +5,13 @@ name = "tethys_demux-eco"
 design = "build/eco/design.json"
 patience = 3
 
-# The synthesized netlist of the patched RTL, with the registers that the
-# ECO put on spare flops under the spares' names (eco/name_registers.py)
+# The patched RTL synthesized as an ECO's revised netlist: the units that the
+# patch leaves alone keep release 2.0's synthesized modules, the top and the
+# changed units come from the patched copy (eco/reference.py); the registers
+# that the ECO put on spare flops carry the spares' names
+# (eco/name_registers.py)
 [files]
-synth = "build/eco/synth/tethys_demux_spares.v"
+synth = "build/eco/reference/tethys_demux_spares.v"
 def = "build/eco/final/tethys_demux.def"
 gds = "build/eco/final/tethys_demux.gds"
 
