@@ -137,10 +137,10 @@ E2        moderate  Every free site of the routed database holds a    Fill goes 
                     fill cell (1.34 mm²), so with every start cell    (12 um each side, one row up and down), the gaps  layout; ``runs/eco_saturation.rst``
                     locked no new cell can be placed. Removing all    are filled again after routing, and all other
                     fill would count against the frozen placement.    fill stays as it was.
-E3        moderate  The bench, its cases and the model still expect   The patch updates the model (flags, clear, reset,  all twelve runs of the patched bench;
-                    ID 0x54440001, the ring case writes 0x0008 as an  ID), the bench's ID, and the generator: the       ``make signoff-function`` (folded in
-                    unmapped address, and the reset-value reads stop  unmapped probe moves to 0x0009 and 0x0008 joins   release 2.0)
-                    at 0x0007.                                        the reset reads.
+E3        moderate  The bench, its cases and the model still expect   The patch updates the model (flags, clear,        all twelve runs of the patched bench;
+                    ID 0x54440001, the ring case writes 0x0008 as an  reset, ID), the bench's ID, and the generator:    ``make signoff-function`` (folded in
+                    unmapped address, and the reset-value reads stop  the unmapped probe moves to 0x0009 and 0x0008     release 2.0)
+                    at 0x0007.                                        joins the reset reads.
 E4        minor     "No saturation is lost" read as a promise per     The interface says that the flags are not kept    :doc:`interface` (SATURATION)
                     chirp: a clear written about 160 cycles after a   per chirp and that a clamp near a chirp boundary
                     read erases the next chirp's early flags.         can be reported with either chirp.
@@ -323,3 +323,28 @@ G11       none      Crossings, X after reset and the metal-only       (no fault)
 
 G1 and G2 changed the plan before the layout was made, and G3 and G6 chose
 the spares of s_swap and of the muxes.
+
+Release 2.1.1: the ECO's equivalence reference
+----------------------------------------------
+
+A review of release 2.1 as it landed found the change well placed and one
+fault in how its equivalence was judged.
+
+========= ========= ================================================= ================================================= ==========================================
+Case      Severity  Failing case                                      Fix                                               Covered by
+========= ========= ================================================= ================================================= ==========================================
+H1        major     Sign-off's equiv of release 2.1 left 45 to 50     The reference keeps release 2.0's synthesized     sign-off ``equiv`` of the ECO (every point
+                    products of the polyphase bank undecided, and     module of every unit whose source and             decided, runs 51 to 53); ``make
+                    the pending row called it a limit of the          parameters the patch leaves as they are (nine     eco-reference-fails``; ``make eco-equivalence``
+                    command. The command did what it documents (an    units, 14 instances); the top and the four        (``tools/README.rst``); ``runs/eco_iq_swap.rst``
+                    undecided point fails equiv). Its reference was   changed units come from the patched copy's
+                    a fresh synthesis of the whole patched RTL,       synthesis (``eco/reference.py``). The units are
+                    which builds the unchanged multipliers otherwise  chosen from the sources, and the build stops if
+                    than release 2.0's cells, which a metal-only      a changed unit would be taken from release 2.0.
+                    ECO keeps. Patience 3, patience 12 and the        The pending row and ``make eco-unchanged-cones``
+                    project's own netlist proof were one approach     left.
+                    tried three times.
+========= ========= ================================================= ================================================= ==========================================
+
+H1 changed the ECO's reference netlist and nothing else: the RTL, the patch,
+the layouts and the limits are release 2.1's.
