@@ -242,15 +242,16 @@ def below(sources, name):
 
 
 def instantiation(sources, top, instance):
-    """The parameters given to an instance in the top's source, with the
-    declarations of the top's parameters that they name."""
+    """The parameters given to every instance of this name in the top's
+    source (generate loops repeat a name), with the declarations of the
+    top's parameters that they name."""
     text = sources[top]
-    match = re.search(r'^\s*[A-Za-z_][A-Za-z0-9_]*\s*(#\s*\((?:[^()]|\([^()]*\))*\))?\s*' + re.escape(instance)
-                      + r'\s*\(', text, re.M)
-    if not match:
+    matches = list(re.finditer(r'^\s*[A-Za-z_][A-Za-z0-9_]*\s*(#\s*\((?:[^()]|\([^()]*\))*\))?\s*'
+                               + re.escape(instance) + r'\s*\(', text, re.M))
+    if not matches:
         raise SystemExit(f'reference: instance {instance} not found in the source of {top}')
-    parameters = match.group(1) or ''
-    named = set(re.findall(r'\(\s*([A-Za-z_][A-Za-z0-9_]*)\s*\)', parameters))
+    parameters = [match.group(1) or '' for match in matches]
+    named = set(re.findall(r'\(\s*([A-Za-z_][A-Za-z0-9_]*)\s*\)', ' '.join(parameters)))
     declarations = [line.strip() for line in text.splitlines()
                     if re.search(r'\b(parameter|localparam)\b', line)
                     and any(re.search(r'\b' + name + r'\s*=', line) for name in named)]
