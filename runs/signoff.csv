@@ -30,6 +30,6 @@ tethys_demux-eco,max_delays_ns,8.333
 tethys_demux-eco,period_ns,8.333
 tethys_demux-eco,power_mw,24.2337
 tethys_demux-eco,setup_slack_ns,0.331086
-tethys_demux-eco,synth_cells,58442
+tethys_demux-eco,synth_cells,58359
 tethys_demux-eco,timed_endpoints,43984
 tethys_demux-eco,wire_length_um,4.5437e+06
