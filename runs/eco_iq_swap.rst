@@ -1,4 +1,4 @@
-Release 2.1: the I/Q swap as a metal-only ECO (runs 47 to 50)
+Release 2.1: the I/Q swap as a metal-only ECO (runs 47 to 53)
 ==============================================================
 
 Release 2.1 adds IQ_SWAP (:doc:`../doc/interface`) to release 2.0's routed
@@ -18,6 +18,14 @@ Run Commit  Layout
             checkout with an empty build folder
 50  3a8230e release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
             checkout of the release commit with an empty build folder
+51  ef151bc release 2.1.1's reference on run 50's layouts: sign-off's equiv,
+            the project's proofs (no new layout)
+52  ef151bc release 2.1.1's record run, ``make signoff
+            SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build
+            folder
+53  756a495 release 2.1.1's release run, ``make signoff
+            SIGNOFF_FLAGS=--release`` from a clean checkout of the release
+            commit with an empty build folder
 === ======= ===================================================================
 
 Where the swap sits
@@ -177,28 +185,84 @@ Equivalence
 -----------
 
 Sign-off's equiv pairs registers by name, and the spare flops keep theirs,
-so its synthesized netlist is a copy of the patched RTL's synthesis in which
-the nine new registers carry their spares' names (``eco/name_registers.py``).
-With that, equiv decides every register but 45 products of the polyphase
-bank (``u_polyphase.pair_i`` and ``pair_q``). The polyphase RTL is
-unchanged, but the resynthesis builds its multipliers differently from
-release 2.0's synthesis, whose cells the ECO layout keeps, and the solver
-gives up on them. Run 48 tried twice: with patience 3 equiv ended after 1,584
-s with 45 undecided, and with patience 12 after 1,671 s with the same 45,
-so its limit is the solver's effort on each point and not the time. The
-record run 49 left 50 undecided after 2,014 s, all in the same unit. The
-project's own equivalence proof (``tools/``), pairing the same registers,
-left the same 45 undecided after its 600 s budget.
+so its synthesized netlist names the nine new registers after their spares
+(``eco/name_registers.py``).
 
-The row in ``signoff/pending`` keeps this open as a limit of the command.
-``make eco-unchanged-cones`` stands in: it reads equiv's list of undecided
-registers and requires each one's input cone, back to registers, ports and
-macros, to hold the same cells on the same nets as in release 2.0's routed
-netlist, and the patch to leave its unit's RTL alone. Release 2.0's equiv
-proved those cones against its synthesis, and the project's equivalence
-proof showed that synthesis equal to the same polyphase RTL. ``make
-eco-unchanged-cones-fails`` shows the check failing on a copy of the ECO
-netlist whose ``u_polyphase.pair_i[10]`` takes its neighbour's output.
+Release 2.1 (runs 48 to 50) gave equiv a fresh synthesis of the whole
+patched RTL. Equiv then decided every register but 45 products of the
+polyphase bank (``u_polyphase.pair_i`` and ``pair_q``): the polyphase RTL is
+unchanged, but the resynthesis builds its multipliers differently from
+release 2.0's synthesis, whose cells the ECO layout keeps. Run 48 tried
+patience 3 (1,584 s, 45 undecided) and 12 (1,671 s, the same 45), the record
+run 49 left 50 undecided after 2,014 s and the release run 50 45 after 1,918
+s, and the project's netlist proof of the same pair left the same 45
+undecided after 600 s. These were one approach tried three times, and the
+command did what it documents: an undecided point fails equiv. A row in
+``signoff/pending`` called it a limit of the command, and ``make
+eco-unchanged-cones`` stood in. Review finding H1 (:doc:`../doc/design_review`)
+showed the row's reason to be untrue.
+
+Release 2.1.1 gives equiv the reference that an ECO's revised netlist is:
+the patched RTL synthesized so that what the patch leaves alone keeps the
+structure of the implementation (``eco/reference.py``, ``make
+eco-reference``). Synthesis writes each kept unit as a module
+(``tethys_demux_units.v``) beside the flat netlist, for release 2.0 and for
+the patched copy alike, and ``eco/reference.py`` takes each unit instance
+from release 2.0 when the top instantiates it with the same parameters in
+both source folders and its module's text, with every module below it, is
+byte for byte the same:
+
+============================ ============================= ===================
+Unit                         Instances                     Netlist taken
+============================ ============================= ===================
+tethys_polyphase, fft,       u_polyphase, u_fft,           release 2.0's
+canceller, rotator,          u_canceller, u_rotator,       synthesis
+coupling, record_writer,     u_coupling, u_record_writer,
+streamer, ring, sram         u_streamer, u_ring, the six
+                             SRAM wrappers (14)
+tethys_demux (top), input,   top, u_input, u_history,      the patched copy's
+history, chirp_ctrl, regs    u_chirp_ctrl, u_regs          synthesis
+============================ ============================= ===================
+
+Synthesis keeps each unit as a module but lets constants, shared buffers
+and inverters and equal bits pass its borders, so release 2.0's modules do
+not fit the patched top's ports as they stand: they have made-up ports
+(``_portN_``) and lack output bits that another bit equals (the coupling
+and record writer's repeated write words, the streamer's ``st_bank``), and
+the patched synthesis drew some of these borders otherwise. Each port bit of
+a release 2.0 module is therefore bound to the RTL signal that release
+2.0's top gave it: 38 made-up inputs to ties (20) or to copies and
+inversions of a signal at the unit's inputs (18), and 6 output bits that the
+patched top reads to the equal bits that release 2.0's module has; the rest
+by their own names (``build/eco/reference/units.tsv``). Six cells are added
+for it (two ties and four inverters). Every cell of the reference is then
+held to the same-named cell of the flat netlist that its unit came from
+(the same kind, the same nets inside the unit, none missing), and the build
+stops if a unit that the patch changes would be taken from release 2.0.
+``make eco-reference-fails`` (in CI) shows both checks failing, the first
+with the input stage forced to come from release 2.0, the second with the
+patched copy's flat netlist given as release 2.0's (56,456 cells differ).
+The reference holds 58,365 cells, which sign-off counts as 58,359
+synthesized.
+
+With that reference, sign-off's equiv of the routed ECO netlist decides
+every point: 6 of 6 items in 25 to 30 s on run 50's layout (run 51), against
+45 to 50 undecided after 1,584 to 2,014 s before. The pending row and ``make
+eco-unchanged-cones`` left.
+
+The project's proof of the reference against the patched RTL runs unit by
+unit over the kept hierarchy (``make eco-equivalence``): the patched copy's
+synthesis, whose modules are the reference's top and changed units, is
+proven equal to the patched RTL, and release 2.0's synthesis, whose modules
+are the other nine units, equal to release 2.0's RTL (``make
+equivalence``), which those units share byte for byte. Both ended
+EQUIVALENT, in 30 s each. What the proof rests on, the cell-for-cell
+identity above and the rule by which synthesis lets only constants, buffers
+and equal bits cross a kept unit's border, is set out in
+``tools/README.rst``, with the proofs that did not decide: the flat
+reference against the patched RTL left 55 points undecided after 1,800 s
+with both syntheses' stages as hints and 161 with release 2.0's alone, and
+release 2.0's polyphase module alone left 188 after 900 s.
 
 The record and release runs
 ---------------------------
@@ -253,12 +317,78 @@ Every project check passed on both layouts, ``make eco-unchanged-cones``
 with all 45 registers, and ``make signoff`` exited non-zero on that verdict
 alone.
 
+Release 2.1.1's record and release runs
+---------------------------------------
+
+Run 52 was ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ef151bc with an empty build folder, and took 95 minutes. It rebuilt
+release 2.0's DEF (SHA-256 529f4937...) and the ECO's DEF (SHA-256
+218ce0fe...) byte for byte, and both halves gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  frozen       4 of 4 items passed, 364 s
+   PASS  drc          3 of 3 items passed, 2324 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... synth_cells=58359 ... power_mw=24.234 period_ns=8.333 setup_slack_ns=0.33109 ...
+   SIGNOFF PASS tethys_demux-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Release 2.0's half gave ``SIGNOFF PASS tethys_demux: 28 passed``. (The times
+are when each check ended within the run.) Both proofs of ``make
+eco-equivalence`` ended EQUIVALENT, and every project check passed on both
+layouts: the scan shift (8 chains, 5,896 and 5,900 shift cycles), the
+four-state reset check, the clock reports, the power ratios (idle 12.4% and
+12.5%, two receivers 57.8% and 57.9%), the views' read-back in both modes
+and at both corners, the floorplan checks and ``make eco-lef-compare``
+(outline and 137 pins the same). ``make signoff`` exited 0. The only
+figure of ``runs/signoff.csv`` that moved is the ECO's ``synth_cells``,
+58,442 to 58,359, the count of the new reference; the file was written
+again from this run only. The hand-off views came out as release 2.1's:
+the LEF, netlist and Liberty files byte for byte, the GDS with the same
+layout (KLayout's comparison) and other dates in its header.
+
+Run 53 was ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+the release commit 756a495 with an empty build folder, on a new machine with
+the same tool versions (``tools/README.rst``), and took 41 minutes. A first
+start of it was cut off with the machine before its ECO half ended, and a
+second was stopped by hand because its checkout had no locked copy of the
+limits beside it, so that sign-off's ``lock`` check had nothing to compare
+(as in record run 52, where it was not applicable); the run that counts was
+made from a third clean checkout with the locked copy in place. It rebuilt
+both DEFs byte for byte (SHA-256 529f4937... and 218ce0fe...), and both
+halves gave SIGNOFF PASS with the lock compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS tethys_demux: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 159 s
+   PASS  frozen       4 of 4 items passed, 328 s
+   PASS  drc          3 of 3 items passed, 869 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... synth_cells=58359 ... power_mw=24.234 period_ns=8.333 setup_slack_ns=0.33109 hold_slack_ns=0.091985 ...
+   SIGNOFF PASS tethys_demux-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both proofs of ``make eco-equivalence`` ended EQUIVALENT, and every project
+check passed on both layouts, with the figures of run 52: the scan shift
+(5,896 and 5,900 shift cycles), the four-state reset check, the clock
+reports (skew 0.103 ns at the fast corner), the power ratios (idle 12.4%
+and 12.5%, two receivers 57.8% and 57.9%), the views' read-back in both
+modes and at both corners, the floorplan checks and ``make
+eco-lef-compare`` (outline and pins the same). ``make signoff`` exited 0.
+
 What failed or went unchecked
 -----------------------------
 
-* Sign-off's equiv on the ECO layout stays open (above), so the ECO's
-  verdict is SIGNOFF OPEN, and a release run, which allows nothing open,
-  cannot pass it.
+* In release 2.1 sign-off's equiv on the ECO layout stayed open (above),
+  so the ECO's verdict was SIGNOFF OPEN, and the release run 50, which
+  allows nothing open, failed it. Release 2.1.1's reference closes it.
+* The project's proof of release 2.1.1's reference against the patched RTL
+  is made unit by unit and rests on synthesis's border rule for kept units,
+  which is not proven here; no flat proof of the reference decided
+  (``tools/README.rst``).
 * The review's estimates of slew and power were read only through
   sign-off's checks and ``make power-ratio``, not on their own.
 * The hold slack fell from +0.144 to +0.092 ns at the fast corner, on the

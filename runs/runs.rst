@@ -48,9 +48,16 @@ the layout of commit e408c83 on the work tree of later commits, run 49 the
 record run, ``make signoff`` with ``--record`` from a clean checkout of
 commit 6797d7b with an empty build folder, which gave run 46's layout and
 run 48's ECO layout byte for byte, and run 50 the release run from a clean
-checkout of the release commit 3a8230e. The ECO's rows give its layout's
-figures, and their overflow is that of its incremental global route, which
-stored no new congestion marker. From run 41 on,
+checkout of the release commit 3a8230e. Runs 51 to 53 are release 2.1.1,
+which changed only the reference of the ECO's equivalence: run 51 made no
+layout and ran sign-off's equiv and the proofs on run 50's layouts with the
+work tree of commit ef151bc, run 52 is the record run, ``make signoff`` with
+``--record`` from a clean checkout of commit ef151bc with an empty build
+folder, and run 53 the release run from a clean checkout of the release
+commit 756a495; both gave runs 49 and 50's layouts byte for byte. The ECO's
+rows give its layout's figures, and their overflow is that of its
+incremental global route, which stored no new congestion marker. From run
+41 on,
 Util. counts the spare cells too. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
@@ -145,6 +152,12 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
 50  12-22 3a8230e signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
                                                              +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
+51  12-22 ef151bc equiv     69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
+                                                             +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
+52  12-22 ef151bc signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
+                                                             +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
+53  12-22 756a495 signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
+                                                             +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -176,7 +189,8 @@ Record                       Runs
 ``spares.rst``               41 to 46: release 2.0, the folded RTL laid out
                              again with spare cells, its record and release
                              runs
-``eco_iq_swap.rst``          47 to 50: release 2.1's I/Q swap as a metal-only
+``eco_iq_swap.rst``          47 to 53: release 2.1's I/Q swap as a metal-only
                              ECO on release 2.0's spare cells, its record and
-                             release runs
+                             release runs, and release 2.1.1's equivalence
+                             reference with its record and release runs
 ============================ ==================================================
