@@ -101,10 +101,21 @@ Stream setup through views  1.255 ns (sign-off 1.459 ns)     1.448 ns (sign-off 
 Stream hold through views   0.469 ns (sign-off 0.651 ns)     0.656 ns (sign-off 0.651 ns)
 =========================== ================================ ================================
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 is the delivered block. It changes nothing for the top: it is
+release 2.1 signed off, with the same layouts byte for byte, so the GDS,
+LEF, netlist, SPEF, Liberty and budget files are release 2.1's (the LEF,
+netlist and Liberty files byte for byte in record run 52, the GDS with the
+same layout and other dates in its header). Only the reference netlist
+against which sign-off proves the change, inside the project, is new. What
+follows for release 2.1 holds for it.
+
 Release 2.1
 -----------
 
-Release 2.1 is the delivered block. It is release 2.0's layout with a
+Release 2.1 is release 2.0's layout with a
 metal-only change on its spare cells, which adds the IQ_SWAP register
 (0x0009) and STATUS bits 11:8 (:doc:`interface`), and ID reads 0x54440003.
 Software that finds 0x54440002 or lower there has no IQ_SWAP, and reads 0

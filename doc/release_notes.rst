@@ -3,6 +3,44 @@ Release notes
 
 This document keeps the notes of each release of Tethys-DEMUX, newest first.
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 signed off. Its RTL, patch, testbench, layouts
+and limits are release 2.1's: ``make`` rebuilds release 2.0's DEF (SHA-256
+529f4937...) and the ECO's DEF (SHA-256 218ce0fe...) byte for byte. Only the
+reference netlist that sign-off's equiv proves the ECO against changed.
+
+* Design review H1: release 2.1 gave equiv a fresh synthesis of the whole
+  patched RTL, whose multipliers differ from release 2.0's cells, which the
+  metal-only ECO keeps, and 45 to 50 products of the polyphase bank stayed
+  undecided. The pending row that called this a limit of the command was
+  untrue, and it has left ``signoff/pending`` with its stand-in ``make
+  eco-unchanged-cones``.
+* The reference is now the patched RTL synthesized as an ECO's revised
+  netlist (``eco/reference.py``): the nine units whose source and parameters
+  the patch leaves alone (14 instances) keep release 2.0's synthesized
+  modules, and the top and the four changed units come from the patched
+  copy's synthesis, both with release 2.0's script and kept hierarchy. The
+  units are chosen by comparing their sources, every cell is held to the
+  netlist of the synthesis it came from, and the build stops if a changed
+  unit would be taken from release 2.0 (``make eco-reference-fails``, in
+  CI). Equiv decides every point of the ECO, in about 30 s.
+* The project's proof of that reference runs unit by unit over the kept
+  hierarchy: the patched copy's synthesis against the patched RTL and
+  release 2.0's against release 2.0's RTL, both EQUIVALENT. It rests on the
+  rule by which synthesis lets only constants, buffers and equal bits cross
+  a kept unit's border, which is not proven here, and no flat proof of the
+  reference decided (``tools/README.rst``).
+* Record run 52 (``make signoff SIGNOFF_FLAGS=--record`` from a clean
+  checkout of ef151bc) and release run 53 (``make signoff
+  SIGNOFF_FLAGS=--release`` from a clean checkout of 756a495) gave both
+  layouts byte for byte and SIGNOFF PASS on both configurations, with every
+  project check passing and ``make signoff`` exiting 0. The figures are
+  release 2.1's; the ECO's synthesized count is the reference's, 58,359.
+* Review finding H1 and the docutils warning of the design review's table
+  are mended in ``doc/design_review.rst``.
+
 Release 2.1
 -----------
 

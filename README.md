@@ -21,63 +21,64 @@ eco-picture`).
 
 ## Targets and results
 
-Release 2.1 is release 2.0's signed-off layout with the IQ_SWAP register
-added as a metal-only change on its spare cells. It is not fully signed off:
-sign-off's equiv of the change stays open as a limit of the command, with
-every other check passing (see Status). The figures are those of release
-2.1's release run 50: `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of the release commit 3a8230e with an empty build folder. It rebuilt
-release 2.0's layout byte for byte with SIGNOFF PASS (29 checks, the record
-included), and gave the change its record run's layout byte for byte with 29
-checks passing, the record included, and SIGNOFF FAIL on equiv alone, since
-a release run allows no open item. Every project check passed on both, and
-`make signoff` exited non-zero on that verdict alone. The record run 49 gave
-the change SIGNOFF OPEN with the same figures
-([runs/eco_iq_swap.rst](runs/eco_iq_swap.rst)).
+Release 2.1.1 is release 2.0's signed-off layout with the IQ_SWAP register
+added as a metal-only change on its spare cells (release 2.1), signed off:
+sign-off's equiv now proves the change against a reference that keeps
+release 2.0's synthesis of the units that the change leaves alone. The
+figures are those of release 2.1.1's release run 53: `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of the release commit 756a495
+with an empty build folder. It rebuilt release 2.0's layout and the
+change's layout byte for byte, as releases 2.0 and 2.1 had them, and gave
+SIGNOFF PASS on both (30 and 31 checks, the lock and the record included), with every
+project check passing and `make signoff` exiting 0. The record run 52 gave
+the same, with the lock not compared ([runs/eco_iq_swap.rst](runs/eco_iq_swap.rst)).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.331 ns (func), +0.645 ns (shift) | sign-off, run 50 |
-| Hold | at the slow and fast corners | +0.092 ns worst (fast) | sign-off, run 50 |
-| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked | sign-off, run 50 |
-| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 50 |
-| Port registers from their clock's mean | within 300 ps | 85 ps (slow), 45 ps (typical) | sign-off, run 50 |
-| Clock skew at the registers | about 0.2 ns after routing | 0.202 ns (slow), 0.103 ns (fast) | `make clock-report`, run 50 |
-| Outline and pins | 1.6 wide by 1 high, frozen at 3,603,025 um²; release 2.0's pins | 2400.96 by 1500.66 um; the LEF's outline and 137 pins equal release 2.0's | sign-off and `make eco-lef-compare`, run 50 |
-| Metal-only change | no cell added, removed, moved or resized; release 2.0's base layers | 0, 0, 0, 0; base layers, pins, pin order and outline kept; 277 nets rerouted; 111 spares taken, 1,284 left beside the tie cells | sign-off `frozen` and `goals`, run 50 |
-| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 50 |
-| Static IR drop | within 3% per rail | 0.10% (VDD), 0.07% (VSS) | sign-off, run 50 |
-| Power at the workload | at most 25.0 mW, release 1.1's target | 24.23 mW (clock network 5.24 mW, spare cells 0.10 mW) | sign-off, run 50 |
-| Idle power | at most 15% of full load | 12.5% | `make power-ratio`, run 50 |
-| Two receivers | at most 60% of full load | 57.9% | `make power-ratio`, run 50 |
-| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 50 |
-| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 50 |
-| I/Q swap | each receiver alone and all four, writes in mid-chirp and at the strobe, each reset alone, reads after each reset, ID 0x54440003 | the patched bench passes on the RTL and on the routed netlist; fourteen faults of the swap fail it | sign-off bench and gatesim, run 50; tests/README.rst in the patch |
-| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the patched bench passes on the RTL and on the routed netlist, with a swapped front-end clamp added | sign-off bench and gatesim, run 50 |
-| Mutants and coverage | at least 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30 (90%), 20 of 20; lines 99.90%, branches 99.65% | sign-off, run 50 |
-| Equivalence | the routed netlist proved equal to the synthesized one | open: 45 polyphase products undecided (50 in run 49), their cones release 2.0's | sign-off `equiv` (pending, `tool:`), `make eco-unchanged-cones`, run 50 |
-| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,442 synthesized from the patched RTL; 69,717 placed and routed, as in release 2.0 | sign-off, run 50 |
-| DRC and LVS | no marker | 0 markers, LVS clean; with the kit's extra rules 0 markers in run 49 | sign-off, run 50 |
-| Scan | full scan, eight chains | eight chains shift end to end, with the nine new flops in chains of 1,330 and 1,331 | `make scan-shift`, run 50 |
-| Spare cells | reach of every kind from every row, derived in the floorplan document; the change within the reach | every row point within 212 um of every kind; every spare taken within 212 um of its cone (at most 209.9 um) | `make eco-check-floorplan`, `build/eco/spares.tsv`, run 50 |
-| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 4 ps of flat timing, flat timing within 24 ps of sign-off, no port more than 22 ps above sign-off | `make views-readback`, run 50 |
+| Core clock | 120 MHz (8.333 ns), slow corner 1.08 V 125 C | setup slack +0.331 ns (func), +0.645 ns (shift) | sign-off, run 53 |
+| Hold | at the slow and fast corners | +0.092 ns worst (fast) | sign-off, run 53 |
+| Ring clock | 25 MHz, asynchronous | met, crossings listed and checked | sign-off, run 53 |
+| Port budgets | 3.3, 4.2, 5.4 and 18 ns; 40% in shift | met in both modes | sign-off, run 53 |
+| Port registers from their clock's mean | within 300 ps | 85 ps (slow), 45 ps (typical) | sign-off, run 53 |
+| Clock skew at the registers | about 0.2 ns after routing | 0.202 ns (slow), 0.103 ns (fast) | `make clock-report`, run 53 |
+| Outline and pins | 1.6 wide by 1 high, frozen at 3,603,025 um²; release 2.0's pins | 2400.96 by 1500.66 um; the LEF's outline and 137 pins equal release 2.0's | sign-off and `make eco-lef-compare`, run 53 |
+| Metal-only change | no cell added, removed, moved or resized; release 2.0's base layers | 0, 0, 0, 0; base layers, pins, pin order and outline kept; 277 nets rerouted; 111 spares taken, 1,284 left beside the tie cells | sign-off `frozen` and `goals`, run 53 |
+| Routing layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | met | sign-off, run 53 |
+| Static IR drop | within 3% per rail | 0.10% (VDD), 0.07% (VSS) | sign-off, run 53 |
+| Power at the workload | at most 25.0 mW, release 1.1's target | 24.23 mW (clock network 5.24 mW, spare cells 0.10 mW) | sign-off, run 53 |
+| Idle power | at most 15% of full load | 12.5% | `make power-ratio`, run 53 |
+| Two receivers | at most 60% of full load | 57.9% | `make power-ratio`, run 53 |
+| Throughput | at most 4 input cycles per word | 4.0 | sign-off bench, run 53 |
+| Chirp latency | last band sample within 60 cycles | met (RTL assertion in every run) | sign-off bench, run 53 |
+| I/Q swap | each receiver alone and all four, writes in mid-chirp and at the strobe, each reset alone, reads after each reset, ID 0x54440003 | the patched bench passes on the RTL and on the routed netlist; fourteen faults of the swap fail it | sign-off bench and gatesim, run 53; tests/README.rst in the patch |
+| Saturation flags | each stage of each receiver alone, every FFT site that can clamp alone, clears, resets, the visibility bound | the patched bench passes on the RTL and on the routed netlist, with a swapped front-end clamp added | sign-off bench and gatesim, run 53 |
+| Mutants and coverage | at least 85% of 30, 70% of 20 in control; 90% of lines and branches | 27 of 30 (90%), 20 of 20; lines 99.90%, branches 99.65% | sign-off, run 53 |
+| Equivalence | the routed netlist proved equal to the synthesized one | every point decided, against the patched RTL's synthesis with release 2.0's units kept; the reference proven unit by unit against the RTL | sign-off `equiv`, `make eco-equivalence`, run 53 |
+| Size | about 32,000 cells planned; synthesized at most 1.5 times the 64,000 of the limits | 58,359 in the reference synthesized from the patched RTL; 69,717 placed and routed, as in release 2.0 | sign-off, run 53 |
+| DRC and LVS | no marker | 0 markers, LVS clean; with the kit's extra rules 0 markers in run 52 | sign-off, run 53 |
+| Scan | full scan, eight chains | eight chains shift end to end, with the nine new flops in chains of 1,330 and 1,331 | `make scan-shift`, run 53 |
+| Spare cells | reach of every kind from every row, derived in the floorplan document; the change within the reach | every row point within 212 um of every kind; every spare taken within 212 um of its cone (at most 209.9 um) | `make eco-check-floorplan`, `build/eco/spares.tsv`, run 53 |
+| Hand-off views | GDS, LEF, SPEF per corner, Liberty and port budgets per mode and corner, netlist, SDC per mode | all built; every port through the views within 4 ps of flat timing, flat timing within 24 ps of sign-off, no port more than 22 ps above sign-off | `make views-readback`, run 53 |
 
 ## Status
 
-Release 2.1 is the current release. It adds IQ_SWAP (0x0009), a per-receiver
-exchange of I and Q applied at the next strobe, with STATUS bits 11:8 and ID
-0x54440003, as a metal-only change on release 2.0's spare cells: no cell
-was added, moved, resized or removed, and the LEF's outline and pins are
-release 2.0's. `make` still builds release 2.0's layout byte for byte, and
-the change is a patch and a scripted ECO on it (`eco/`).
+Release 2.1.1 is the current release. It is release 2.1, which adds IQ_SWAP
+(0x0009), a per-receiver exchange of I and Q applied at the next strobe,
+with STATUS bits 11:8 and ID 0x54440003, as a metal-only change on release
+2.0's spare cells: no cell was added, moved, resized or removed, and the
+LEF's outline and pins are release 2.0's. `make` still builds release 2.0's
+layout byte for byte, and the change is a patch and a scripted ECO on it
+(`eco/`). Release 2.1.1 changed only the reference of the change's
+equivalence (`eco/reference.py`), and both layouts and their views are
+release 2.1's.
 
 These items are open:
 
-* Sign-off's equiv of the ECO leaves 45 to 50 products of the polyphase bank
-  undecided between release 2.0's cells and the resynthesis of the patched
-  RTL, at any patience, so the ECO's verdict is SIGNOFF OPEN and a release
-  run cannot pass it. `make eco-unchanged-cones` stands in: the cones of those
-  registers are release 2.0's, whose proofs cover them (`signoff/pending`).
+* The project's proof of the change's reference against the patched RTL is
+  made unit by unit, each unit with the synthesis it came from, and rests
+  on synthesis letting only constants, buffers and equal bits cross a kept
+  unit's border; no flat proof of the reference decided
+  ([tools/README.rst](tools/README.rst)).
 * The worst hold slack fell from +0.144 to +0.092 ns, on the scan input of
   the new `s_swap` flop, whose clock leaf is 211 um away.
 * The west strip's spares near the input are used up, and the first change
@@ -104,7 +105,8 @@ every release, with what it closed and what it left open, are in
 
 | Release | Commit | Record and release runs | How it is rebuilt |
 |---|---|---|---|
-| 2.1 | 3a8230e | record run 49 from commit 6797d7b, release run 50 from 3a8230e | `make signoff` from a clean checkout of 3a8230e, as run 50 was, which builds release 2.0 and then the ECO; `make eco-signoff` for the ECO's half alone |
+| 2.1.1 | 756a495 | record run 52 from commit ef151bc, release run 53 from 756a495 | `make signoff` from a clean checkout of 756a495, as run 53 was, which builds release 2.0 and then the ECO; `make eco-signoff` for the ECO's half alone |
+| 2.1 | 3a8230e | record run 49 from commit 6797d7b, release run 50 from 3a8230e | `make signoff` from a clean checkout of 3a8230e, as run 50 was; its equiv of the ECO stayed open, and its layouts are release 2.1.1's |
 | 2.0 | 2a5d71d | record run 45 from commit 830b0b4, release run 46 from 2a5d71d | `make signoff` from a clean checkout of 2a5d71d, as run 46 was; its layout is also the first half of release 2.1's |
 | 1.3 | e8194b0 | record run 39 from commit 01fcf8d, release run 40 from e8194b0 | `make signoff` from a clean checkout of e8194b0, as run 40 was |
 | 1.2 | 63df4d4 | record runs 35 (`make signoff-base` on 8f3056c) and 36 (`make eco-signoff` on b50850c), release run 37 from 63df4d4 | `make signoff` from a clean checkout of 63df4d4, as run 37 was, with both configurations in one command |
@@ -120,14 +122,14 @@ commit.
 | Command | What it does |
 |---|---|
 | `make test` | model tests, generated-case check and the twelve testbench runs |
-| `make ci` | what CI runs: `make test`, the sign-off's function groups of release 2.0 and of the ECO's patched copy, the flow through placement with its checks and equivalence, the spare check's proof, and the early sign-off |
+| `make ci` | what CI runs: `make test`, the sign-off's function groups of release 2.0 and of the ECO's patched copy, the ECO reference's check on bad inputs, the flow through placement with its checks and equivalence, the spare check's proof, and the early sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through timing repair, and the final layout with its timing and clock reports |
 | `make views` | the hand-off views with their port budgets, and `make views-readback` to read them back |
 | `make signoff` | release 2.0's flow to GDS and views, the proofs of the netlists, sign-off and the project's own checks, then the same for the ECO of release 2.1; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
 | `make check-floorplan`, `make spare-reach` | the floorplan, scan and spare targets on the placed layout, and the spares' reach from the Liberty |
 | `make lef-compare LEF_BEFORE=...` | the LEF's outline and pins against an earlier release's |
 | `make eco-final`, `make eco-views`, `make eco-signoff` | release 2.1's metal-only ECO on release 2.0's routed database: the patched copy, the cones on the spare cells (`make eco-cones`), the rewired layout, its views, and its sign-off with the project's checks |
-| `make eco-unchanged-cones`, `make eco-unchanged-cones-fails`, `make eco-lef-compare` | the registers that sign-off's equiv leaves undecided held to release 2.0's cones, that check's proof on a bad input, and the ECO's LEF against release 2.0's |
+| `make eco-reference`, `make eco-reference-fails`, `make eco-equivalence`, `make eco-lef-compare` | the ECO's equivalence reference (release 2.0's unchanged units, the patched top and changed units), its checks' proof on two bad inputs, the reference's unit proofs, and the ECO's LEF against release 2.0's |
 | `make views-paths` | the worst stream output and `scan_out[0]` through the views, in flat timing and in sign-off's timer, for the record |
 | `make views-readback-fails`, `make views-readback-shift-fails`, `make views-readback-signoff-fails`, `make visibility-fails`, `make check-floorplan-fails`, `make check-spares-fails`, `make lef-compare-fails` | the project checks' own proofs, each on a bad input that must fail |
 | `make picture`, `make eco-picture` | the clock routes of `runs/`, and the README's picture of release 2.1 with the spares taken |
