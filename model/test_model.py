@@ -326,9 +326,10 @@ class RegisterTest(unittest.TestCase):
 
     def test_reset_values(self):
         demux = tm.Demux()
-        expected = {tm.ID: 0x54440002, tm.RX_ENABLE: 0, tm.CHIRP_CONTROL: 1, tm.COUPLING_ENABLE: 0,
+        expected = {tm.ID: 0x54440003, tm.RX_ENABLE: 0, tm.CHIRP_CONTROL: 1, tm.COUPLING_ENABLE: 0,
                     tm.STATUS: 0, tm.CHIRP_COUNT: 0, tm.SHORT_COUNT: 0, tm.OVERRUN_COUNT: 0,
-                    tm.COEFFICIENT + 31: 0, tm.WEIGHT_B + 30: 0, tm.START_PHASE + 3: 0, tm.SATURATION: 0, 0x0009: 0}
+                    tm.COEFFICIENT + 31: 0, tm.WEIGHT_B + 30: 0, tm.START_PHASE + 3: 0, tm.SATURATION: 0, tm.IQ_SWAP: 0,
+                    0x000A: 0}
         for address, value in expected.items():
             self.assertEqual(demux.read(address), value, hex(address))
         self.assertIsNone(demux.read(tm.PROFILE))
@@ -344,7 +345,7 @@ class RegisterTest(unittest.TestCase):
         demux.write(tm.CHIRP_STEP + 2, 0xFFFFFFFF)
         demux.write(tm.PROFILE + 128 * 15 + 127, 0x0001FFFE)
         demux.write(0x2000, 5)
-        self.assertEqual(demux.read(tm.ID), 0x54440002)
+        self.assertEqual(demux.read(tm.ID), 0x54440003)
         self.assertEqual(demux.read(tm.STATUS), 0)
         self.assertEqual(demux.read(tm.RX_ENABLE), 0xF)
         self.assertEqual(demux.read(tm.COEFFICIENT + 8 * 2 + 7), 0xFFFF)
@@ -525,7 +526,7 @@ class SaturationTest(unittest.TestCase):
         self.assertEqual(demux.read(tm.SATURATION), 0xA0C2)
         demux.reset()
         self.assertEqual(demux.read(tm.SATURATION), 0)
-        self.assertEqual(demux.read(tm.ID), 0x54440002)
+        self.assertEqual(demux.read(tm.ID), 0x54440003)
 
 
 class ChirpTest(unittest.TestCase):
@@ -778,6 +779,151 @@ class ChirpTest(unittest.TestCase):
             feed(demux, {2: tone(5)})
             power = [np.mean(np.abs(as_complex(record)) ** 2) for record in records(demux.stream)]
             self.assertEqual(int(np.argmax(power)), 2, taps)
+
+
+def exchanged(data, swaps):
+    """data with I and Q exchanged on the receivers set in swaps."""
+    return {rx: [(q, i) for i, q in values] if swaps >> rx & 1 else values for rx, values in data.items()}
+
+
+class SwapTest(unittest.TestCase):
+
+    def setUp(self):
+        self.rng = np.random.default_rng(5)
+
+    def block(self, enables=0xF):
+        demux = tm.Demux()
+        configure(demux, PLAIN, offset_step=(0x012345, 0xFEDCBA, 0x400000, 0x000100),
+                  chirp_step=(0x00A000, 0x123456, 0xFFF000, 0x800001), weights=rng_weights(np.random.default_rng(6)))
+        demux.write(tm.RX_ENABLE, enables)
+        return demux
+
+    def chirp(self):
+        return {rx: noise(self.rng, 2047) for rx in range(4)}
+
+    def test_swap_equals_exchanged_inputs(self):
+        data = self.chirp()
+        plain = self.block()
+        plain.strobe()
+        feed(plain, data)
+        plain_records = records(plain.stream)
+        for swaps in (0x1, 0x2, 0x4, 0x8, 0xF):
+            demux = self.block()
+            demux.write(tm.IQ_SWAP, swaps)
+            demux.strobe()
+            feed(demux, data)
+            reference = self.block()
+            reference.strobe()
+            feed(reference, exchanged(data, swaps))
+            self.assertEqual(demux.stream, reference.stream, hex(swaps))
+
+            # Only the swapped receivers' channels change
+            swapped_records = records(demux.stream)
+            for channel in range(16):
+                same = swapped_records[channel] == plain_records[channel]
+                self.assertEqual(same, not swaps >> channel // 4 & 1, (hex(swaps), channel))
+
+    def test_exchange_is_exact(self):
+        # Full-scale parts of both signs pass the exchange unchanged
+        data = {rx: [(-2048, 2047), (2047, -2048), (-2048, -2048), (0, -1)] * 256 for rx in range(4)}
+        demux = self.block()
+        demux.write(tm.IQ_SWAP, 0xF)
+        demux.strobe()
+        feed(demux, data)
+        reference = self.block()
+        reference.strobe()
+        feed(reference, exchanged(data, 0xF))
+        self.assertEqual(demux.stream, reference.stream)
+        self.assertEqual(demux.saturation, reference.saturation)
+
+    def test_applied_at_strobe(self):
+        first, second, third = self.chirp(), self.chirp(), self.chirp()
+        demux = self.block()
+        demux.strobe()
+        feed(demux, first, samples=500)
+        demux.write(tm.IQ_SWAP, 0x2)
+        self.assertEqual(demux.read(tm.IQ_SWAP), 0x2)
+        self.assertEqual(demux.read(tm.STATUS) >> 8, 0)
+        feed(demux, {rx: values[500:] for rx, values in first.items()}, samples=524)
+
+        # A write after the strobe waits for the strobe after it
+        demux.strobe()
+        self.assertEqual(demux.read(tm.STATUS) >> 8, 0x2)
+        demux.write(tm.IQ_SWAP, 0x9)
+        feed(demux, second)
+        self.assertEqual(demux.read(tm.STATUS) >> 8, 0x2)
+        demux.strobe()
+        feed(demux, third)
+        self.assertEqual(demux.read(tm.STATUS) >> 8, 0x9)
+
+        reference = self.block()
+        for data, swaps in ((first, 0), (second, 0x2), (third, 0x9)):
+            reference.strobe()
+            feed(reference, exchanged(data, swaps))
+        self.assertEqual(demux.stream, reference.stream)
+
+    def test_register_and_status(self):
+        demux = self.block(enables=0x3)
+        demux.write(tm.IQ_SWAP, 0xFFFFFFF5)
+        self.assertEqual(demux.read(tm.IQ_SWAP), 0x5)
+        self.assertEqual(demux.read(tm.STATUS), 0)
+        demux.strobe()
+        self.assertEqual(demux.read(tm.STATUS), 0x503)
+        demux.write(tm.STATUS, 0xFFFFFFFF)
+        demux.write(tm.IQ_SWAP, 0xA)
+        self.assertEqual(demux.read(tm.STATUS), 0x503)
+        demux.write(tm.RX_ENABLE, 0x8)
+        demux.strobe()
+        self.assertEqual(demux.read(tm.STATUS), 0xA08)
+
+        # Swapping a disabled receiver changes nothing
+        data = self.chirp()
+        feed(demux, data)
+        reference = self.block(enables=0x8)
+        reference.strobe()
+        reference.strobe()
+        feed(reference, exchanged(data, 0x8))
+        self.assertEqual(demux.stream, reference.stream)
+
+    def test_core_reset_clears_swaps(self):
+        data = self.chirp()
+        demux = self.block()
+        demux.write(tm.IQ_SWAP, 0x6)
+        demux.strobe()
+        feed(demux, data, samples=300)
+        demux.reset()
+        self.assertEqual(demux.read(tm.IQ_SWAP), 0)
+        self.assertEqual(demux.read(tm.STATUS), 0)
+
+        # Configured again without a swap, the next chirp is plain
+        configure(demux, PLAIN, offset_step=(0x012345, 0xFEDCBA, 0x400000, 0x000100),
+                  chirp_step=(0x00A000, 0x123456, 0xFFF000, 0x800001), weights=rng_weights(np.random.default_rng(6)))
+        demux.write(tm.RX_ENABLE, 0xF)
+        demux.strobe()
+        feed(demux, data)
+        reference = self.block()
+        reference.strobe()
+        feed(reference, data)
+        self.assertEqual(demux.stream, reference.stream)
+
+    def test_flags_see_exchanged_sample(self):
+        # Branch 4 sums to exactly -32768 on Q, and its phase offset -(-32768)
+        # clamps. Exchanged, the sum lies on I, and the offset turns it onto Q
+        # without a clamp.
+        flags = []
+        for swaps in (0, 0x2):
+            demux = tm.Demux(taps=3)
+            demux.write(tm.COEFFICIENT + 4, 16384)
+            demux.write(tm.COEFFICIENT + 8 + 4, 16384)
+            demux.write(tm.RX_ENABLE, 0x2)
+            demux.write(tm.IQ_SWAP, swaps)
+            demux.strobe()
+            impulse = [(0, 0)] * 3 + [(0, -2048)] + [(0, 0)] * 4
+            for _ in range(2):
+                for sample in impulse:
+                    demux.sample(1, *sample)
+            flags.append(demux.read(tm.SATURATION))
+        self.assertEqual(flags, [1 << 1, 0])
 
 
 if __name__ == "__main__":

@@ -22,6 +22,7 @@ CHIRP_COUNT = 0x0005
 SHORT_COUNT = 0x0006
 OVERRUN_COUNT = 0x0007
 SATURATION = 0x0008
+IQ_SWAP = 0x0009
 COEFFICIENT = 0x0100
 WEIGHT_A = 0x0200
 WEIGHT_B = 0x0201
@@ -30,7 +31,7 @@ CHIRP_STEP = 0x0304
 START_PHASE = 0x0308
 PROFILE = 0x1000
 
-ID_VALUE = 0x54440002
+ID_VALUE = 0x54440003
 COUNTER_MAX = 0xFFFF
 
 # Saturation flag stages, flag 4*stage + receiver
@@ -299,6 +300,7 @@ class Demux:
         """Core reset. Profiles, bank contents and histories are kept, and
         offered words that were not consumed are lost."""
         self.rx_enable = 0
+        self.iq_swap = 0
         self.restart = 1
         self.coupling_enable = 0
         self.coefficients = [[0] * self.taps for _ in range(BRANCHES)]
@@ -314,6 +316,7 @@ class Demux:
 
         # Chirp control and input
         self.active = 0
+        self.active_swap = 0
         self.count = [0] * RECEIVERS
         self.branches = [[None] * BRANCHES for _ in range(RECEIVERS)]
         self.first_pending = False
@@ -358,6 +361,8 @@ class Demux:
             self.overrun_count = 0
         elif address == SATURATION:
             self.saturation &= ~data
+        elif address == IQ_SWAP:
+            self.iq_swap = data & 0xF
         elif self._coefficient_slot(address) is not None:
             tap, branch = self._coefficient_slot(address)
             self.coefficients[branch][tap] = signed(data, 16)
@@ -387,7 +392,7 @@ class Demux:
         if address == COUPLING_ENABLE:
             return self.coupling_enable
         if address == STATUS:
-            return self.active | self.bank_state[0] << 4 | self.bank_state[1] << 6
+            return self.active | self.bank_state[0] << 4 | self.bank_state[1] << 6 | self.active_swap << 8
         if address == CHIRP_COUNT:
             return self.chirp_count
         if address == SHORT_COUNT:
@@ -396,6 +401,8 @@ class Demux:
             return self.overrun_count
         if address == SATURATION:
             return self.saturation
+        if address == IQ_SWAP:
+            return self.iq_swap
         if self._coefficient_slot(address) is not None:
             tap, branch = self._coefficient_slot(address)
             return unsigned(self.coefficients[branch][tap], 16)
@@ -428,6 +435,7 @@ class Demux:
         self.chirp_count = (self.chirp_count + 1) & 0xFFFF
 
         self.active = self.rx_enable
+        self.active_swap = self.iq_swap
         self.count = [0] * RECEIVERS
         self.first_pending = True
         self.complete = False
@@ -448,7 +456,7 @@ class Demux:
         if not self.active >> rx & 1 or count >= CHIRP_SAMPLES:
             return
 
-        sample = (i, q)
+        sample = (q, i) if self.active_swap >> rx & 1 else (i, q)
         branch = 7 - count % 8
         clamp = Clamp()
         self.branches[rx][branch] = branch_output(

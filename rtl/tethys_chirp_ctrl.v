@@ -1,16 +1,18 @@
-// Chirp strobe, active receiver enables and pending start phases
+// Chirp strobe, active receiver enables and I/Q swaps, pending start phases
 module tethys_chirp_ctrl (
     input  wire        clk,
     input  wire        reset_n,
     input  wire        scan_en,
     input  wire        chirp_start,
     input  wire [3:0]  rx_enable,
+    input  wire [3:0]  iq_swap,
     input  wire        restart,
     input  wire [95:0] chirp_step,
     input  wire [95:0] start_phase,
     input  wire        chirp_complete,
     output reg         strobe,
     output reg  [3:0]  active_enables,
+    output reg  [3:0]  active_swaps,
     output reg  [95:0] pending_phase,
     output reg         short_pulse
 );
@@ -19,12 +21,15 @@ module tethys_chirp_ctrl (
         if (!reset_n) begin
             strobe <= 1'b0;
             active_enables <= 4'd0;
+            active_swaps <= 4'd0;
             short_pulse <= 1'b0;
         end else begin
             strobe <= chirp_start;
             short_pulse <= strobe & (|active_enables) & ~chirp_complete;
-            if (strobe)
+            if (strobe) begin
                 active_enables <= rx_enable;
+                active_swaps <= iq_swap;
+            end
         end
     end
 

@@ -54,6 +54,7 @@ module tethys_demux #(
 
     // Register file outputs
     wire [3:0]          rx_enable;
+    wire [3:0]          iq_swap;
     wire                restart;
     wire [15:0]         coupling_enable;
     wire [8*TAPS*16-1:0] coefficients;
@@ -65,6 +66,7 @@ module tethys_demux #(
     // Chirp control
     wire        strobe;
     wire [3:0]  active_enables;
+    wire [3:0]  active_swaps;
     wire [4*24-1:0] pending_phase;
     wire        short_pulse;
     wire        chirp_complete;
@@ -75,12 +77,14 @@ module tethys_demux #(
         .scan_en        (scan_en),
         .chirp_start    (chirp_start),
         .rx_enable      (rx_enable),
+        .iq_swap        (iq_swap),
         .restart        (restart),
         .chirp_step     (chirp_step),
         .start_phase    (start_phase),
         .chirp_complete (chirp_complete),
         .strobe         (strobe),
         .active_enables (active_enables),
+        .active_swaps   (active_swaps),
         .pending_phase  (pending_phase),
         .short_pulse    (short_pulse)
     );
@@ -93,6 +97,7 @@ module tethys_demux #(
     wire [11:0] s_q;
     wire        s_first;
     wire        s_last;
+    wire        s_swap;
 
     tethys_input u_input (
         .clk            (clk),
@@ -104,6 +109,7 @@ module tethys_demux #(
         .smp_q          (smp_q),
         .strobe         (strobe),
         .active_enables (active_enables),
+        .active_swaps   (active_swaps),
         .chirp_complete (chirp_complete),
         .s_valid        (s_valid),
         .s_rx           (s_rx),
@@ -111,7 +117,8 @@ module tethys_demux #(
         .s_i            (s_i),
         .s_q            (s_q),
         .s_first        (s_first),
-        .s_last         (s_last)
+        .s_last         (s_last),
+        .s_swap         (s_swap)
     );
 
     // Sample histories
@@ -134,6 +141,7 @@ module tethys_demux #(
         .s_q      (s_q),
         .s_first  (s_first),
         .s_last   (s_last),
+        .s_swap   (s_swap),
         .h_valid  (h_valid),
         .h_rx     (h_rx),
         .h_index  (h_index),
@@ -461,6 +469,8 @@ module tethys_demux #(
         .bank_state      (bank_state),
         .saturation_event (saturation_event),
         .rx_enable       (rx_enable),
+        .iq_swap         (iq_swap),
+        .active_swaps    (active_swaps),
         .restart         (restart),
         .coupling_enable (coupling_enable),
         .coefficients    (coefficients),

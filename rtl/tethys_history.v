@@ -17,6 +17,7 @@ module tethys_history #(
     input  wire [11:0]        s_q,
     input  wire               s_first,
     input  wire               s_last,
+    input  wire               s_swap,
 
     output reg                h_valid,
     output reg  [1:0]         h_rx,
@@ -38,6 +39,12 @@ module tethys_history #(
 
     wire [3:0]          sample_select = 4'b0001 << s_rx;
     wire [TAP_BITS-1:0] line_taps [0:3];
+
+    // Receiver I/Q swap
+    // It sits here and not at the input's stage register because the spare
+    // cells of release 2.0 near the input registers are too few for it.
+    wire [11:0] sample_i = s_swap ? s_q : s_i;
+    wire [11:0] sample_q = s_swap ? s_i : s_q;
 
     genvar rx;
     genvar entry;
@@ -73,7 +80,7 @@ module tethys_history #(
             // closed gate costs about twice a clock edge. The line's copy is
             // kept so that synthesis cannot fold the two masks into one.
             (* keep *)
-            wire [23:0] line_data = {s_q, s_i} & {24{line_write}};
+            wire [23:0] line_data = {sample_q, sample_i} & {24{line_write}};
 
             for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
                 wire        write = line_write & (pointer == entry);
@@ -119,8 +126,8 @@ module tethys_history #(
     wire [TAPS*12-1:0]  taps_i;
     wire [TAPS*12-1:0]  taps_q;
 
-    assign taps_i[11:0] = s_i;
-    assign taps_q[11:0] = s_q;
+    assign taps_i[11:0] = sample_i;
+    assign taps_q[11:0] = sample_q;
 
     generate
         for (tap = 1; tap < TAPS; tap = tap + 1) begin : g_zero

@@ -1,6 +1,8 @@
 // Sample input. Every valid sample is taken into the port registers. The stage
 // behind them keeps the samples of receivers that are enabled for the chirp
 // and have not yet delivered 1024, and numbers each one within its receiver.
+// The receiver's I/Q swap in force is judged beside its enable and travels
+// with the sample to the histories, which exchange the parts.
 // A strobe restarts the counts at the end of its cycle, so the sample beside
 // it still counts for the chirp that the strobe ends.
 module tethys_input (
@@ -15,6 +17,7 @@ module tethys_input (
 
     input  wire        strobe,
     input  wire [3:0]  active_enables,
+    input  wire [3:0]  active_swaps,
     output wire        chirp_complete,
 
     output reg         s_valid,
@@ -23,7 +26,8 @@ module tethys_input (
     output reg  [11:0] s_i,
     output reg  [11:0] s_q,
     output reg         s_first,
-    output reg         s_last
+    output reg         s_last,
+    output reg         s_swap
 );
 
     // Port registers
@@ -134,6 +138,7 @@ module tethys_input (
         s_q <= port_q;
         s_first <= first_pending & vector_end;
         s_last <= receiver_end & (&(settled | port_select));
+        s_swap <= active_swaps[port_rx];
     end
 
 endmodule

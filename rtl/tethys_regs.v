@@ -28,6 +28,8 @@ module tethys_regs #(
     input  wire [15:0]          saturation_event,
 
     output reg  [3:0]           rx_enable,
+    output reg  [3:0]           iq_swap,
+    input  wire [3:0]           active_swaps,
     output reg                  restart,
     output reg  [15:0]          coupling_enable,
     output wire [8*TAPS*16-1:0] coefficients,
@@ -48,7 +50,7 @@ module tethys_regs #(
     localparam WEIGHTS = 32;
     localparam PHASES = 12;
 
-    localparam [31:0] IDENTIFIER = 32'h5444_0002;
+    localparam [31:0] IDENTIFIER = 32'h5444_0003;
     localparam [31:0] FIRST_IDENTIFIER = 32'h5444_0001;
 
     // Request synchronizer
@@ -136,14 +138,19 @@ module tethys_regs #(
     wire chirp_count_clear = register_write & control_hit & (offset == 8'h05);
     wire short_count_clear = register_write & control_hit & (offset == 8'h06);
     wire overrun_count_clear = register_write & control_hit & (offset == 8'h07);
+    wire iq_swap_write = register_write & control_hit & (offset == 8'h09);
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             rx_enable <= 4'd0;
+            iq_swap <= 4'd0;
             restart <= 1'b1;
         end else begin
             if (rx_enable_write)
                 rx_enable <= ring_wdata[3:0];
+
+            if (iq_swap_write)
+                iq_swap <= ring_wdata[3:0];
 
             // A write in the strobe cycle wins, so a restart asked for then is
             // applied at the next strobe and not lost.
@@ -387,12 +394,15 @@ module tethys_regs #(
             ring_rdata <= read_value;
     end
 
-    // Identifier and saturation reads
+    // Identifier, status swap, IQ_SWAP and saturation reads
     // They load a result register of their own beside ring_rdata, so that the
     // read multiplexer keeps the gates of release 1.1. The multiplexer still
-    // gives the first identifier, whose low bits are changed here.
+    // gives the first identifier, whose low bits are changed here, and the
+    // low byte of STATUS, to which the swaps in force are added.
     wire identifier_read = ~cpl_request & control_hit & (offset == 8'h00);
+    wire status_read = ~cpl_request & control_hit & (offset == 8'h04);
     wire saturation_read = ~cpl_request & control_hit & (offset == 8'h08);
+    wire iq_swap_read = ~cpl_request & control_hit & (offset == 8'h09);
 
     reg [15:0] read_change;
 
@@ -401,6 +411,10 @@ module tethys_regs #(
             read_change <= saturation;
         else if (identifier_read)
             read_change <= IDENTIFIER[15:0] ^ FIRST_IDENTIFIER[15:0];
+        else if (status_read)
+            read_change <= {4'd0, active_swaps, 8'd0};
+        else if (iq_swap_read)
+            read_change <= {12'd0, iq_swap};
         else
             read_change <= 16'd0;
     end

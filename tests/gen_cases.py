@@ -53,6 +53,8 @@ ACTION_RING_SWEEP = 11
 ACTION_RING_VERIFY = 12
 ACTION_RING_RESET_READ = 13
 ACTION_STREAM_READ = 14
+ACTION_WRITE_AT_STROBE = 15
+ACTION_WRITE_BEFORE_STROBE = 16
 ACTION_RING_PROTOCOL = 20
 CORE_RESET_ACTIONS = (ACTION_CORE_TRAFFIC, ACTION_CORE_PROFILE, ACTION_CORE_FIRST, ACTION_TEST_MODE)
 
@@ -70,6 +72,10 @@ MARGIN_BEFORE_FREE = 64
 # first vectors leaves the writer about 40 cycles after it completes in cycle 31.
 RESET_SWEEP_FIRST = 26
 RESET_SWEEP_LAST = 78
+
+# STATUS without its bank states. A model with an unlimited consumer frees a
+# bank at once, so the next chirp can take another bank than in the block.
+STATUS_NO_BANKS = 0xFFFFFF0F
 
 # Weights and the coupled channel of the saturation case
 SATURATION_WEIGHTS = ((-32000, 9000), (-26000, -20000), (30000, -16000), (-20000, 27000))
@@ -275,7 +281,7 @@ class Case:
         first, count = self._ring_entries(entries)
         self.ops.append(OP_RING << 60 | int(strict) << 49 | int(wait) << 48 | first << 16 | count)
 
-    def ring_reads(self, addresses, wait=True):
+    def ring_reads(self, addresses, wait=True, strict=False):
         """Reads compared with the model's values now, so a read in the
         background must see a register that holds still meanwhile."""
         if wait:
@@ -286,7 +292,21 @@ class Case:
             assert value is not None, f"{self.name}: read of unwritten profile {address:#x}"
             entries.append((RING_READ, address, value, 0xFFFFFFFF))
         first, count = self._ring_entries(entries)
-        self.ops.append(OP_RING << 60 | int(wait) << 48 | first << 16 | count)
+        self.ops.append(OP_RING << 60 | int(strict) << 49 | int(wait) << 48 | first << 16 | count)
+
+    def ring_background(self, entries, status_mask=0xFFFFFFFF):
+        """Writes and reads in order, in the background. As with ring_reads,
+        each read sees the model after the writes before it."""
+        listed = []
+        for kind, address, *data in entries:
+            if kind == RING_WRITE:
+                self.model.write(address, data[0])
+                listed.append((RING_WRITE, address, data[0], 0))
+            else:
+                mask = status_mask if address == tm.STATUS else 0xFFFFFFFF
+                listed.append((RING_READ, address, self.model.read(address), mask))
+        first, count = self._ring_entries(listed)
+        self.ops.append(OP_RING << 60 | first << 16 | count)
 
     def ring_mixed(self, entries):
         """Writes and reads in order, all in the foreground."""
@@ -386,7 +406,7 @@ class Case:
             self._tick(None, False)
         self.ops.append(OP_RESET << 60 | cycles)
 
-    def action(self, number, background=False, reads=()):
+    def action(self, number, background=False, reads=(), status_mask=0xFFFFFFFF):
         """reads are register reads that the action makes, compared with the
         model's values at this point."""
         if number in CORE_RESET_ACTIONS:
@@ -394,9 +414,24 @@ class Case:
             self.markers.append(len(self.model.stream))
             self.ready_period = 1
             self.ready_start = self.cycle
-        first, _ = self._ring_entries([(RING_READ, address, self.model.read(address), 0xFFFFFFFF)
+        first, _ = self._ring_entries([(RING_READ, address, self.model.read(address),
+                                        status_mask if address == tm.STATUS else 0xFFFFFFFF)
                                        for address in reads])
         self.ops.append(OP_ACTION << 60 | int(background) << 48 | first << 16 | number)
+
+    def strobe_write(self, address, data, before=False):
+        """A strobe, and a register write that the register file takes in
+        the strobe's own core cycle, or in the cycle before it. The action
+        drives the strobe and a few idle cycles around it."""
+        if before:
+            self.model.write(address, data)
+            self._tick(None, True)
+        else:
+            self._tick(None, True)
+            self.model.write(address, data)
+        first, _ = self._ring_entries([(RING_WRITE, address, data, 0)])
+        number = ACTION_WRITE_BEFORE_STROBE if before else ACTION_WRITE_AT_STROBE
+        self.ops.append(OP_ACTION << 60 | first << 16 | number)
 
     def join(self):
         self.ops.append(OP_JOIN << 60)
@@ -605,24 +640,25 @@ def enables(case):
     case.strobe()
 
     # 0x3 for chirp one, 0xF for two, 0x5 for three, 0xF for four
+    # The I/Q swaps change with them: none, 0x6, 0xB and 0x4
     case.chirp(500, 0xF)
-    case.ring_writes([(tm.RX_ENABLE, 0xF)], wait=False)
+    case.ring_writes([(tm.RX_ENABLE, 0xF), (tm.IQ_SWAP, 0x6)], wait=False)
     case.chirp(3596, 0xF, strobe_last=True)
     case.ready(9)
     case.chirp(1000, 0xF)
-    case.ring_writes([(tm.RX_ENABLE, 0x5)], wait=False)
+    case.ring_writes([(tm.RX_ENABLE, 0x5), (tm.IQ_SWAP, 0xB)], wait=False)
     case.chirp(3096, 0xF, strobe_last=True)
     case.idle(200)
     case.ready(4)
     case.idle(600)
     case.chirp(600, 0x5)
-    case.ring_writes([(tm.RX_ENABLE, 0xF)], wait=False)
+    case.ring_writes([(tm.RX_ENABLE, 0xF), (tm.IQ_SWAP, 0x4)], wait=False)
     case.chirp(1448, 0x5, strobe_last=True)
     case.idle(2100)
     case.ready(1)
     case.chirp(4096, 0xF)
     case.drain()
-    case.ring_reads([tm.RX_ENABLE])
+    case.ring_reads([tm.RX_ENABLE, tm.IQ_SWAP])
     case.counter_reads()
 
 
@@ -650,7 +686,7 @@ def backpressure(case):
 
 def reset_values(case):
     """Every register except the profiles, as a core reset leaves it."""
-    addresses = list(range(tm.ID, tm.SATURATION + 1))
+    addresses = list(range(tm.ID, tm.IQ_SWAP + 1))
     addresses += [tm.COEFFICIENT + 8 * l + p for l in range(case.settings.taps) for p in range(8)]
     addresses += [tm.WEIGHT_A + index for index in range(32)]
     addresses += list(range(tm.OFFSET_STEP, tm.START_PHASE + 4))
@@ -675,6 +711,8 @@ def ring(case):
     checks += [(RING_READ, tm.STATUS, 0), (RING_WRITE, tm.STATUS, 0xFFFFFFFF), (RING_READ, tm.STATUS, 0)]
     checks += [(RING_READ, tm.SATURATION, 0), (RING_WRITE, tm.SATURATION, 0xFFFFFFFF),
                (RING_READ, tm.SATURATION, 0)]
+    checks += [(RING_WRITE, tm.IQ_SWAP, 0xFFFFFFF5), (RING_READ, tm.IQ_SWAP, 0),
+               (RING_WRITE, tm.IQ_SWAP, 0xA), (RING_READ, tm.IQ_SWAP, 0), (RING_READ, tm.STATUS, 0)]
     for counter in (tm.CHIRP_COUNT, tm.SHORT_COUNT, tm.OVERRUN_COUNT):
         checks += [(RING_READ, counter, 0), (RING_WRITE, counter, 0xFFFFFFFF), (RING_READ, counter, 0)]
     checks += [(RING_READ, tm.COEFFICIENT + 8 * l + p, 0) for l in range(taps) for p in range(8)]
@@ -689,7 +727,7 @@ def ring(case):
     checks += [(RING_READ, address, 0) for address, _ in profile]
 
     # Unmapped addresses read 0 and take no write
-    unmapped = [0x0009, 0x00FF, 0x0100 + 8 * taps, 0x01FF, 0x0220, 0x02FF, 0x030C, 0x0FFF,
+    unmapped = [0x000A, 0x00FF, 0x0100 + 8 * taps, 0x01FF, 0x0220, 0x02FF, 0x030C, 0x0FFF,
                 0x1800, 0x2000, 0x8001, 0xFFFF]
     checks += [(RING_WRITE, address, 0xFFFFFFFF) for address in unmapped]
     checks += [(RING_READ, address, 0) for address in unmapped]
@@ -729,6 +767,10 @@ def ring(case):
     case.ring_reads([tm.PROFILE + 128 * 5 + m for m in (0, 1, 64, 127)])
     case.counter_reads()
 
+    # I/Q swaps at the strobe, with the subtraction off again
+    case.ring_writes([(tm.COUPLING_ENABLE, 0)])
+    swaps(case)
+
 
 def scratch_initial(channel, m):
     """Profile words that the testbench sequences start from."""
@@ -744,7 +786,7 @@ def core_reset(case):
     words = [(15, m) for m in range(16)]
     for target in range(40, 80, 5):
         words += [(15, target), (15, target ^ 1), (15, target - 1), (15, target + 2), (14, target), (7, target)]
-    case.ring_writes(scratch_writes(words))
+    case.ring_writes(scratch_writes(words) + [(tm.IQ_SWAP, 0x1)])
     case.strobe()
     case.chirp(2048, 0x3, strobe_last=True)
     case.ready(4)
@@ -765,19 +807,23 @@ def core_reset(case):
 
 def reset_sweep(case):
     """rst_n in each cycle from the first vector's completion at the input
-    until the first vectors of all four receivers are written, then a
-    chirp that must stream bit-exact from the cleared core."""
+    until the first vectors of all four receivers are written, with every
+    receiver swapped, then a chirp that must stream bit-exact from the
+    cleared core."""
     coefficients = [(tm.COEFFICIENT + p, case.settings.coefficients[(0, p)] & 0xFFFF) for p in range(8)]
-    case.ring_writes([(tm.RX_ENABLE, 0xF)])
+    case.ring_writes([(tm.RX_ENABLE, 0xF), (tm.IQ_SWAP, 0xF)])
     for offset in range(RESET_SWEEP_FIRST, RESET_SWEEP_LAST + 1):
         case.strobe()
         case.chirp(offset, 0xF)
         case.core_reset(3)
-        case.ring_reads([tm.STATUS])
+
+        # IQ_SWAP and STATUS take turns in the first frame that the node must take
+        reads = [tm.IQ_SWAP, tm.STATUS] if offset % 2 == 0 else [tm.STATUS, tm.IQ_SWAP]
+        case.ring_reads(reads, strict=True)
         case.ring_writes([(tm.RX_ENABLE, 0x1)] + coefficients)
         case.strobe()
         case.chirp(1024, 0x1)
-        case.ring_writes([(tm.RX_ENABLE, 0xF)])
+        case.ring_writes([(tm.RX_ENABLE, 0xF), (tm.IQ_SWAP, 0xF)])
         case.drain()
     case.counter_reads()
 
@@ -918,6 +964,7 @@ SERIES_UPPER = range(42, 81)
 SERIES_OWN = range(82, 121)
 SERIES_BRANCH = (0, 4, 2, 6)
 SERIES_FFT = 123
+SERIES_SWAPPED_VECTORS = 120
 SERIES_PROFILE = [m for m in SERIES_OWN] + [127]
 FULL_SCALE = tm.pack_sample((-32768, -32768))
 TURN_EIGHTH = 1 << 21
@@ -1181,6 +1228,27 @@ SERIES_HALF = (((-1,) * 8, {(1, 0), (1, 1)}),
 SERIES_HALF_TAP = 26361
 
 
+def series_swapped(case):
+    """Receiver 1 swapped on its front-end setting. The trigger sample then
+    lies on I, and the phase offset of branch 4 turns it onto Q without a
+    clamp. The chirp ends short before vector 120, because the FFT blocks
+    after it clamp their phase offsets when exchanged."""
+    case.ring_writes([(tm.IQ_SWAP, 0x2)])
+    series_align(case)
+    case.strobe()
+    case.chirp(RECEIVERS * 8 * SERIES_SWAPPED_VECTORS, 0xF)
+    case.idle(64)
+    if case.model.saturation != 0:
+        sys.exit(f"gen_cases: {case.name}: flags {case.model.saturation:04x} with receiver 1 swapped")
+    case.ring_reads([tm.SATURATION])
+
+    # The rest of the pool is dropped, so the next chirp starts it again
+    case.ring_writes([(tm.IQ_SWAP, 0), (tm.RX_ENABLE, 0)])
+    case.strobe()
+    case.chirp(RECEIVERS * (POOL_LENGTH - 8 * SERIES_SWAPPED_VECTORS), 0xF)
+    case.ring_writes([(tm.RX_ENABLE, 0xF)])
+
+
 def series_half(case):
     """Chirps whose negated odd bins reach exactly -2**16 in range; the flags
     stay at 0."""
@@ -1221,7 +1289,11 @@ def stage_series(case):
             case.ring_writes(writes)
             series_chirp(case, flag(stage, receiver))
             case.ring_reads([tm.SATURATION])
-            case.ring_writes(undo + [(tm.SATURATION, flag(stage, receiver))])
+            case.ring_writes([(tm.SATURATION, flag(stage, receiver))])
+
+            if (stage, receiver) == (tm.FRONT_END, 1):
+                series_swapped(case)
+            case.ring_writes(undo)
 
     # The front end of receiver 0 clamps in the FFT alone, on bin 1 I of the
     # odd vector 123. With positive taps the bin rounds to 2**17 and clamps
@@ -1374,16 +1446,71 @@ def site_series(case):
 def ring_reset(case):
     start(case, 0x3)
     words = [(14, m) for m in list(range(13)) + [16] + list(range(40, 46))]
-    case.ring_writes(scratch_writes(words))
+    case.ring_writes(scratch_writes(words) + [(tm.IQ_SWAP, 0x2)])
     case.strobe()
     case.action(ACTION_RING_SWEEP, background=True)
     case.chirp(2048, 0x3, strobe_last=True)
     case.chirp(2048, 0x3, strobe_last=True)
-    case.chirp(2048, 0x3)
+    case.chirp(2048, 0x3, strobe_last=True)
     case.join()
+
+    # With swaps 0x2 in force and 0x1 written, ring_rst_n alone twice in the
+    # fourth chirp, each followed by a read in the first frame that the node
+    # must take. The fourth chirp stays swapped as 0x2, the fifth as 0x1.
+    case.chirp(600, 0x3)
+    case.ring_background([(RING_WRITE, tm.IQ_SWAP, 0x1)])
+    case.chirp(300, 0x3)
+    case.join()
+    for address in (tm.IQ_SWAP, tm.STATUS):
+        case.action(ACTION_RING_RESET_READ, background=True, reads=[address], status_mask=STATUS_NO_BANKS)
+        case.chirp(400, 0x3)
+        case.join()
+    case.chirp(348, 0x3, strobe_last=True)
+    case.chirp(2048, 0x3)
     case.drain()
     case.action(ACTION_RING_VERIFY)
-    case.ring_reads([tm.RX_ENABLE, tm.COEFFICIENT + 3])
+    case.ring_reads([tm.RX_ENABLE, tm.COEFFICIENT + 3, tm.IQ_SWAP])
+    case.counter_reads()
+
+
+def swaps(case):
+    # CHIRP_COUNT cleared in the strobe's own core cycle reads 0, and one
+    # cycle earlier 1. That confirms the timing of the writes below, which
+    # the ports do not show.
+    case.strobe_write(tm.CHIRP_COUNT, 0, before=True)
+    case.ring_reads([tm.CHIRP_COUNT])
+    case.strobe_write(tm.CHIRP_COUNT, 0)
+    case.ring_reads([tm.CHIRP_COUNT])
+
+    # Receivers 0 to 3 swapped alone, then all four. Each value is written in
+    # mid-chirp and read back beside STATUS, which still shows the swaps of
+    # the chirp in progress.
+    start(case, 0xF)
+    case.ring_writes([(tm.IQ_SWAP, 0x1)])
+    case.strobe()
+    for swaps in (0x2, 0x4, 0x8, 0xF):
+        case.chirp(1600, 0xF)
+        case.ring_background([(RING_WRITE, tm.IQ_SWAP, swaps), (RING_READ, tm.IQ_SWAP), (RING_READ, tm.STATUS)],
+                             status_mask=STATUS_NO_BANKS)
+        case.chirp(2496, 0xF, strobe_last=True)
+    case.chirp(4096, 0xF)
+
+    # Written in the cycle before the strobe's own, 0x5 applies to the chirp
+    # that the strobe starts. Written in the strobe's own cycle, 0xA waits for
+    # the next strobe, and so does RX_ENABLE.
+    case.strobe_write(tm.IQ_SWAP, 0x5, before=True)
+    case.chirp(4096, 0xF)
+    case.strobe_write(tm.IQ_SWAP, 0xA)
+    case.chirp(1600, 0xF)
+    case.ring_background([(RING_READ, tm.IQ_SWAP), (RING_READ, tm.STATUS)], status_mask=STATUS_NO_BANKS)
+    case.chirp(2496, 0xF)
+    case.strobe_write(tm.RX_ENABLE, 0x6)
+    case.chirp(1600, 0xF)
+    case.ring_background([(RING_READ, tm.RX_ENABLE), (RING_READ, tm.STATUS)], status_mask=STATUS_NO_BANKS)
+    case.chirp(2496, 0xF, strobe_last=True)
+    case.chirp(4096, 0xF)
+    case.drain()
+    case.ring_reads([tm.IQ_SWAP, tm.RX_ENABLE])
     case.counter_reads()
 
 

@@ -8,7 +8,7 @@
 module tethys_demux_tb;
 
     localparam logic [5:0] NODE = 6'd1;
-    localparam logic [31:0] ID_VALUE = 32'h5444_0002;
+    localparam logic [31:0] ID_VALUE = 32'h5444_0003;
     localparam real RING_PERIOD = 40.0;
     localparam int POOL_LENGTH = 1021;
     localparam real WATCHDOG_NS = 4.0e6;

@@ -8,6 +8,8 @@
     localparam int ACTION_RING_VERIFY = 12;
     localparam int ACTION_RING_RESET_READ = 13;
     localparam int ACTION_STREAM_READ = 14;
+    localparam int ACTION_WRITE_AT_STROBE = 15;
+    localparam int ACTION_WRITE_BEFORE_STROBE = 16;
     localparam int ACTION_RING_PROTOCOL = 20;
 
     logic action_traffic = 1'b0;
@@ -539,6 +541,95 @@
         ring_flush();
     endtask
 
+`ifdef BENCH_RTL_PROBES
+    // Core cycles of the last register write and of the last strobe inside
+    // the block, for the strobe writes below
+    longint probe_write_cycle = -1;
+    longint probe_strobe_cycle = -1;
+
+    always @(negedge clk) begin
+        if (dut.u_regs.register_write === 1'b1)
+            probe_write_cycle = cycle;
+        if (dut.u_chirp_ctrl.strobe === 1'b1)
+            probe_strobe_cycle = cycle;
+    end
+`endif
+
+    // The register write of ring entry `entry`, taken by the register file
+    // in the strobe's own core cycle or, with `ahead` 1, in the cycle before,
+    // and the strobe, driven here. The write is taken at the third clk edge
+    // after the ring edge that ends its frame, as a read is, and the block
+    // acts on chirp_start one cycle after the edge that takes it.
+    task automatic action_strobe_write(input int entry, input int ahead);
+        logic [83:0] write_entry;
+        logic [63:0] returned;
+        logic [7:0] forwarded;
+        logic clear;
+        real start_time;
+        real period;
+        real offset;
+        longint frame;
+        longint start;
+        longint taken;
+        int idle;
+
+        write_entry = ring_entries[entry];
+        if (write_entry[83:80] != RING_WRITE)
+            fail($sformatf("action expects a write at ring entry %0d", entry));
+`ifdef BENCH_RTL_PROBES
+        probe_write_cycle = -1;
+        probe_strobe_cycle = -1;
+`endif
+
+        // Clock edges counted from here
+        action_drives_cycles = 1'b1;
+        @(posedge clk);
+        start_time = $realtime;
+        @(posedge clk);
+        period = $realtime - start_time;
+        start_time = $realtime;
+
+        // A frame that the node must take, whose last edge is clear of every clk edge
+        frame = later(later(ring_next_any, ring_next_node), later(ring_edges + 3, first_ready_edge() + 1));
+        clear = 1'b0;
+        for (int tries = 0; tries < 10 && !clear; tries++) begin
+            offset = (edge_time(frame + 7) - start_time) / period;
+            clear = (offset - $floor(offset)) * period >= 1.0 && ($floor(offset) + 1.0 - offset) * period >= 1.0;
+            if (!clear)
+                frame++;
+        end
+        if (!clear)
+            fail("no ring edge clear of the clk edges for the strobe write");
+
+        // A cycle driven after edge n is taken at edge n + 1
+        taken = longint'($floor(offset)) + 3;
+        idle = int'(taken) - 3 + ahead;
+        fork
+            begin
+                idle_cycles(idle);
+                next_cycle(1'b0, 2'd0, 24'd0, 1'b1);
+                idle_cycles(2);
+                action_drives_cycles = 1'b0;
+            end
+        join_none
+
+        ring_send(frame_bytes(1'b0, 1'b0, NODE, write_entry[79:64], write_entry[63:32]), 7, frame,
+                  start, returned, forwarded);
+        if (start != frame || !(forwarded[0] && returned[62]))
+            fail($sformatf("write of %04h at ring edge %0d refused", write_entry[79:64], frame));
+        ring_next_node = start + 17;
+        ring_settle_edge = start + 23;
+        while (action_drives_cycles)
+            @(posedge clk);
+
+`ifdef BENCH_RTL_PROBES
+        if (probe_write_cycle < 0 || probe_strobe_cycle - probe_write_cycle != ahead)
+            fail($sformatf("write of %04h taken in core cycle %0d and the strobe in %0d, expected %s",
+                           write_entry[79:64], probe_write_cycle, probe_strobe_cycle,
+                           ahead == 0 ? "the same cycle" : "the write one cycle ahead"));
+`endif
+    endtask
+
     // Frames that a ring entry cannot express
     task automatic action_ring_protocol();
         logic [63:0] returned;
@@ -642,6 +733,10 @@
                 action_ring_reset_read(entry);
             ACTION_STREAM_READ:
                 action_stream_read(entry);
+            ACTION_WRITE_AT_STROBE:
+                action_strobe_write(entry, 0);
+            ACTION_WRITE_BEFORE_STROBE:
+                action_strobe_write(entry, 1);
             default:
                 fail($sformatf("unknown action %0d", number));
         endcase

@@ -89,7 +89,7 @@
                 return;
             end
             if (strict)
-                fail($sformatf("frame to %04h refused although it came 17 bytes after the last", address));
+                fail($sformatf("frame to %04h refused at edge %0d, where the node had to take it", address, start));
         end
         fail($sformatf("frame to %04h refused 100 times", address));
         register_write_busy = 1'b0;
@@ -102,9 +102,10 @@
     endtask
 
     // A read returns the result of the previous read, which is checked here
-    task automatic ring_read_check(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask);
+    task automatic ring_read_check(input logic [15:0] address, input logic [31:0] value, input logic [31:0] mask,
+                                   input logic strict = 1'b0);
         logic [31:0] previous;
-        ring_access(1'b1, address, 32'd0, 1'b0, previous);
+        ring_access(1'b1, address, 32'd0, strict, previous);
         if (read_pending && read_known && ((previous ^ read_expect) & read_mask) != 32'd0)
             fail($sformatf("register %04h read %08h, expected %08h", read_address, previous, read_expect));
         read_pending = 1'b1;
@@ -135,7 +136,7 @@
                 RING_WRITE:
                     ring_write(entry[79:64], entry[63:32], strict);
                 RING_READ:
-                    ring_read_check(entry[79:64], entry[63:32], entry[31:0]);
+                    ring_read_check(entry[79:64], entry[63:32], entry[31:0], strict);
                 default:
                     fail($sformatf("unknown ring entry %021h", entry));
             endcase
