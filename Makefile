@@ -4,6 +4,9 @@
 TAPS ?=
 BUILD := build
 export BUILD_DIR := $(BUILD)
+# Core period of the grade that the layout is built for: release 3.0 is laid
+# out at 140 MHz and signed off at 140 and at 120 MHz on the same layout
+export CORE_PERIOD_NS ?= 7.143
 RTL := $(sort $(wildcard rtl/*.v))
 
 include tools/tools.mk
@@ -12,14 +15,14 @@ include tools/tools.mk
 .PHONY: cts route final gds picture views clock-routes-fails lef-compare lef-compare-fails
 .DELETE_ON_ERROR:
 
-all: views eco-views
+all: views
 
 # Stage inputs
 # A stage's sum file changes only when the content of its inputs does, so a
 # stage reruns after a real change and not after a new date alone.
 define sum
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@{ echo '$(2) CORE_PERIOD_NS=$(CORE_PERIOD_NS)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -203,9 +206,9 @@ $(BUILD)/final/tethys_demux.gds: $(BUILD)/final/tethys_demux.def flow/gds.py
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
-picture: doc/layout.png runs/clock_routes.png $(BUILD)/final/layout.png
+picture: doc/layout.png runs/clock_routes.png
 
-$(BUILD)/final/layout.png: $(BUILD)/final/tethys_demux.def flow/picture.py
+doc/layout.png: $(BUILD)/final/tethys_demux.def flow/picture.py
 	$(PYTHON) flow/picture.py --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/layout.ppm --png $@
 
 runs/clock_routes.png: $(BUILD)/final/tethys_demux.def flow/picture.py
@@ -250,13 +253,22 @@ $(VIEW_DIR)/tethys_demux_shift_%.lib $(VIEW_DIR)/tethys_demux_shift_%_budgets.sd
 $(VIEW_DIR)/tethys_demux_%.sdc: $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_INPUTS) constraints/%.sdc
 	$(call view,VIEW_MODE=$*,$*)
 
-# The LEF's outline and pins against an earlier release's LEF, given as
-# LEF_BEFORE (release 1.3's is written by make views from a checkout of
-# e8194b0, under build/eco/views/)
-LEF_BEFORE ?=
+# The LEF's outline and pins against release 2.0's, whose pins the SoC top
+# routes to. Release 2.0's views are built by its own make views from an
+# archive of its commit, under $(RELEASE_20_DIR); LEF_BEFORE may name
+# another LEF.
+RELEASE_20 := 2a5d71d
+RELEASE_20_DIR := $(BUILD)/release_2.0
+LEF_BEFORE ?= $(RELEASE_20_DIR)/build/views/tethys_demux.lef
 
-lef-compare: $(VIEW_DIR)/tethys_demux.lef
-	@test -n "$(LEF_BEFORE)" || { echo "lef-compare: set LEF_BEFORE to the earlier release's LEF"; exit 1; }
+$(RELEASE_20_DIR)/build/views/tethys_demux.lef:
+	rm -rf $(RELEASE_20_DIR)
+	mkdir -p $(RELEASE_20_DIR)/build
+	git archive $(RELEASE_20) | tar -x -C $(RELEASE_20_DIR)
+	env -u MAKEFLAGS -u MAKELEVEL -u CORE_PERIOD_NS -u BUILD_DIR $(MAKE) -C $(RELEASE_20_DIR) views \
+		> $(RELEASE_20_DIR)/views.log 2>&1 || { tail -20 $(RELEASE_20_DIR)/views.log; exit 1; }
+
+lef-compare: $(VIEW_DIR)/tethys_demux.lef $(LEF_BEFORE)
 	$(PYTHON) scripts/compare_lef.py --before $(LEF_BEFORE) --after $<
 
 # The comparison must fail on a copy of the LEF with one pin 0.42 um higher
@@ -326,11 +338,20 @@ include tests/bench.mk
 include tools/simulation.mk
 include scripts/checks.mk
 include tests/reading/reading.mk
-include eco/eco.mk
 
 PYTHON ?= python3
-SIGNOFF = signoff run signoff/tethys_demux.toml
+# Sign-off at the layout's grade, 140 MHz, and at the specification's 120 MHz
+SIGNOFF = signoff run signoff/tethys_demux_140.toml
+SIGNOFF_120 = signoff run signoff/tethys_demux.toml
 SIGNOFF_CORES ?= 4
+
+# The 140 MHz grade's design description: design.json with the core clock at
+# 7.143 ns, from which the bench and the power run take their period
+DESIGN_140 := $(BUILD)/design/tethys_demux_140.json
+
+$(DESIGN_140): design.json scripts/design_grade.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/design_grade.py --design design.json --clock clk --period-ns 7.143 --out $@
 
 .PHONY: test model-test signoff-function signoff-early ci signoff signoff-base final-checks power-breakdown
 
@@ -340,14 +361,15 @@ model-test:
 test: model-test cases bench
 
 # Sign-off groups for every landing, each in its own folder
-signoff-function:
+signoff-function: $(DESIGN_140)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-signoff-early: $(BUILD)/place/3_detail.odb
+signoff-early: $(BUILD)/place/3_detail.odb $(DESIGN_140)
 	$(SIGNOFF) --early $(BUILD)/place/3_detail.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-# Continuous integration, with the function checks of release 2.1's ECO
-ci: test signoff-function eco-signoff-function eco-reference-fails ci-flow check-floorplan-fails check-spares-fails signoff-early
+# Continuous integration: the bench at 120 MHz (make test), sign-off's function
+# groups and early sign-off at 140 MHz, the flow through placement at 140 MHz
+ci: test signoff-function ci-flow check-floorplan-fails check-spares-fails signoff-early
 
 # The project's own checks on the routed layout
 FINAL_CHECKS = CHECK_NETLIST=$(BUILD)/final/tethys_demux.v CHECK_LAYOUT=$(BUILD)/final/tethys_demux.odb \
@@ -362,18 +384,26 @@ final-checks: final
 # refuses both in one run
 SIGNOFF_FLAGS ?=
 
-# Release 2.0 first, then the ECO of release 2.1 on its database. Each runs
-# all its checks even where one fails, and the target fails if any did.
+# The layout at 140 MHz with its sign-off and our checks, then sign-off of the
+# same layout at 120 MHz. Each runs all its checks even where one fails, and
+# the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-base || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) signoff-120 || status=1; \
 	exit $$status
 
-signoff-base: final gds views equivalence-placed equivalence-clock
+signoff-base: final gds views equivalence-placed equivalence-clock $(DESIGN_140)
 	@status=0; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k final-checks check-floorplan power-breakdown views-readback || status=1; \
+	$(MAKE) -k final-checks check-floorplan power-breakdown views-readback lef-compare || status=1; \
+	exit $$status
+
+# The same layout against the specification's 120 MHz limits
+signoff-120: final gds
+	@status=0; \
+	$(SIGNOFF_120) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full_120 || status=1; \
+	$(MAKE) -k power-breakdown BREAKDOWN_SIGNOFF=$(BUILD)/signoff/full_120 || status=1; \
 	exit $$status
 
 # Sign-off's workload power by class and unit, from the folder of a whole run

@@ -1,7 +1,16 @@
 # tethys_demux, functional mode
 
 # Clocks
-set core_period 8.333
+# The core period is the grade's: 7.143 ns at 140 MHz, 8.333 ns at the
+# specification's 120 MHz. Sign-off gives it as the mode variable
+# CORE_PERIOD_NS, and the flow in the environment.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    error "func.sdc: CORE_PERIOD_NS, the core period of the grade, is not set"
+}
 set ring_period 40.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -2,6 +2,15 @@
 
 # Clocks
 set shift_period 40.0
+# The crossings keep the functional core period of the grade as their bound:
+# 7.143 ns at 140 MHz, 8.333 ns at 120 MHz, from CORE_PERIOD_NS as in func.sdc.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    error "shift.sdc: CORE_PERIOD_NS, the core period of the grade, is not set"
+}
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name ring_clk -period $shift_period [get_ports ring_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk ring_clk}]
@@ -68,15 +77,15 @@ set_input_delay {*}$ring_clock 0.0 [get_ports ring_rst_n]
 # In test mode the reset pins drive every register's clear directly. They are
 # asynchronous to both clocks, so their paths get one core period as a bound
 # and no hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossings
 # The ring handshake is a four-phase crossing whose data stays still while the
 # synchronized request or acknowledge is seen. The bound is the functional
 # core period, as in functional mode.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -118,7 +118,7 @@ $(CHECK_DIR)/power/measured: $(CHECK_DIR)/power/obj/Vtethys_demux_power $(CHECK_
 	@rm -f $@
 	$(PYTHON) scripts/power_ratio.py measure --simulation $< --router "$(ROUTER)" --script scripts/power_ratio.tcl \
 		--layout $(CHECK_LAYOUT) --spef "$(CHECK_SPEF)" --sdc $(CHECK_SDC) --scope tethys_demux_power/bench/dut \
-		--runs workload idle two_rx --out-dir $(CHECK_DIR)/power/runs
+		--period-ns $(CORE_PERIOD_NS) --runs workload idle two_rx --out-dir $(CHECK_DIR)/power/runs
 	@touch $@
 
 POWER_JUDGE = $(PYTHON) scripts/power_ratio.py judge --out-dir $(CHECK_DIR)/power/runs --reference workload \

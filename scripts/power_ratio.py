@@ -166,7 +166,7 @@ def main():
     run.add_argument('--sdc', required=True)
     run.add_argument('--scope', required=True, help='the block in the dump')
     run.add_argument('--runs', nargs='+', required=True)
-    run.add_argument('--period-ns', default='8.333')
+    run.add_argument('--period-ns', required=True, help='core period of the grade, in ns')
     run.add_argument('--seed', type=int, default=1)
     run.add_argument('--out-dir', required=True)
     run.add_argument('--timeout', type=int, default=900)

@@ -1,59 +1,19 @@
-# Sign-off of the flat tethys_demux macro
-include = "signoff/tethys_demux.limits.toml"
+# Sign-off of the flat tethys_demux macro at the specification's 120 MHz,
+# on the layout that is built and signed off at 140 MHz
+include = ["signoff/tethys_demux.limits.toml", "signoff/tethys_demux_common.toml"]
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/tethys_demux.v"
-def = "build/final/tethys_demux.def"
-gds = "build/final/tethys_demux.gds"
-
+# The core period of the grade, for the constraints
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-[power]
-workload = "test=workload"
-
-# Scan ports exist in the RTL but the chains are stitched in the layout
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after global placement"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.ring_request", "u_regs.ring_ack", "u_regs.core_ready"]
-reason = "request, acknowledge and core-ready levels of the ring handshake, each through two flops of tethys_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.ring_address", "u_ring.ring_wdata", "u_ring.ring_write"]
-reason = "ring registers held while the request is high; the core uses them only after its synchronized request rises"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.ring_rdata", "u_regs.read_change"]
-to = ["u_ring.read_buffer"]
-reason = "read result and its identifier and saturation part held while the acknowledge is high; the ring loads them only after its synchronized acknowledge rises"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "both reset pins are synchronized on both edges in their own domain, and rst_n also clears the ring's core-ready copy"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset pins bypass their synchronizers, and the tester holds them high while it shifts"
+vars = { CORE_PERIOD_NS = "8.333" }
 
 # Release 1.1: power at the workload 15% below release 1.0's 29.38 mW
 [[goal]]

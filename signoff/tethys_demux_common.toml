@@ -1,27 +1,11 @@
-# Sign-off of release 2.1: the receiver I/Q swap as a metal-only ECO on
-# release 2.0's spare cells, with the same limits
-include = "signoff/tethys_demux.limits.toml"
-name = "tethys_demux-eco"
-design = "build/eco/design.json"
-patience = 3
+# Sign-off of the flat tethys_demux macro: the part that both speed grades
+# share, included by tethys_demux_140.toml (140 MHz) and tethys_demux.toml
+# (the specification's 120 MHz), which judge the same layout
 
-# The patched RTL synthesized as an ECO's revised netlist: the units that the
-# patch leaves alone keep release 2.0's synthesized modules, the top and the
-# changed units come from the patched copy (eco/reference.py); the registers
-# that the ECO put on spare flops carry the spares' names
-# (eco/name_registers.py)
 [files]
-synth = "build/eco/reference/tethys_demux_spares.v"
-def = "build/eco/final/tethys_demux.def"
-gds = "build/eco/final/tethys_demux.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+synth = "build/synth/tethys_demux.v"
+def = "build/final/tethys_demux.def"
+gds = "build/final/tethys_demux.gds"
 
 [power]
 workload = "test=workload"
@@ -61,33 +45,3 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset pins bypass their synchronizers, and the tester holds them high while it shifts"
-
-# Release 2.0's routed database is the start. Only metal and vias may
-# change, so every cell, fill included, keeps its master and place.
-[frozen]
-start = "build/final/tethys_demux.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-
-# Targets of release 2.1
-[[goal]]
-figure = "power_mw"
-max = 25.0
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Recorded beside them
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "nets_rerouted"
