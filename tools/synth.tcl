@@ -40,9 +40,6 @@ synthesize -stages $out_dir/stages
 
 # Results
 write_netlist -flat -paths $out_dir/tethys_demux.v
-# The same netlist with each kept unit a module, from which an ECO's
-# reference keeps the units that a change leaves alone
-write_netlist $out_dir/tethys_demux_units.v
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt

@@ -8,14 +8,6 @@ MACRO_LIB = $(KIT_LIB)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 # Synthesis, called as $(SYNTHESIS) OUT_DIR [TAPS]
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# Cones of a metal-only ECO, synthesized to the spare kinds:
-# $(ECO_CONE_SYNTHESIS) CONES.v OUT.v
-ECO_CONE_SYNTHESIS = gatesyn tools/eco_cones.tcl
-
-# Synthesis of a patched copy of the sources, run in the copy's folder:
-# $(call synthesize_copy,SOURCE_DIR,OUT_DIR)
-synthesize_copy = (cd $(1) && gatesyn $(CURDIR)/tools/synth.tcl $(abspath $(2)))
-
 # Layout stages, called as $(ROUTER) SCRIPT
 ROUTER = laypnr -threads $(TOOL_THREADS) -exit -no_splash
 
