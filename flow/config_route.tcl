@@ -24,6 +24,9 @@ set clock_fanout 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.20
 set clock_leaf_buffer sg13g2_buf_4
+# SRAM clock leaves, 20 um into the band from the macro's clock pin
+set clock_macro_buffer sg13g2_buf_8
+set clock_macro_offset 20.0
 # A leaf cluster may not span a macro strip, which with its keep-outs is
 # 221 um high. One that did left a clock edge of 228 ps at the far flop.
 set clock_cluster_diameter 100

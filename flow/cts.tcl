@@ -62,6 +62,81 @@ foreach net $clock_nets {
 puts "clock: $split_nets nets split to the fanout limit"
 detailed_placement
 
+# SRAM clock branch
+# At the slow corner the macros' clock-to-output (6.4 to 6.7 ns) takes nearly
+# the whole 7.143 ns period, so their clock pins leave the tree for a branch
+# of their own from the port and are clocked well ahead of the capture
+# registers. The requests are launched on the falling edge and keep half a
+# cycle less that lead for setup, which the macros' negative setup times
+# leave ample.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_pins [$inst findITerm A_CLK] }
+}
+set clock_net [[$block findBTerm clk] getNet]
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set leaf_master [[ord::get_db] findMaster $clock_macro_buffer]
+set macro_roots [dict create]
+foreach iterm $macro_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set macro_box [[$iterm getInst] getBBox]
+    # The pin faces the band above or below its macro
+    if {$pin_y - [$macro_box yMin] / $dbu < [$macro_box yMax] / $dbu - $pin_y} {
+        set leaf_y [expr {$pin_y - $clock_macro_offset}]
+    } else {
+        set leaf_y [expr {$pin_y + $clock_macro_offset}]
+    }
+    set band [expr {$leaf_y > [[$block getCoreArea] yMax] / $dbu / 2 ? "north" : "south"}]
+    if {![dict exists $macro_roots $band]} {
+        set root [odb::dbInst_create $block $buffer_master clock_root_macro_$band]
+        set root_net [odb::dbNet_create $block clock_macro_$band]
+        $root_net setSigType CLOCK
+        [$root findITerm A] connect $clock_net
+        [$root findITerm X] connect $root_net
+        dict set macro_roots $band [list $root $root_net {}]
+    }
+    lassign [dict get $macro_roots $band] root root_net band_leaves
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    set name [string map {. _ [ _ ] _} [[$iterm getInst] getName]]
+    set leaf [odb::dbInst_create $block $leaf_master clock_macro_leaf_$name]
+    set leaf_net [odb::dbNet_create $block clock_macro_leaf_$name]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm X] connect $leaf_net
+    $iterm connect $leaf_net
+    set master_width [[$leaf getMaster] getWidth]
+    $leaf setLocation [expr {round($pin_x * $dbu - $master_width / 2)}] [expr {round($leaf_y * $dbu)}]
+    $leaf setPlacementStatus PLACED
+    lappend band_leaves [list $pin_x $leaf_y]
+    dict set macro_roots $band [list $root $root_net $band_leaves]
+    # Tree cells left without a load go
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [[lindex [$old_net getITerms] 0] isOutputSignal]} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $input
+    }
+}
+# Each band's root stands west of the strips, at the height of its leaves
+set strip_west [expr {[tcl::mathfunc::min {*}[lmap iterm $macro_pins { [[$iterm getInst] getBBox] xMin }]] / $dbu}]
+foreach {band item} $macro_roots {
+    lassign $item root root_net band_leaves
+    set root_y [expr {[tcl::mathop::+ {*}[lmap point $band_leaves { lindex $point 1 }]] / [llength $band_leaves]}]
+    set master_width [[$root getMaster] getWidth]
+    $root setLocation [expr {round(($strip_west - $clock_root_inset) * $dbu - $master_width / 2)}] [expr {round($root_y * $dbu)}]
+    $root setPlacementStatus PLACED
+    $root setDoNotTouch 1
+    puts "clock: macro root $band with [llength $band_leaves] leaves"
+}
+foreach inst [$block getInsts] {
+    if {[string match clock_macro_leaf_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+detailed_placement
+
 # Constraints on the built trees
 # Port delays now count from the mean arrival at the port registers, so the
 # constraints are read again.
