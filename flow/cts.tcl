@@ -100,7 +100,7 @@ foreach iterm $macro_pins {
     lassign [dict get $macro_roots $band] root root_net band_leaves
     set old_net [$iterm getNet]
     $iterm disconnect
-    set name [string map {. _ [ _ ] _} [[$iterm getInst] getName]]
+    regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _ name
     set leaf [odb::dbInst_create $block $leaf_master clock_macro_leaf_$name]
     set leaf_net [odb::dbNet_create $block clock_macro_leaf_$name]
     $leaf_net setSigType CLOCK

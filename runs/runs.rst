@@ -58,6 +58,8 @@ commit 756a495; both gave runs 49 and 50's layouts byte for byte. The ECO's
 rows give its layout's figures, and their overflow is that of its
 incremental global route, which stored no new congestion marker. From run
 41 on,
+Runs 54 on are release 3.0 at 140 MHz, and their slacks are against
+7.143 ns (``runs/grade_140.rst``).
 Util. counts the spare cells too. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
@@ -158,6 +160,8 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
 53  12-22 756a495 signoff   69,717 1,197,611 3,603,025 56.6% +0.25/0         +1.86/0   +0.61/0     +3.14/0    +0.09     0        0
                                                              +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
+54  12-22 f5cdeb6 final     n/a    n/a       3,603,025 n/a   -0.69/-142.29   +0.88/0   +0.69/0     +3.19/0    +0.15     n/a      0
+55  12-22 f5cdeb6 final     72,060 1,206,875 3,603,025 59.9% -0.21/-3.06     +0.90/0   +0.66/0     +3.16/0    +0.12     11       0
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -193,4 +197,6 @@ Record                       Runs
                              ECO on release 2.0's spare cells, its record and
                              release runs, and release 2.1.1's equivalence
                              reference with its record and release runs
+``grade_140.rst``            54 on: release 3.0, the 140 MHz grade with
+                             release 2.1's register folded in
 ============================ ==================================================

@@ -1,0 +1,92 @@
+Release 3.0: the 140 MHz grade (runs 54 on)
+============================================
+
+Release 3.0 is the block with release 2.1's IQ_SWAP folded into the sources,
+laid out once at 140 MHz (7.143 ns) on release 2.0's outline and pins, and
+signed off at 140 MHz and at 120 MHz. The ports keep their budgets in
+nanoseconds, so the stream's ready input now has 7.143 - 5.4 - 0.25 =
+1.49 ns to its flops.
+
+=== ======= ===================================================================
+Run Commit  Layout
+=== ======= ===================================================================
+54  f5cdeb6 the folded RTL through the flow of release 2.0 at 140 MHz
+55  f5cdeb6 as run 54, with the SRAMs on a clock branch of their own (the
+            work tree of 50f1549)
+=== ======= ===================================================================
+
+Both runs are ``make final`` with ``CORE_PERIOD_NS=7.143`` in a copy of the
+work tree, from an empty build folder (run 55 again from run 54's placement).
+Their slacks are the flow's, on its own extraction.
+
+The first look at 140 MHz (run 54)
+----------------------------------
+
+Release 2.0's scripts took the folded RTL to a routed layout at 140 MHz with
+no change. The worst setup slack was -0.689 ns at the slow corner, against
++0.331 ns at 120 MHz in release 2.1.1, close to the 1.19 ns that the shorter
+period takes away. Hold, shift mode and the fast corner were met. Grouped
+by the units at the ends of the 507 failing paths:
+
+=============================== ========= ==========================================
+Paths                           Endpoints Worst, routed (placed, ideal clocks)
+=============================== ========= ==========================================
+SRAM read, record macros        256       -0.496 ns (-0.306)
+SRAM read, profile macros       128       -0.334 ns (-0.375)
+canceller products              57        -0.689 ns (-0.096)
+history into the polyphase bank 24        -0.228 ns (-0.080)
+stream ready into the data      19        -0.037 ns (+0.123)
+polyphase into the FFT          12        -0.227 ns (-0.013)
+rotator products                10        -0.389 ns (+0.127)
+=============================== ========= ==========================================
+
+The SRAM read path cannot be mended by logic. The macro's clock-to-output
+at the slow corner is 6.4 to 6.7 ns, 6.76 ns with the 5% derate on the
+read data's load, and the capture register must see the data within
+7.143 ns less the 0.25 ns uncertainty and its own setup time. Placed
+timing with ideal clocks already read -0.31 to -0.38 ns there. Routing made
+the logic paths 0.4 to 0.6 ns worse than placement, most of it clock skew
+between gated branches.
+
+An SRAM clock branch (run 55)
+-----------------------------
+
+The requests reach the macros from falling-edge registers half a cycle
+ahead of the macro's edge, and the macro's setup times are negative (about
+-0.7 ns on address and enables at the slow corner), so the request side has
+time to give. The macros' clock pins therefore leave the tree after it is
+built (``flow/cts.tcl``): each band gets a root buffer in the west strip,
+and each macro a leaf buffer 20 um from its clock pin. The macros are now
+clocked 1.2 ns ahead of their capture registers at the slow corner:
+
+.. code-block:: text
+
+      0.201    0.201 ^ clk (in)
+      0.327    0.528 ^ clock_root_macro_north/X (sg13g2_buf_16)
+      0.188    0.716 ^ clock_macro_leaf_g_record_0_u_macro_u_macro/X (sg13g2_buf_8)
+      6.763    7.480 ^ g_record[0].u_macro.u_macro/A_DOUT[26]
+      ...
+      0.002    9.094 ^ g_record[0].u_macro.rdata[26]$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+               0.916   slack (MET)
+
+No SRAM read path remains within 0.4 ns of failing, and with them gone the
+repairs mended much of the rest:
+
+=================================== ============== ==============
+Figure                              Run 54         Run 55
+=================================== ============== ==============
+Setup, slow, func (worst/total)     -0.689/-142.3  -0.210/-3.06
+Setup, slow, shift                  +0.692         +0.663
+Hold, fast                          +0.149         +0.124
+Worst path                          canceller      canceller
+Cells placed and routed             not kept       72,060
+Detailed-route markers              0              0
+=================================== ============== ==============
+
+Run 55's failing paths are the canceller's products (-0.210 ns), and within
+0.2 ns of failing lie the stream's ready into the data flops, the
+polyphase into the FFT, the history into the polyphase bank and the
+rotator. The request side of the SRAMs is now the closest half-cycle path
+(``u_record_writer.write_data[0]`` into the wrapper's falling-edge register,
++0.162 ns). Run 54's cell count was overwritten by run 55 in the same build
+folder and is missing.

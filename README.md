@@ -17,7 +17,7 @@ three strips, the 93 groups of spare cells in black with the 111 spares that
 release 2.1's change took in red, and the pins as black marks: samples on
 the west edge, the stream on the east edge, clocks, resets and ring on the
 north edge west of the SRAMs, and the scan pins on the south edge (`make
-eco-picture`).
+eco-picture` at release 2.1.1's commit).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ with an empty build folder. It rebuilt release 2.0's layout and the
 change's layout byte for byte, as releases 2.0 and 2.1 had them, and gave
 SIGNOFF PASS on both (30 and 31 checks, the lock and the record included), with every
 project check passing and `make signoff` exiting 0. The record run 52 gave
-the same, with the lock not compared ([runs/eco_iq_swap.rst](runs/eco_iq_swap.rst)).
+the same, with the lock not compared ([runs/eco_iq_swap.rst](runs/eco_iq_swap.rst)). The `eco-*` targets in the table are release 2.1.1's, at its commit.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -62,23 +62,28 @@ the same, with the lock not compared ([runs/eco_iq_swap.rst](runs/eco_iq_swap.rs
 
 ## Status
 
-Release 2.1.1 is the current release. It is release 2.1, which adds IQ_SWAP
-(0x0009), a per-receiver exchange of I and Q applied at the next strobe,
-with STATUS bits 11:8 and ID 0x54440003, as a metal-only change on release
-2.0's spare cells: no cell was added, moved, resized or removed, and the
-LEF's outline and pins are release 2.0's. `make` still builds release 2.0's
-layout byte for byte, and the change is a patch and a scripted ECO on it
-(`eco/`). Release 2.1.1 changed only the reference of the change's
-equivalence (`eco/reference.py`), and both layouts and their views are
-release 2.1's.
+Release 2.1.1 (commit 756a495) is the signed-off release, and the targets
+table above gives its figures. It is release 2.0's layout with the
+IQ_SWAP register (0x0009, STATUS bits 11:8, ID 0x54440003) added as a
+metal-only change on release 2.0's spare cells.
 
-These items are open:
+Main now holds the work towards release 3.0, a 140 MHz grade of the same
+block (35 Msps complex per receiver), laid out once and signed off at
+140 MHz (`signoff/tethys_demux_140.toml`) and at the specification's 120 MHz
+(`signoff/tethys_demux.toml`). Release 2.1's register is folded into the
+sources (commit bbce075), the testbench equals the locked one, and the
+ECO's patch, scripts and targets left main with the fold. Nothing on main
+is signed off yet, and no figure of the table above comes from main. What
+the first runs at 140 MHz found is in [runs/grade_140.rst](runs/grade_140.rst).
+
+Release 2.1.1's open items stay open until release 3.0's layout settles
+them:
 
 * The project's proof of the change's reference against the patched RTL is
   made unit by unit, each unit with the synthesis it came from, and rests
   on synthesis letting only constants, buffers and equal bits cross a kept
   unit's border; no flat proof of the reference decided
-  ([tools/README.rst](tools/README.rst)).
+  ([tools/README.rst](tools/README.rst) of release 2.1.1).
 * The worst hold slack fell from +0.144 to +0.092 ns, on the scan input of
   the new `s_swap` flop, whose clock leaf is 211 um away.
 * The west strip's spares near the input are used up, and the first change
@@ -90,8 +95,7 @@ These items are open:
 * The FFT's clamp code repeats about 17 lines between its even and odd bins.
 * The typical corner is not read back through the views.
 
-Their figures and causes are in [doc/release_notes.rst](doc/release_notes.rst)
-and [runs/eco_iq_swap.rst](runs/eco_iq_swap.rst).
+Their figures and causes are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Releases
 
@@ -105,7 +109,7 @@ every release, with what it closed and what it left open, are in
 
 | Release | Commit | Record and release runs | How it is rebuilt |
 |---|---|---|---|
-| 2.1.1 | 756a495 | record run 52 from commit ef151bc, release run 53 from 756a495 | `make signoff` from a clean checkout of 756a495, as run 53 was, which builds release 2.0 and then the ECO; `make eco-signoff` for the ECO's half alone |
+| 2.1.1 | 756a495 | record run 52 from commit ef151bc, release run 53 from 756a495 | `make signoff` from a clean checkout of 756a495, as run 53 was, which builds release 2.0 and then the ECO; `make eco-signoff` for the ECO's half alone. Main no longer holds the ECO, so release 2.1.1 is rebuilt only from its commit |
 | 2.1 | 3a8230e | record run 49 from commit 6797d7b, release run 50 from 3a8230e | `make signoff` from a clean checkout of 3a8230e, as run 50 was; its equiv of the ECO stayed open, and its layouts are release 2.1.1's |
 | 2.0 | 2a5d71d | record run 45 from commit 830b0b4, release run 46 from 2a5d71d | `make signoff` from a clean checkout of 2a5d71d, as run 46 was; its layout is also the first half of release 2.1's |
 | 1.3 | e8194b0 | record run 39 from commit 01fcf8d, release run 40 from e8194b0 | `make signoff` from a clean checkout of e8194b0, as run 40 was |
@@ -122,17 +126,15 @@ commit.
 | Command | What it does |
 |---|---|
 | `make test` | model tests, generated-case check and the twelve testbench runs |
-| `make ci` | what CI runs: `make test`, the sign-off's function groups of release 2.0 and of the ECO's patched copy, the ECO reference's check on bad inputs, the flow through placement with its checks and equivalence, the spare check's proof, and the early sign-off |
+| `make ci` | what CI runs: `make test` (the bench at 120 MHz), sign-off's function groups at 140 MHz, the flow through placement at 140 MHz with its checks and equivalence, the spare check's proof, and the early sign-off at 140 MHz |
 | `make synth`, `make place`, `make final` | synthesis, the layout through timing repair, and the final layout with its timing and clock reports |
 | `make views` | the hand-off views with their port budgets, and `make views-readback` to read them back |
-| `make signoff` | release 2.0's flow to GDS and views, the proofs of the netlists, sign-off and the project's own checks, then the same for the ECO of release 2.1; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
+| `make signoff` | the flow at 140 MHz to GDS and views, the proofs of the netlists, sign-off at 140 MHz with the project's own checks and `make lef-compare`, then sign-off of the same layout at 120 MHz; `SIGNOFF_FLAGS=--record` or `--release` for those runs |
 | `make check-floorplan`, `make spare-reach` | the floorplan, scan and spare targets on the placed layout, and the spares' reach from the Liberty |
-| `make lef-compare LEF_BEFORE=...` | the LEF's outline and pins against an earlier release's |
-| `make eco-final`, `make eco-views`, `make eco-signoff` | release 2.1's metal-only ECO on release 2.0's routed database: the patched copy, the cones on the spare cells (`make eco-cones`), the rewired layout, its views, and its sign-off with the project's checks |
-| `make eco-reference`, `make eco-reference-fails`, `make eco-equivalence`, `make eco-lef-compare` | the ECO's equivalence reference (release 2.0's unchanged units, the patched top and changed units), its checks' proof on two bad inputs, the reference's unit proofs, and the ECO's LEF against release 2.0's |
+| `make lef-compare` | the LEF's outline and pins against release 2.0's, whose views it builds from an archive of commit 2a5d71d (`LEF_BEFORE=...` names another LEF) |
 | `make views-paths` | the worst stream output and `scan_out[0]` through the views, in flat timing and in sign-off's timer, for the record |
 | `make views-readback-fails`, `make views-readback-shift-fails`, `make views-readback-signoff-fails`, `make visibility-fails`, `make check-floorplan-fails`, `make check-spares-fails`, `make lef-compare-fails` | the project checks' own proofs, each on a bad input that must fail |
-| `make picture`, `make eco-picture` | the clock routes of `runs/`, and the README's picture of release 2.1 with the spares taken |
+| `make picture` | the README's picture of the placed units and spare cells, and the clock routes of `runs/` |
 | `make power-breakdown` | sign-off's power at the workload by class and unit, from the folder of a whole sign-off run |
 
 CI calls `.ci/run`, which installs what it needs and runs `make ci`.
