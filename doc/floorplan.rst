@@ -211,6 +211,20 @@ longer than that by a fifth and by 50 um fails the flow as a detour
 (``flow/clock_routes.tcl``). ``ring_clk`` has a single region by the north
 pins and a plain tree.
 
+The SRAMs are clocked ahead of the registers. At 140 MHz their
+clock-to-output at the slow corner (6.4 to 6.7 ns) leaves no room in the
+period for the wire and setup of the capture registers, which missed by
+0.50 ns in run 54 (``runs/grade_140.rst``). Once the tree is built, each
+macro's clock pin leaves its leaf for a leaf buffer of its own
+(``sg13g2_buf_8``) 20 um into the band from the pin, fed by a root buffer
+per band (``sg13g2_buf_16``) that stands in the west strip like the region
+roots. The macros then see the clock about 0.7 ns after the port and the
+registers about 1.9 ns after it, so a read gets the period plus 1.2 ns. The
+falling-edge request registers give up the same 1.2 ns of their half
+cycle, which the macros' negative setup times (about -0.7 ns) leave room
+for, and the next read's data can't reach the capture registers before
+their hold, since the macro's fastest clock-to-output is 2.35 ns.
+
 Liberty limits fanout to eight on clock nets too, so no tree buffer drives more
 than eight sinks, and the tree builder's skew is bounded at 0.2 ns. A leaf
 cluster spans at most 100 um. Before the tree is built, each output port that

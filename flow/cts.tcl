@@ -102,7 +102,7 @@ foreach iterm $macro_pins {
     $iterm disconnect
     regsub -all {[^A-Za-z0-9_]+} [[$iterm getInst] getName] _ name
     set leaf [odb::dbInst_create $block $leaf_master clock_macro_leaf_$name]
-    set leaf_net [odb::dbNet_create $block clock_macro_leaf_$name]
+    set leaf_net [odb::dbNet_create $block clock_macro_$name]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect $root_net
     [$leaf findITerm X] connect $leaf_net
