@@ -227,7 +227,9 @@ their hold, since the macro's fastest clock-to-output is 2.35 ns.
 
 Liberty limits fanout to eight on clock nets too, so no tree buffer drives more
 than eight sinks, and the tree builder's skew is bounded at 0.2 ns. A leaf
-cluster spans at most 100 um. Before the tree is built, each output port that
+cluster holds at most seven sinks, which leaves room for a spare flop, and
+spans at most 100 um. The reset tree's leaves also drive seven sinks at
+most. Before the tree is built, each output port that
 logic drives directly gets a buffer of its own. These are the AND gates that
 end the scan chains, and sign-off asks for a buffer at every switching port.
 
@@ -359,7 +361,8 @@ Release 1.2's saturation cones added 40 registers and 271 gates (248 copied
 gates and 23 inverters), about one flop for seven gates. Wide NOR and NAND
 gates, AND-OR gates, two-input gates, inverters and XORs made up most of the
 gates. A group holds the same kinds with outputs of the strength above, two
-flops and 13 gates, one flop for 6.5 gates. The NOR4 and NAND4 of size 1
+flops and 15 gates. Release 3.0 doubled the multiplexers after release 2.1's
+change built 30 of its 48 from three cells each. The NOR4 and NAND4 of size 1
 drive too weakly, so the wide decode comes from AND4 and OR4 with an
 inverter, and an XOR is a MUX2 with an inverter on one data input.
 
@@ -374,7 +377,7 @@ Cell                   Count Use
 ``sg13g2_a21o_1``      1     AND-OR
 ``sg13g2_and4_1``      1     wide decode
 ``sg13g2_or4_1``       1     wide decode, as for the flags' clamp terms
-``sg13g2_mux2_1``      2     select, and XOR
+``sg13g2_mux2_1``      4     select, and XOR
 ``sg13g2_buf_4``       1     a long wire or a larger fanout
 ``sg13g2_tielo``       5     ties for the 35 inputs, eight to a tie cell
 ====================== ===== ===============================================
@@ -390,9 +393,10 @@ and a row, with a point in the middle of each, so that a group there reaches
 every point of its cell. In the bands and the east strip, where late changes
 have landed (register file and ring, record writer and streamer, and the
 control of the canceller, rotator and coupling unit), every cell has a
-group. In the west strip, which holds the filter bank and the FFT and whose
-arithmetic follows the model, only every other cell has one, as on a
-checkerboard. A point that falls in a strip's keep-out, or within 30 um of a
+group. The west strip holds the filter bank and the FFT, whose arithmetic
+follows the model. There every cell within 400 um of the west edge has a
+group, for the input stage and the histories, and further east only every
+other cell, as on a checkerboard. A point that falls in a strip's keep-out, or within 30 um of a
 macro, where the capture flops go, moves to the nearest free place of two
 rows. The script then samples the rows every 20 um and at their ends, and
 adds a group at the first point that no group reaches, until none is left.
@@ -402,16 +406,18 @@ reach.
 =============== ====== ====================== =========================
 Region          Groups Cells of the lattice   Pattern
 =============== ====== ====================== =========================
-West strip      16     4 by 8, 170 by 185 um  checkerboard
+West strip      27     4 by 9, 170 by 164 um  full in the west 400 um,
+                                              checkerboard east of it
 South band      30     10 by 3, 170 by 151 um every cell
 North band      30     10 by 3, 170 by 151 um every cell
 East strip      6      three of 1 by 2        every cell
-Added for reach 11                            west edge, ends of strips
-Total           93
+Added for reach 4                             ends of strips
+Total           97
 =============== ====== ====================== =========================
 
 96% of the row points east of the strips' west end reach two groups or
-more. The 93 groups hold 186 flops, 1,209 gates and 465 tie cells.
+more (run 57). Release 2.0's plan had 16 groups in the west strip, 11 added
+for reach and 93 in all.
 
 Clocks, scan and holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -444,10 +450,12 @@ trees are built, so that timing repair and resizing leave them alone.
 What the first change showed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1's I/Q swap (``runs/eco_iq_swap.rst``) is the first change
+Release 2.1's I/Q swap (``runs/eco_iq_swap.rst``) was the first change
 carried by the spares: 111 cells in 23 groups, every one within the reach,
-with every spare clock gate left shut. It also shows what the next base
-layout should change in the plan.
+with every spare clock gate left shut. It also showed what the next base
+layout had to change in the plan, and release 3.0 made the first three
+changes below (the full lattice near the input, four mux2 a group, and
+leaves of seven sinks on the clock and reset trees).
 
 * The west strip's checkerboard is too thin where the datapath is wide. Only
   four groups reach the input stage registers, so the swap had to move into
@@ -463,7 +471,9 @@ layout should change in the plan.
   beside it rather than one 211 um away.
 * One buf_4 a group was enough here (9 taken), but the repeaters and
   fanout buffers of a wider change would run out first in the west strip,
-  where six of the seven groups near the history gave theirs.
+  where six of the seven groups near the history gave theirs. The full
+  lattice near the input gives the west strip eleven more groups, and so
+  eleven more buf_4, without a second one in every group.
 
 Checks
 ------

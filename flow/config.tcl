@@ -90,8 +90,10 @@ set scan_masters {
 set scan_out_gate sg13g2_and2_1
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
-# Reset nets that reach this many reset pins get a balanced tree
+# Reset nets that reach this many reset pins get a balanced tree, whose
+# leaves keep one sink free for a spare flop
 set reset_tree_sinks 64
+set reset_tree_fanout 7
 set scan_stripe 33.0
 set scan_tile 300.0
 
@@ -111,7 +113,7 @@ set spare_masters {
     sg13g2_a21o_1 1
     sg13g2_and4_1 1
     sg13g2_or4_1 1
-    sg13g2_mux2_1 2
+    sg13g2_mux2_1 4
     sg13g2_buf_4 1
 }
 set spare_tie sg13g2_tielo
@@ -120,6 +122,9 @@ set spare_clock_gate sg13g2_slgcp_1
 # Clear of the macros by 30 um, beyond the rows where the capture flops go
 set spare_macro_clearance 30.0
 set spare_sample 20.0
+# The west strip's lattice is full within this distance of the west edge,
+# where the sample pins and the input stage are
+set spare_west_full 400.0
 
 # Placement
 set place_density 0.60

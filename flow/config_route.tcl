@@ -21,6 +21,8 @@ set clock_trunk_step 400.0
 # Clock trees
 # Liberty's fanout limit of 8 holds on clock nets too.
 set clock_fanout 8
+# Leaf clusters keep one sink free for a spare flop
+set clock_leaf_sinks 7
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.20
 set clock_leaf_buffer sg13g2_buf_4

@@ -30,7 +30,7 @@ detailed_placement
 # tree builder balances every region and every gated branch against the rest
 # of the clock's tree.
 if {![run_hook clock_tree]} {
-    clock_tree_synthesis -sink_clustering_size $clock_fanout -sink_clustering_max_diameter $clock_cluster_diameter \
+    clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_cluster_diameter \
         -buf_list $clock_buffers
 }
 

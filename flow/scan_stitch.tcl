@@ -368,6 +368,7 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
     dict incr reset_roots [$net getName]
 }
+set tree_fanout $reset_tree_fanout
 set reset_trees 0
 dict for {net_name count} $reset_roots {
     if {$count < $reset_tree_sinks} continue

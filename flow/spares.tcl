@@ -264,8 +264,8 @@ foreach region $regions {
     for {set line 0} {$line < $lines} {incr line} {
         set y [expr {round($bottom + ($line + 0.5) * $pitch_y)}]
         for {set column 0} {$column < $columns} {incr column} {
-            if {$pattern eq "checkerboard" && ($column + $line) % 2} continue
             set x [expr {round($left + ($column + 0.5) * $pitch_x)}]
+            if {$pattern eq "checkerboard" && ($column + $line) % 2 && $x - $left > $spare_west_full * $dbu} continue
             set spot [free_spot $x $y]
             if {$spot eq ""} { error "spares: no free place near [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]" }
             lappend groups [place_group $spot [dict get $region_clock $name]]
