@@ -126,6 +126,9 @@ set spare_sample 20.0
 # where the sample pins and the input stage are
 set spare_west_full 400.0
 
+# The layout's bound on the ring crossings lies this far below the core period
+set crossing_margin 0.5
+
 # Placement
 set place_density 0.60
 

@@ -2,6 +2,14 @@
 
 read_sdc $func_sdc
 
+# Crossings in hand
+# The ring's address reaches the register file's read multiplexer within one
+# core period, and that path lost 0.6 ns from placement to routing at
+# 140 MHz, so the layout bounds the crossings tighter than the constraints.
+set crossing_bound [expr {$::env(CORE_PERIOD_NS) - $crossing_margin}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
 # scan_en stays free in the layout so that repair also sees the shift paths
 # into the scan inputs. Sign-off holds it by case analysis in each mode.
 unset_case_analysis [get_ports scan_en]
