@@ -215,11 +215,11 @@ runs/clock_routes.png: $(BUILD)/final/tethys_demux.def flow/picture.py
 	$(PYTHON) flow/picture.py --clocks --def $< $(addprefix --lef ,$(PICTURE_LEFS)) --ppm $(BUILD)/final/clocks.ppm --png $@
 
 # Hand-off views: GDS, LEF and netlist, SPEF for each corner, Liberty for
-# each mode and corner, SDC for each mode
+# each mode and corner, SDC for each mode at 140 MHz and at 120 MHz
 VIEW_DIR := $(BUILD)/views
 VIEWS := $(addprefix $(VIEW_DIR)/tethys_demux,.gds .lef .v _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib \
 	_slow_budgets.sdc _fast_budgets.sdc _shift_slow_budgets.sdc _shift_fast_budgets.sdc \
-	_slow.spef _fast.spef _func.sdc _shift.sdc)
+	_slow.spef _fast.spef _func.sdc _shift.sdc _120_func.sdc _120_shift.sdc)
 VIEW_INPUTS := $(BUILD)/final/tethys_demux.odb flow/config.tcl flow/config_route.tcl flow/parasitics.tcl flow/views.tcl \
 	flow/budgets.tcl
 
@@ -252,6 +252,10 @@ $(VIEW_DIR)/tethys_demux_shift_%.lib $(VIEW_DIR)/tethys_demux_shift_%_budgets.sd
 
 $(VIEW_DIR)/tethys_demux_%.sdc: $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_INPUTS) constraints/%.sdc
 	$(call view,VIEW_MODE=$*,$*)
+
+# The same constraints at the specification's 120 MHz
+$(VIEW_DIR)/tethys_demux_120_%.sdc: $(VIEW_DIR)/tethys_demux_slow.spef $(VIEW_INPUTS) constraints/%.sdc
+	$(call view,CORE_PERIOD_NS=8.333 VIEW_GRADE=120 VIEW_MODE=$*,120_$*)
 
 # The LEF's outline and pins against release 2.0's, whose pins the SoC top
 # routes to. Release 2.0's views are built by its own make views from an

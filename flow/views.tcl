@@ -16,7 +16,9 @@ if {![info exists ::env(VIEW_CORNER)]} {
     read_spef $spef
     read_sdc constraints/$mode.sdc
     read_spef $spef
-    write_sdc $out_dir/tethys_demux_$mode.sdc
+    # The 120 MHz grade's constraints carry its period in their name
+    set grade [expr {[info exists ::env(VIEW_GRADE)] ? "$::env(VIEW_GRADE)_" : ""}]
+    write_sdc $out_dir/tethys_demux_$grade$mode.sdc
     exit
 }
 
