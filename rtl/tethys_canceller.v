@@ -1,9 +1,10 @@
 // The canceller removes the leakage of the two neighbouring bins from every
 // kept band. FFT vectors wait in a four-entry FIFO, and the head vector is
-// worked through in four cycles, one kept band (0 to 3) a cycle. Each
-// 16x18 product is split on the upper and lower nine bits of the bin, the two
-// partial sums are registered, and the exact sum is rounded and saturated once
-// in the last stage.
+// worked through in four cycles, one kept band (0 to 3) a cycle. Each 16x18
+// product is split on the upper and lower nine bits of the bin, and the
+// products are registered as four pairwise sums, one per weight and bin half.
+// The last stage adds the pairs into the exact sum, rounds it once and
+// saturates.
 module tethys_canceller (
     input  wire             clk,
     input  wire             reset_n,
@@ -115,10 +116,17 @@ module tethys_canceller (
     reg  [17:0] lower_q;
     reg  [17:0] upper_i;
     reg  [17:0] upper_q;
-    reg  signed [15:0] weight_a_i;
-    reg  signed [15:0] weight_a_q;
-    reg  signed [15:0] weight_b_i;
-    reg  signed [15:0] weight_b_q;
+    // Each weight is registered twice, for the products of the lower and of
+    // the upper bin half, so that a copy drives half of the multiplier rows.
+    // Synthesis keeps both copies, because it merges no registers.
+    reg  signed [15:0] low_weight_a_i;
+    reg  signed [15:0] low_weight_a_q;
+    reg  signed [15:0] low_weight_b_i;
+    reg  signed [15:0] low_weight_b_q;
+    reg  signed [15:0] high_weight_a_i;
+    reg  signed [15:0] high_weight_a_q;
+    reg  signed [15:0] high_weight_b_i;
+    reg  signed [15:0] high_weight_b_q;
 
     tethys_clock_gate u_operand_gate (
         .clk         (clk),
@@ -138,10 +146,14 @@ module tethys_canceller (
         lower_q <= head_bins[36*lower_bin+18 +: 18];
         upper_i <= head_bins[36*upper_bin +: 18];
         upper_q <= head_bins[36*upper_bin+18 +: 18];
-        weight_a_i <= weights[64*channel +: 16];
-        weight_a_q <= weights[64*channel+16 +: 16];
-        weight_b_i <= weights[64*channel+32 +: 16];
-        weight_b_q <= weights[64*channel+48 +: 16];
+        low_weight_a_i <= weights[64*channel +: 16];
+        low_weight_a_q <= weights[64*channel+16 +: 16];
+        low_weight_b_i <= weights[64*channel+32 +: 16];
+        low_weight_b_q <= weights[64*channel+48 +: 16];
+        high_weight_a_i <= weights[64*channel +: 16];
+        high_weight_a_q <= weights[64*channel+16 +: 16];
+        high_weight_b_i <= weights[64*channel+32 +: 16];
+        high_weight_b_q <= weights[64*channel+48 +: 16];
     end
 
     // Bins split into a signed upper and an unsigned lower part
@@ -154,20 +166,19 @@ module tethys_canceller (
     wire signed [9:0] upper_low_i = {1'b0, upper_i[8:0]};
     wire signed [9:0] upper_low_q = {1'b0, upper_q[8:0]};
 
-    // Partial sums, with the centre bin and the rounding half in the lower one
+    // Pairwise sums, with the centre bin and the rounding half in the first
     wire signed [33:0] centre_term_i = {centre_i[17], centre_i, 15'h4000};
     wire signed [33:0] centre_term_q = {centre_q[17], centre_q, 15'h4000};
 
-    wire signed [33:0] low_sum_i = centre_term_i
-                                 - weight_a_i * lower_low_i + weight_a_q * lower_low_q
-                                 - weight_b_i * upper_low_i + weight_b_q * upper_low_q;
-    wire signed [33:0] low_sum_q = centre_term_q
-                                 - weight_a_i * lower_low_q - weight_a_q * lower_low_i
-                                 - weight_b_i * upper_low_q - weight_b_q * upper_low_i;
-    wire signed [25:0] high_sum_i = weight_a_q * lower_high_q - weight_a_i * lower_high_i
-                                  + weight_b_q * upper_high_q - weight_b_i * upper_high_i;
-    wire signed [25:0] high_sum_q = -(weight_a_i * lower_high_q + weight_a_q * lower_high_i
-                                    + weight_b_i * upper_high_q + weight_b_q * upper_high_i);
+    wire signed [33:0] low_a_sum_i = centre_term_i - low_weight_a_i * lower_low_i + low_weight_a_q * lower_low_q;
+    wire signed [25:0] low_b_sum_i = low_weight_b_q * upper_low_q - low_weight_b_i * upper_low_i;
+    wire signed [24:0] high_a_sum_i = high_weight_a_q * lower_high_q - high_weight_a_i * lower_high_i;
+    wire signed [24:0] high_b_sum_i = high_weight_b_q * upper_high_q - high_weight_b_i * upper_high_i;
+
+    wire signed [33:0] low_a_sum_q = centre_term_q - low_weight_a_i * lower_low_q - low_weight_a_q * lower_low_i;
+    wire signed [25:0] low_b_sum_q = -(low_weight_b_i * upper_low_q + low_weight_b_q * upper_low_i);
+    wire signed [24:0] high_a_sum_q = -(high_weight_a_i * lower_high_q + high_weight_a_q * lower_high_i);
+    wire signed [24:0] high_b_sum_q = -(high_weight_b_i * upper_high_q + high_weight_b_q * upper_high_i);
 
     wire product_clk;
     reg  product_valid;
@@ -175,10 +186,14 @@ module tethys_canceller (
     reg  [6:0] product_index;
     reg  product_first;
     reg  product_last;
-    reg  signed [33:0] low_i;
-    reg  signed [33:0] low_q;
-    reg  signed [25:0] high_i;
-    reg  signed [25:0] high_q;
+    reg  signed [33:0] low_a_i;
+    reg  signed [33:0] low_a_q;
+    reg  signed [25:0] low_b_i;
+    reg  signed [25:0] low_b_q;
+    reg  signed [24:0] high_a_i;
+    reg  signed [24:0] high_a_q;
+    reg  signed [24:0] high_b_i;
+    reg  signed [24:0] high_b_q;
 
     tethys_clock_gate u_product_gate (
         .clk         (clk),
@@ -192,24 +207,31 @@ module tethys_canceller (
         product_index <= operand_index;
         product_first <= operand_first;
         product_last <= operand_last;
-        low_i <= low_sum_i;
-        low_q <= low_sum_q;
-        high_i <= high_sum_i;
-        high_q <= high_sum_q;
+        low_a_i <= low_a_sum_i;
+        low_a_q <= low_a_sum_q;
+        low_b_i <= low_b_sum_i;
+        low_b_q <= low_b_sum_q;
+        high_a_i <= high_a_sum_i;
+        high_a_q <= high_a_sum_q;
+        high_b_i <= high_b_sum_i;
+        high_b_q <= high_b_sum_q;
     end
 
-    // Final sum, rounding and saturation
-    wire signed [35:0] total_i = {{2{low_i[33]}}, low_i} + {high_i[25], high_i, 9'd0};
-    wire signed [35:0] total_q = {{2{low_q[33]}}, low_q} + {high_q[25], high_q, 9'd0};
-    wire signed [35:0] rounded_i = total_i >>> 15;
-    wire signed [35:0] rounded_q = total_q >>> 15;
+    // Exact sum and rounding
+    wire signed [35:0] high_shifted_i = (high_a_i + high_b_i) <<< 9;
+    wire signed [35:0] high_shifted_q = (high_a_q + high_b_q) <<< 9;
+    wire signed [35:0] total_i = low_a_i + low_b_i + high_shifted_i;
+    wire signed [35:0] total_q = low_a_q + low_b_q + high_shifted_q;
+    wire [20:0] rounded_i = total_i[35:15];
+    wire [20:0] rounded_q = total_q[35:15];
 
+    // Saturation
     function [17:0] saturate;
-        input [35:0] value;
+        input [20:0] value;
         begin
-            if (&value[35:17] | ~|value[35:17])
+            if (&value[20:17] | ~|value[20:17])
                 saturate = value[17:0];
-            else if (value[35])
+            else if (value[20])
                 saturate = 18'h20000;
             else
                 saturate = 18'h1ffff;
@@ -232,7 +254,7 @@ module tethys_canceller (
         c_last <= product_last;
         c_i <= saturate(rounded_i);
         c_q <= saturate(rounded_q);
-        c_clamp <= ~(&rounded_i[35:17] | ~|rounded_i[35:17]) | ~(&rounded_q[35:17] | ~|rounded_q[35:17]);
+        c_clamp <= ~(&rounded_i[20:17] | ~|rounded_i[20:17]) | ~(&rounded_q[20:17] | ~|rounded_q[20:17]);
     end
 
     // Stage valids
