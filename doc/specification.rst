@@ -498,3 +498,57 @@ in all, and the block sends 16 records of 64 words, 1024 words, so one word
 every four cycles. The streamer can send a word every cycle while ready is
 high. The workload run of the testbench measures the input sample cycles per
 streamed word over whole chirps, which must be at most 4.
+
+Speed grades
+------------
+
+The block comes in two grades on one layout. The specification's grade runs
+``clk`` at 120 MHz (8.333 ns). Release 3.0 adds a 140 MHz grade (7.143 ns)
+for a radar mode whose four receivers deliver 35 Msps complex each. Both
+grades keep every figure of this document except the core clock, the
+crossing bound, which is one core period, and the power at the workload,
+which scales with the clock (29.1 mW at 140 MHz, the 120 MHz grade's
+25.0 mW in energy per cycle). The layout is built and closed at 140 MHz and
+signed off at both.
+
+The ports keep their budgets in nanoseconds, since the paths beyond the
+block's edges do not get faster with it. ``m_axis_tready`` therefore leaves
+7.143 - 5.4 - 0.25 = 1.49 ns, less the flop's setup time, from the mean
+clock arrival at the port registers to the flops that it selects. It must
+still act in the cycle it arrives, and the stream's outputs still leave
+straight from flops, so ready stays a late select of the output registers'
+load and nothing else.
+
+Latency in cycles does not change. The testbench holds the pipeline to the
+cycle (the first band write 31 cycles after the chirp's last vector leaves
+the input, and the reads that follow it), so release 3.0 splits work inside
+the stages instead of adding stages, and the chirp bound keeps the 23
+cycles, the FIFO wait of 12 and the 3 cycles of band 3 against its 60.
+
+========================== =============================================== ==============================
+Path at 140 MHz            Cause                                           Change
+========================== =============================================== ==============================
+SRAM read into capture     clock-to-output 6.4 to 6.7 ns in a 7.143 ns     the macros clocked 1.2 ns
+                           period                                          ahead of the registers
+                                                                           (:doc:`floorplan`)
+Canceller products         four 16x10 or 16x9 products and a five-way sum  products registered as four
+                           in one stage                                    pairwise sums, the last sum
+                                                                           moved to the output stage,
+                                                                           the weights registered twice
+Ring address into the read one core period over the register file's read   the layout bounds the
+multiplexer                multiplexer, long wires after routing           crossings 0.5 ns tighter
+========================== =============================================== ==============================
+
+The clock reaches the registers about 1.9 to 2.0 ns after the clock pin, as
+at 120 MHz. Port budgets count from the mean arrival at the port registers,
+so that latency costs the ports nothing, and the tree keeps every port
+register within 300 ps of its clock's mean arrival.
+
+Power at the workload scales with the clock at 24.23 mW at 120 MHz in
+release 2.1.1, which gives 28.3 mW at 140 MHz before any change, against
+29.1 mW. The SRAM branch costs nothing, the canceller's added flops and the
+leaves of seven sinks cost a few tenths of a milliwatt, and the first
+layouts at 140 MHz read 28.0 and 28.2 mW in sign-off (runs 56 and 57,
+``runs/grade_140.rst``). At 120 MHz the same layout then lies near
+24.2 mW, against 25.0 mW.
+
