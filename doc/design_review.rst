@@ -348,3 +348,65 @@ H1        major     Sign-off's equiv of release 2.1 left 45 to 50     The refere
 
 H1 changed the ECO's reference netlist and nothing else: the RTL, the patch,
 the layouts and the limits are release 2.1's.
+
+Release 3.0: the 140 MHz plan
+-----------------------------
+
+The plan of the 140 MHz grade (:doc:`specification`, Speed grades, and
+:doc:`floorplan`, Clock structure) was reviewed from those documents alone,
+without the RTL, by working the latency bound, the canceller's FIFO, ready,
+the SRAM timing, power and the crossings through it. The FIFO bound, the
+canceller's longest busy stretch of 24 cycles, the request side of the SRAMs
+and the capture hold at the fast corner were found sound.
+
+========= ========= ================================================= ================================================= ==========================================
+Case      Severity  Failing case                                      Fix                                               Covered by
+========= ========= ================================================= ================================================= ==========================================
+I1        major     Closure at 140 MHz was not shown: run 55 missed   Each run is recorded with its commit, and the     sign-off of both grades
+                    setup by 0.210 ns in the flow's own extraction,   same routed layout is signed off at 7.143 ns and  (signoff/tethys_demux_140.toml,
+                    the canceller change was in no run, and no layout at 8.333 ns.                                      signoff/tethys_demux.toml) in the record
+                    was signed off at 120 MHz.                                                                          and release runs; run 59
+                                                                                                                        (runs/grade_140.rst)
+I2        major     The canceller's change was undefined: the         The specification's table says it. The copies are the bench's cycle-exact runs and make
+                    pairwise sums, the output stage that now holds    of the canceller's weight operand registers (64   test; run 59's paths (products into
+                    the four-way sum, and what the weight copies are. flops), loaded in the same cycle as before, so a  outputs +0.84 ns placed)
+                                                                      weight write takes effect as it did.
+I3        major     The SRAM branch was read as ungated, so an idle   No change: the macros' clock pins were never      the bench runs; make power-ratio at 140
+                    macro would repeat its last access every cycle.   gated. The request gate stays open for one edge   MHz (idle 11.5%, run 59)
+                                                                      after the last access, so the enables fall. The
+                                                                      specification now says so (Memories).
+I4        major     The macro's minimum period and pulse width were   The macro's Liberty has no minimum period and a   sign-off slack (pulse width items) in the
+                    not checked at 140 MHz.                           0.4 ns minimum pulse width on A_CLK, which sign-  record and release runs
+                                                                      off times at every corner.
+I5        minor     The SRAM lead was given for one macro and one     make clock-report lists every macro's clock       make clock-report; doc/interface.rst
+                    corner, and scan shift writes the profile macros. against its request and capture registers at both
+                                                                      corners (1.38 to 1.54 ns slow, 0.52 to 0.63 ns
+                                                                      fast, run 59). The interface says that profiles
+                                                                      must be written again after a scan test.
+I6        minor     Ready has less than 1.49 ns once flop setup,      Ready stays a select of the output and skid       sign-off port timing of m_axis_tready in
+                    derate and port skew are taken, and it must not   registers' loads. Sign-off times it from the mean both grades; the bench's backpressure run;
+                    reach a clock-gate enable.                        arrival, with the skew of the port registers in   make reset-xcheck
+                                                                      the timing.
+I7        minor     The FIFO wait was stated as 12 cycles here and 9  The specification keeps 12 as a bound, which      the record writer's assertion in every
+                    in the plan; the worst chirp latency works out at gives 38 cycles against 60.                       bench run
+                    35 cycles.
+I8        minor     The crossing bound's treatment of clock latency   The constraints bound the crossings with          sign-off constrained and sdc; open item
+                    and the synchronizers' resolution time at 7.143   -ignore_clock_latency. The synchronizers' MTBF at
+                    ns were not stated.                               140 MHz was not computed, and is listed open.
+I9        minor     Power arithmetic left out leakage and the growth  Both grades are measured on the same layout.      sign-off power at both grades; run 59 read
+                    of the clock tree and repairs.                                                                      28.05 mW at 140 MHz
+I10       minor     The spare reach assumes 0.5 ns of slack, which    The reach stays 212 um, for fixes off the         make check-floorplan; doc/floorplan.rst,
+                    the tightest paths at 140 MHz lack, and opening a tightest paths, and this is listed open. A spare  Spare cells; open item
+                    region's spare clock gate costs about 1.1 mW at   flop should join a clock leaf beside it, which
+                    140 MHz.                                          now has a free sink, rather than open its
+                                                                      region's gate. Tie cells follow the input count
+                                                                      (six a group).
+I11       minor     Constraints and hand-off per grade were missing.  The constraints take the period from              signoff/tethys_demux_140.toml; make views
+                                                                      CORE_PERIOD_NS, a sign-off configuration judges   (tethys_demux_120_func.sdc); make views-
+                                                                      each grade, and the views hold the SDC of each    readback
+                                                                      mode at both grades.
+========= ========= ================================================= ================================================= ==========================================
+
+I3 and I4 rested on figures that the plan did not give, and changed nothing
+in the design. I8 and I10 stay open in the release notes.
+

@@ -20,7 +20,7 @@ Ports
 =================== ===== ===== =======================================================
 Port                Dir   Width Function
 =================== ===== ===== =======================================================
-clk                 in    1     core clock, 120 MHz
+clk                 in    1     core clock, 120 MHz or 140 MHz
 rst_n               in    1     core reset, active low, asynchronous to clk
 smp_valid           in    1     a sample is on smp_rx, smp_i and smp_q
 smp_rx              in    2     receiver of the sample
@@ -232,4 +232,6 @@ cycles, by which time the next chirp's first samples can already have set
 flags, and a write of the value just read clears those too. A clamp near a
 chirp boundary can therefore be reported with either chirp. The profile
 registers are the coupling macros, whose contents survive a core reset and are
-unknown at power-up.
+unknown at power-up. Scan shift drives the macros' request pins from the
+chains, so a scan test can write any profile word, and the profiles must be
+written again after one.

@@ -367,7 +367,12 @@ requested in cycle c is in the capture register in cycle c + 2.
 
 At the slow corner the macro's clock-to-output is 6.4 to 6.7 ns, which leaves
 about 1.2 ns of the 8.333 ns period, less the 0.25 ns uncertainty, for the
-wire to the capture register. The falling-edge and capture registers are
+wire to the capture register, and nothing at 140 MHz. The layout therefore
+clocks the macros 1.4 to 1.5 ns ahead of their wrapper registers at the slow
+corner, which the read gains and the half-cycle request path gives up
+(:doc:`floorplan`, Clock structure). The macros' clock pins have never been
+gated. An idle macro sees its enable low, because the request gate stays open
+for one edge after the last access. The falling-edge and capture registers are
 clock-gated by the macro's access, so an idle macro clocks none of them. The
 kit has no falling-edge flop, so these are rising-edge flops on an inverted
 clock.
@@ -380,12 +385,12 @@ coupling unit does not use that macro, which comes within 24 cycles.
 Clocks, resets and modes
 ------------------------
 
-============ ========== ======== =========
-Clock        Port       func     shift
-============ ========== ======== =========
-clk          clk        8.333 ns 40 ns
-ring_clk     ring_clk   40 ns    40 ns
-============ ========== ======== =========
+============ ========== ============================== =========
+Clock        Port       func                           shift
+============ ========== ============================== =========
+clk          clk        8.333 ns, 7.143 ns at 140 MHz  40 ns
+ring_clk     ring_clk   40 ns                          40 ns
+============ ========== ============================== =========
 
 The two clocks are asynchronous. The crossings are the ring handshake, the
 core-ready level and the resets. The ring's address, data and read bit are
