@@ -324,6 +324,12 @@ and lie in opposite halves of the buffer. The pointer is reset with the core,
 and the entries are never cleared, because every tap that reaches back past
 the chirp's start is zeroed by the index anyway.
 
+The history also registers the sample's branch p one-hot beside its taps,
+and the polyphase bank selects each tap's coefficient with it. The bank
+writes the products of a pair as rows of the coefficient, one for each tap
+bit, so that the coefficient, which arrives last, passes a single AND on its
+way into the adder tree.
+
 ============== ====================================================== ======
 Unit           Job                                                    Cycles
 ============== ====================================================== ======

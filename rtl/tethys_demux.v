@@ -125,6 +125,7 @@ module tethys_demux #(
     wire               h_valid;
     wire [1:0]         h_rx;
     wire [9:0]         h_index;
+    wire [7:0]         h_branch;
     wire               h_first;
     wire               h_last;
     wire [TAPS*12-1:0] h_taps_i;
@@ -145,6 +146,7 @@ module tethys_demux #(
         .h_valid  (h_valid),
         .h_rx     (h_rx),
         .h_index  (h_index),
+        .h_branch (h_branch),
         .h_first  (h_first),
         .h_last   (h_last),
         .h_taps_i (h_taps_i),
@@ -168,6 +170,7 @@ module tethys_demux #(
         .h_valid      (h_valid),
         .h_rx         (h_rx),
         .h_index      (h_index),
+        .h_branch     (h_branch),
         .h_first      (h_first),
         .h_last       (h_last),
         .h_taps_i     (h_taps_i),

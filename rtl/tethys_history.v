@@ -22,6 +22,7 @@ module tethys_history #(
     output reg                h_valid,
     output reg  [1:0]         h_rx,
     output reg  [9:0]         h_index,
+    output reg  [7:0]         h_branch,
     output reg                h_first,
     output reg                h_last,
     output reg  [TAPS*12-1:0] h_taps_i,
@@ -139,7 +140,10 @@ module tethys_history #(
     endgenerate
 
     // Stage register
-    wire stage_clk;
+    // The branch p = 7 - n%8 leaves decoded and one-hot, so that the
+    // polyphase bank's coefficient select starts straight from a flop.
+    wire       stage_clk;
+    wire [7:0] branch = 8'b1000_0000 >> s_index[2:0];
 
     tethys_clock_gate u_stage_gate (
         .clk         (clk),
@@ -158,6 +162,7 @@ module tethys_history #(
     always @(posedge stage_clk) begin
         h_rx <= s_rx;
         h_index <= s_index;
+        h_branch <= branch;
         h_first <= s_first;
         h_last <= s_last;
         h_taps_i <= taps_i;

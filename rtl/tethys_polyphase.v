@@ -13,6 +13,7 @@ module tethys_polyphase #(
     input  wire                 h_valid,
     input  wire [1:0]           h_rx,
     input  wire [9:0]           h_index,
+    input  wire [7:0]           h_branch,
     input  wire                 h_first,
     input  wire                 h_last,
     input  wire [TAPS*12-1:0]   h_taps_i,
@@ -102,9 +103,7 @@ module tethys_polyphase #(
     reg [1:0] flags_sum;
     reg [1:0] flags_phase;
 
-    // Coefficient select
-    wire [2:0] branch = ~h_index[2:0];
-
+    // Coefficient select, one-hot on the branch
     wire signed [15:0] coefficient [0:TAPS-1];
     wire signed [11:0] tap_i [0:TAPS-1];
     wire signed [11:0] tap_q [0:TAPS-1];
@@ -114,11 +113,37 @@ module tethys_polyphase #(
         for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_operand
             wire [127:0] row = coefficients[128*tap +: 128];
 
-            assign coefficient[tap] = row[16*branch +: 16];
+            assign coefficient[tap] = (row[0 +: 16] & {16{h_branch[0]}})
+                                    | (row[16 +: 16] & {16{h_branch[1]}})
+                                    | (row[32 +: 16] & {16{h_branch[2]}})
+                                    | (row[48 +: 16] & {16{h_branch[3]}})
+                                    | (row[64 +: 16] & {16{h_branch[4]}})
+                                    | (row[80 +: 16] & {16{h_branch[5]}})
+                                    | (row[96 +: 16] & {16{h_branch[6]}})
+                                    | (row[112 +: 16] & {16{h_branch[7]}});
             assign tap_i[tap] = h_taps_i[12*tap +: 12];
             assign tap_q[tap] = h_taps_q[12*tap +: 12];
         end
     endgenerate
+
+    // Pair products as rows of the coefficient, one for each tap bit
+    // The rows are written out so that the coefficient, which comes late
+    // through its select, enters the adder tree through a single AND. A plain
+    // product is recoded on the coefficient first, which made it the longest
+    // path of the stage.
+    function [PAIR-1:0] tap_product;
+        input [15:0] coefficient_value;
+        input [11:0] sample;
+        reg   [PAIR-1:0] wide;
+        integer          position;
+        begin
+            wide = {{(PAIR-16){coefficient_value[15]}}, coefficient_value};
+            tap_product = {PAIR{1'b0}};
+            for (position = 0; position < 11; position = position + 1)
+                tap_product = tap_product + ((wide & {PAIR{sample[position]}}) << position);
+            tap_product = tap_product - ((wide & {PAIR{sample[11]}}) << 11);
+        end
+    endfunction
 
     // Products, two taps to a pair and a lone last tap for odd TAPS
     reg [PAIRS*PAIR-1:0] pair_i;
@@ -129,14 +154,9 @@ module tethys_polyphase #(
     genvar pair;
     generate
         for (pair = 0; pair < PAIRS; pair = pair + 1) begin : g_pair
-            wire signed [PRODUCT-1:0] first_i = coefficient[2*pair] * tap_i[2*pair];
-            wire signed [PRODUCT-1:0] first_q = coefficient[2*pair] * tap_q[2*pair];
-            wire signed [PRODUCT-1:0] second_i = coefficient[2*pair+1] * tap_i[2*pair+1];
-            wire signed [PRODUCT-1:0] second_q = coefficient[2*pair+1] * tap_q[2*pair+1];
-
             always @(posedge product_clk) begin
-                pair_i[PAIR*pair +: PAIR] <= {first_i[PRODUCT-1], first_i} + {second_i[PRODUCT-1], second_i};
-                pair_q[PAIR*pair +: PAIR] <= {first_q[PRODUCT-1], first_q} + {second_q[PRODUCT-1], second_q};
+                pair_i[PAIR*pair +: PAIR] <= tap_product(coefficient[2*pair], tap_i[2*pair]) + tap_product(coefficient[2*pair+1], tap_i[2*pair+1]);
+                pair_q[PAIR*pair +: PAIR] <= tap_product(coefficient[2*pair], tap_q[2*pair]) + tap_product(coefficient[2*pair+1], tap_q[2*pair+1]);
             end
         end
 
