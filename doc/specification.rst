@@ -330,6 +330,11 @@ writes the products of a pair as rows of the coefficient, one for each tap
 bit, so that the coefficient, which arrives last, passes a single AND on its
 way into the adder tree.
 
+The polyphase bank also registers, beside its output, whether the sample
+completes a vector (branch 0) and that vector's receiver one-hot. The FFT
+takes these as the operand select of its first stage, which reaches all
+four receivers' vector registers.
+
 ============== ====================================================== ======
 Unit           Job                                                    Cycles
 ============== ====================================================== ======

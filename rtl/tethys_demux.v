@@ -155,6 +155,8 @@ module tethys_demux #(
 
     // Polyphase bank
     wire        b_valid;
+    wire        b_complete;
+    wire [3:0]  b_complete_rx;
     wire [1:0]  b_rx;
     wire [9:0]  b_index;
     wire        b_first;
@@ -164,26 +166,28 @@ module tethys_demux #(
     wire        b_clamp;
 
     tethys_polyphase #(.TAPS(TAPS)) u_polyphase (
-        .clk          (clk),
-        .reset_n      (core_reset_n),
-        .scan_en      (scan_en),
-        .h_valid      (h_valid),
-        .h_rx         (h_rx),
-        .h_index      (h_index),
-        .h_branch     (h_branch),
-        .h_first      (h_first),
-        .h_last       (h_last),
-        .h_taps_i     (h_taps_i),
-        .h_taps_q     (h_taps_q),
-        .coefficients (coefficients),
-        .b_valid      (b_valid),
-        .b_rx         (b_rx),
-        .b_index      (b_index),
-        .b_first      (b_first),
-        .b_last       (b_last),
-        .b_i          (b_i),
-        .b_q          (b_q),
-        .b_clamp      (b_clamp)
+        .clk           (clk),
+        .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
+        .h_valid       (h_valid),
+        .h_rx          (h_rx),
+        .h_index       (h_index),
+        .h_branch      (h_branch),
+        .h_first       (h_first),
+        .h_last        (h_last),
+        .h_taps_i      (h_taps_i),
+        .h_taps_q      (h_taps_q),
+        .coefficients  (coefficients),
+        .b_valid       (b_valid),
+        .b_complete    (b_complete),
+        .b_complete_rx (b_complete_rx),
+        .b_rx          (b_rx),
+        .b_index       (b_index),
+        .b_first       (b_first),
+        .b_last        (b_last),
+        .b_i           (b_i),
+        .b_q           (b_q),
+        .b_clamp       (b_clamp)
     );
 
     // FFT
@@ -196,23 +200,25 @@ module tethys_demux #(
     wire        v_clamp;
 
     tethys_fft u_fft (
-        .clk      (clk),
-        .reset_n  (core_reset_n),
-        .scan_en  (scan_en),
-        .b_valid  (b_valid),
-        .b_rx     (b_rx),
-        .b_index  (b_index),
-        .b_first  (b_first),
-        .b_last   (b_last),
-        .b_i      (b_i),
-        .b_q      (b_q),
-        .v_valid  (v_valid),
-        .v_rx     (v_rx),
-        .v_vector (v_vector),
-        .v_first  (v_first),
-        .v_last   (v_last),
-        .v_bins   (v_bins),
-        .v_clamp  (v_clamp)
+        .clk           (clk),
+        .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
+        .b_valid       (b_valid),
+        .b_complete    (b_complete),
+        .b_complete_rx (b_complete_rx),
+        .b_rx          (b_rx),
+        .b_index       (b_index),
+        .b_first       (b_first),
+        .b_last        (b_last),
+        .b_i           (b_i),
+        .b_q           (b_q),
+        .v_valid       (v_valid),
+        .v_rx          (v_rx),
+        .v_vector      (v_vector),
+        .v_first       (v_first),
+        .v_last        (v_last),
+        .v_bins        (v_bins),
+        .v_clamp       (v_clamp)
     );
 
     // Canceller

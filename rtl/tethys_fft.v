@@ -11,6 +11,8 @@ module tethys_fft (
     input  wire            scan_en,
 
     input  wire            b_valid,
+    input  wire            b_complete,
+    input  wire [3:0]      b_complete_rx,
     input  wire [1:0]      b_rx,
     input  wire [9:0]      b_index,
     input  wire            b_first,
@@ -30,7 +32,7 @@ module tethys_fft (
     // Vector registers, branch p at [32*(p-1) +: 32] as {Q, I}
     wire [3:0]   rx_select = 4'b0001 << b_rx;
     wire [7:0]   branch_select = 8'b1000_0000 >> b_index[2:0];
-    wire         complete = b_valid & branch_select[0];
+    wire         complete = b_complete;
     wire [223:0] vector [0:3];
 
     genvar rx;
@@ -79,8 +81,9 @@ module tethys_fft (
 
     // First radix-2 stage
     // Its operands are zero except while a vector completes, so the adders
-    // below stay still between loads. The receiver select doubles as the mask.
-    wire [3:0]   operand_select = {4{complete}} & rx_select;
+    // below stay still between loads. The completing receiver's one-hot
+    // doubles as the mask.
+    wire [3:0]   operand_select = b_complete_rx;
     wire [223:0] selected = (vector[0] & {224{operand_select[0]}})
                           | (vector[1] & {224{operand_select[1]}})
                           | (vector[2] & {224{operand_select[2]}})

@@ -22,6 +22,8 @@ module tethys_polyphase #(
     input  wire [8*TAPS*16-1:0] coefficients,
 
     output reg                  b_valid,
+    output reg                  b_complete,
+    output reg  [3:0]           b_complete_rx,
     output reg  [1:0]           b_rx,
     output reg  [9:0]           b_index,
     output reg                  b_first,
@@ -317,6 +319,22 @@ module tethys_polyphase #(
         b_rx <= rx_phase;
         b_index <= index_phase;
         {b_first, b_last} <= flags_phase;
+    end
+
+    // Vector completion
+    // Branch 0 of a vector starts the FFT, whose operand select fans out to
+    // every vector register, so the flag and its receiver one-hot are
+    // registered here, a cycle ahead of their use.
+    wire completes = valid_phase & (&index_phase[2:0]);
+
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            b_complete <= 1'b0;
+            b_complete_rx <= 4'd0;
+        end else begin
+            b_complete <= completes;
+            b_complete_rx <= {4{completes}} & (4'b0001 << rx_phase);
+        end
     end
 
 endmodule
