@@ -470,9 +470,11 @@ Every input is driven by ``sg13g2_buf_4``, and every output sees 20 fF, or
 
 ``m_axis_tready`` arrives 5.4 ns into the 8.333 ns cycle. After the 0.25 ns
 setup uncertainty and about 0.1 ns of flop setup that leaves about 2.6 ns.
-It drives only the selects of the output register and its skid register,
-both by the east pins, and the output register reaches the pins through
-buffers alone. The FIFO ahead of them is refilled from the previous cycle's
+It has three loads by the east pins, and at each it only chooses between
+two values formed from registered state: the enable of the output register's
+clock gate, the next ``m_axis_tvalid`` and the skid register's valid bit.
+The data and ``m_axis_tlast`` flops load through that gate alone, and the
+output register reaches the pins through buffers alone. The FIFO ahead of them is refilled from the previous cycle's
 registered handshake, so ready never reaches it.
 
 Size

@@ -200,9 +200,13 @@ module tethys_streamer (
     end
 
     // Output and skid registers
-    // Only these selects see m_axis_tready, which arrives late in the cycle.
-    wire load_output = m_axis_tready | ~m_axis_tvalid;
+    // m_axis_tready arrives late in the cycle, so each of its loads is a
+    // final choice between two values formed from registered state: the
+    // output gate's enable and the next tvalid and skid_valid. tdata and
+    // tlast load through the gate alone, and ready reaches no data pin.
     wire available = skid_valid | pop;
+    wire load_if_waiting = available & ~m_axis_tvalid;
+    wire load_output = m_axis_tready ? available : load_if_waiting;
     reg [64:0] skid_word;
     wire skid_clk;
     wire output_clk;
@@ -219,30 +223,32 @@ module tethys_streamer (
 
     tethys_clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (available),
+        .enable      (load_output),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
 
     always @(posedge output_clk)
-        if (load_output)
-            m_axis_tdata <= skid_valid ? skid_word[63:0] : head[63:0];
+        m_axis_tdata <= skid_valid ? skid_word[63:0] : head[63:0];
 
     // tlast is reset so that no control output is unknown after reset
     always @(posedge output_clk or negedge reset_n)
         if (!reset_n)
             m_axis_tlast <= 1'b0;
-        else if (load_output)
+        else
             m_axis_tlast <= skid_valid ? skid_word[64] : head[64];
+
+    // Handshake state
+    wire valid_if_waiting = m_axis_tvalid | available;
+    wire skid_if_waiting = m_axis_tvalid & available;
 
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             m_axis_tvalid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
-            if (load_output)
-                m_axis_tvalid <= available;
-            skid_valid <= ~load_output & available;
+            m_axis_tvalid <= m_axis_tready ? available : valid_if_waiting;
+            skid_valid <= m_axis_tready ? 1'b0 : skid_if_waiting;
         end
     end
 
