@@ -13,11 +13,18 @@ Run Commit  Layout
 54  f5cdeb6 the folded RTL through the flow of release 2.0 at 140 MHz
 55  f5cdeb6 as run 54, with the SRAMs on a clock branch of their own (the
             work tree of 50f1549)
+56  be0a898 run 55 with the SRAM leaves' nets renamed, with sign-off's power,
+            slack and clocks
+57  9c385ee the spare plan after release 2.1's change, leaves of seven sinks
+58  9a88531 the layout's tighter bound on the ring crossings
+59  ad69423 the canceller's pairwise sums, with the project's checks
 === ======= ===================================================================
 
-Both runs are ``make final`` with ``CORE_PERIOD_NS=7.143`` in a copy of the
-work tree, from an empty build folder (run 55 again from run 54's placement).
-Their slacks are the flow's, on its own extraction.
+Each run is ``make final`` at 140 MHz in a copy of the work tree of the
+commit given, run 54 from an empty build folder and each later one from the
+stage whose inputs changed. Slacks are the flow's, on its own extraction,
+unless they are marked as sign-off's, which come from ``signoff run
+--only`` on the same layout.
 
 The first look at 140 MHz (run 54)
 ----------------------------------
@@ -90,3 +97,54 @@ rotator. The request side of the SRAMs is now the closest half-cycle path
 (``u_record_writer.write_data[0]`` into the wrapper's falling-edge register,
 +0.162 ns). Run 54's cell count was overwritten by run 55 in the same build
 folder and is missing.
+
+Spares, crossings and the canceller (runs 56 to 59)
+---------------------------------------------------
+
+Run 56 is run 55 rebuilt after the leaves' nets were renamed, since sign-off's
+power run builds a gate-level netlist that can't hold a cell and a net of one
+name. Sign-off then read 28.015 mW at the 140 MHz workload and setup at
+-0.141 ns, with clocks and electrical passing.
+
+Run 57 took the spare plan of ``doc/floorplan.rst`` (97 groups, four mux2
+each, the west strip full near the input) and clock and reset leaves of
+seven sinks. The flow's worst slack went to -0.159 ns, and power rose to
+28.221 mW. Sign-off found a new worst path on the ring crossing, which the
+flow had met at placement with 0.49 ns in hand:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.13898 ns (at least 0),
+        u_ring.ring_address[6]$_DFFE_PP_/Q to u_regs.ring_rdata[3]$_DFF_P_/D
+
+The layout now bounds the crossings 0.5 ns inside the constraints' 7.143 ns
+(``flow/timing.tcl``). In run 58 that path read +0.469 ns against the real
+bound, and the canceller's operand selection and products were left at
+-0.29 ns in sign-off.
+
+Run 59 took the canceller's products as four pairwise sums and the weight
+operands registered twice, each copy driving half the multiplier rows
+(+182 flops, 4.2% more canceller area, no added cycle). It is the first
+layout to meet setup at 140 MHz:
+
+=================================== =========== =========== ===========
+Figure                              Run 57      Run 58      Run 59
+=================================== =========== =========== ===========
+Setup, slow, func, flow             -0.159      -0.302      +0.007
+Setup, sign-off                     -0.139      -0.288      +0.010
+Hold, sign-off                      +0.125      +0.146      +0.149
+Power at the workload, sign-off     28.221 mW   not run     28.048 mW
+=================================== =========== =========== ===========
+
+On run 59 the project's checks passed: the scan shift through all eight
+chains, the four-state reset check, the clock report (skew 0.177 ns slow,
+0.092 ns fast, port registers within 108 ps of their mean), the power
+ratios at 140 MHz (idle 11.5%, two receivers 57.3%), the floorplan check
+and ``make lef-compare`` against release 2.0's LEF (outline and 137 pins the
+same). The views' read-back was not run, since it needs a whole sign-off.
+The SRAMs lead their wrapper registers by 1.38 to 1.54 ns at the slow corner
+and 0.52 to 0.63 ns at the fast one (``make clock-report``). Its worst
+paths were the stream's ready into the data flops (+0.007 ns), the
+canceller's band select into its weight copies (+0.105 ns), and the
+rotator, the history and the polyphase bank near +0.19 ns.
+

@@ -162,6 +162,14 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.33/0 (s)               +0.65/0 (s)            +0.09 (s)
 54  12-22 f5cdeb6 final     n/a    n/a       3,603,025 n/a   -0.69/-142.29   +0.88/0   +0.69/0     +3.19/0    +0.15     n/a      0
 55  12-22 f5cdeb6 final     72,060 1,206,875 3,603,025 59.9% -0.21/-3.06     +0.90/0   +0.66/0     +3.16/0    +0.12     11       0
+56  12-22 be0a898 final     n/a    n/a       3,603,025 n/a   -0.21/-3.06     n/a       n/a         n/a        +0.12     n/a      0
+                                                             -0.14/-1.24 (s)                                  +0.12 (s)
+57  12-22 9c385ee final     n/a    n/a       3,603,025 n/a   -0.16/-0.41     n/a       n/a         n/a        +0.13     n/a      0
+                                                             -0.14/-0.22 (s)                                  +0.13 (s)
+58  12-22 9a88531 final     n/a    n/a       3,603,025 n/a   -0.30/-10.13    n/a       n/a         n/a        +0.15     n/a      0
+                                                             -0.29/-4.80 (s)                                  +0.15 (s)
+59  12-22 ad69423 final     n/a    n/a       3,603,025 n/a   +0.01/0         n/a       n/a         n/a        +0.15     n/a      0
+                                                             +0.01/0 (s)                                      +0.15 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
