@@ -18,6 +18,8 @@ Run Commit  Layout
 57  9c385ee the spare plan after release 2.1's change, leaves of seven sinks
 58  9a88531 the layout's tighter bound on the ring crossings
 59  ad69423 the canceller's pairwise sums, with the project's checks
+60  e05ced5 the history, polyphase and FFT selects a cycle earlier and ready
+            in the streamer's last choices; RTL freeze
 === ======= ===================================================================
 
 Each run is ``make final`` at 140 MHz in a copy of the work tree of the
@@ -147,4 +149,42 @@ and 0.52 to 0.63 ns at the fast one (``make clock-report``). Its worst
 paths were the stream's ready into the data flops (+0.007 ns), the
 canceller's band select into its weight copies (+0.105 ns), and the
 rotator, the history and the polyphase bank near +0.19 ns.
+
+Selects a cycle earlier and ready (run 60)
+------------------------------------------
+
+Three unit crossings were retimed inside their stages, since the bench holds
+every latency to the cycle. The history registers the branch as one-hot,
+the polyphase bank's pairs are rows of the coefficients chosen by it, the
+bank's output stage registers the FFT's first-stage operand select, and
+``m_axis_tready`` makes only the last choices in the streamer (the output
+gate's enable, the next tvalid and the next skid valid). Sign-off on run 60:
+
+=================================== =========== ===========
+Figure                              Run 59      Run 60
+=================================== =========== ===========
+Setup, slow, func, sign-off         +0.010      +0.128
+Hold, sign-off                      +0.149      +0.149
+Power at the workload, sign-off     28.048 mW   27.948 mW
+Worst path after routing, flow      ready into  ready into
+                                    tdata[10]   the output
+                                    (+0.007)    gate (+0.115)
+=================================== =========== ===========
+
+Every logic path met at placement with ideal clocks (worst +0.062 ns), and
+the RTL was frozen at e05ced5 (``runs/rtl_freeze.rst``).
+
+The rotator
+-----------
+
+The rotator missed by 0.389 ns in run 54 and was left unchanged. A fifth
+rotator stage was tried in a scratch copy in eight versions, with the
+coupling unit's profile request a cycle earlier to keep the latency. The
+bench passed, but the product stage placed at no more than +0.29 ns, since
+synthesis built the shorter products smaller rather than faster, and the
+widest version cost 0.71 mW. A 1.5 ns synthesis margin on the rotator's
+paths in another scratch copy placed them at +0.594 ns and routed them at
++0.525 ns, for 6.7% more rotator area. Neither was taken: after routing the
+rotator was within the period by 0.19 ns in run 59 and by 0.33 ns in run
+60, once the other changes had freed the repairs.
 

@@ -42,5 +42,5 @@ Utilization as routed           60.1% (cells and macros)
 Against release 2.1.1 the canceller gained 182 flops (pairwise sums and
 weight copies), the history, polyphase bank and FFT registered selects a
 cycle earlier, and the streamer takes ready only in its last choices. No
-stage gained a cycle. The rotator was left as it was, 0.19 ns inside the
-period after routing in run 59.
+stage gained a cycle. The rotator was left as it was, 0.33 ns inside the
+period after routing in run 60.
