@@ -101,10 +101,44 @@ Stream setup through views  1.255 ns (sign-off 1.459 ns)     1.448 ns (sign-off 
 Stream hold through views   0.469 ns (sign-off 0.651 ns)     0.656 ns (sign-off 0.651 ns)
 =========================== ================================ ================================
 
+Release 3.0
+-----------
+
+Release 3.0 is laid out again, at 140 MHz, with release 2.1's IQ_SWAP in its
+sources. The same block can be clocked at 140 MHz (7.143 ns) or at the
+specification's 120 MHz, and it is signed off at both. What changes for the
+top:
+
+* The clock. ``clk`` may run at up to 140 MHz. The views hold the SDC of each
+  mode at both grades (``tethys_demux_func.sdc`` and ``tethys_demux_shift.sdc``
+  at 140 MHz, ``tethys_demux_120_func.sdc`` and ``tethys_demux_120_shift.sdc``
+  at 120 MHz), which differ only in the period and in the crossings' bound of
+  one core period. The Liberty models and budget files serve both grades.
+* Nothing at the pins. ``make lef-compare`` finds the LEF's outline and 137
+  pins equal to release 2.0's, so the top keeps its routing. The port budgets
+  keep their nanoseconds at both grades, so at 140 MHz ``m_axis_tready`` and
+  the stream's outputs leave the top 1.49 ns of the cycle.
+* The stream's latency in cycles is unchanged, and the register map is
+  release 2.1's (ID 0x54440003).
+* The insertion delay grew. The slow corner's reference register for ``clk``
+  is ``u_fft.d0_i_held[3]`` at 2.354 ns early and 2.602 ns late, and the fast
+  corner's ``u_history.g_line[2].g_entry[3].value[2]`` at 0.949 and 1.049 ns,
+  against 1.894 and 2.094 ns and 0.807 and 0.892 ns in release 2.1. The budget files
+  state them, and a top that balances its neighbours to these arrivals keeps
+  the budgets as before. ``ring_clk``'s reference register arrives at 0.741
+  and 0.819 ns (slow).
+* A new netlist and new scan chains: chains 0 to 6 hold 1,357 to 1,359
+  flops and chain 7 holds 102, so a tester's patterns must be generated
+  again. A scan test writes the profile macros (:doc:`interface`).
+* The SRAMs are clocked ahead of the registers inside the block
+  (:doc:`floorplan`, Clock structure), which the top doesn't see.
+
+The figures are those of record run 61 (``runs/grade_140.rst``).
+
 Release 2.1.1
 -------------
 
-Release 2.1.1 is the delivered block. It changes nothing for the top: it is
+Release 2.1.1 was the delivered block before release 3.0. It changes nothing for the top: it is
 release 2.1 signed off, with the same layouts byte for byte, so the GDS,
 LEF, netlist, SPEF, Liberty and budget files are release 2.1's (the LEF,
 netlist and Liberty files byte for byte in record run 52, the GDS with the
