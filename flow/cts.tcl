@@ -73,7 +73,15 @@ set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_pins [$inst findITerm A_CLK] }
 }
+# The branch hangs below the tree's first buffer, so that the clock pin
+# drives the one load that the hand-off models were written for. On the port
+# net itself the two roots slowed the pin's edge and the models read the
+# ports 45 ps off flat timing.
 set clock_net [[$block findBTerm clk] getNet]
+set port_loads [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+if {[llength $port_loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set clock_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
 set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set leaf_master [[ord::get_db] findMaster $clock_macro_buffer]
 set macro_roots [dict create]
