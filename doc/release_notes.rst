@@ -3,6 +3,51 @@ Release notes
 
 This document keeps the notes of each release of Tethys-DEMUX, newest first.
 
+Release 3.0, not yet released
+------------------------------
+
+Release 3.0 is a 140 MHz grade of the block, for a radar mode whose four
+receivers deliver 35 Msps complex each. It folds release 2.1's IQ_SWAP into
+the sources and lays the block out again on release 2.0's outline and pins,
+closed at 140 MHz and signed off on that one layout at 140 MHz
+(``signoff/tethys_demux_140.toml``) and at the specification's 120 MHz
+(``signoff/tethys_demux.toml``). Function, registers, latency in cycles and
+pins are release 2.1's.
+
+* Fold: ``eco/iq_swap.patch`` applied to ``rtl/``, ``model/`` and
+  ``tests/``, with the cases written again. ``tests/`` equals the locked
+  testbench. Release 2.1's ECO (patch, configuration, reference, scripts and
+  make targets) left main, and release 2.1.1 is rebuilt from its commit.
+* Grades: the constraints take the core period from ``CORE_PERIOD_NS``, the
+  flow builds at 7.143 ns, and each sign-off configuration gives its period
+  as a mode variable. The views hold the SDC of each mode at both grades.
+* Timing at 140 MHz (``runs/grade_140.rst``, runs 54 to 60): the SRAMs are
+  clocked 1.4 to 1.5 ns ahead of their wrapper registers by a branch of
+  their own, the layout bounds the ring crossings 0.5 ns inside the
+  constraints, the canceller registers its products as pairwise sums with
+  its weight operands copied, the history, polyphase bank and FFT register
+  their selects a cycle earlier, and ready makes only the streamer's last
+  choices. No stage gained a cycle, since the testbench holds every latency.
+* Spares after release 2.1's change: 97 groups, the west strip's lattice in
+  full within 400 um of the west edge, four mux2 a group, and clock and
+  reset leaves of at most seven sinks.
+* The plan was reviewed from the specification alone (design review I1 to
+  I11).
+* Status: record run 61 gave SIGNOFF PASS at 140 MHz on the layout of
+  1a24449, with every project check passing but the views' read-back, and
+  its 120 MHz half ran without DRC, LVS and antenna. Run 62 mended the
+  read-back's cause on main's layout, but for one port's slow-corner hold
+  against sign-off (27 ps against 25). The record and release runs of the
+  release are still to be made (``runs/grade_140.rst``).
+* Open: that port, the new polyphase survivor with the three lost-reset
+  mutants (26 of 30 caught, bar 26), the synchronizers' MTBF at 140 MHz,
+  the spare reach at 140 MHz's slack, the canceller's outputs in sign-off's
+  rtl check (random cycles), the coupling flag's visibility bound, the FFT's
+  repeated clamp code and the typical corner's read-back.
+* Closed from release 2.1.1, on run 61's layout: hold (+0.149 ns worst,
+  against +0.092 ns on ``s_swap``), the west strip's spares, and the ECO
+  reference's unit proof, which left with the ECO.
+
 Release 2.1.1
 -------------
 

@@ -20,6 +20,10 @@ Run Commit  Layout
 59  ad69423 the canceller's pairwise sums, with the project's checks
 60  e05ced5 the history, polyphase and FFT selects a cycle earlier and ready
             in the streamer's last choices; RTL freeze
+61  1a24449 record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+            checkout with an empty build folder; its 120 MHz half stopped
+            and run again without DRC and LVS
+62  8849809 the SRAM branch below the tree's first buffer
 === ======= ===================================================================
 
 Each run is ``make final`` at 140 MHz in a copy of the work tree of the
@@ -187,4 +191,63 @@ paths in another scratch copy placed them at +0.594 ns and routed them at
 +0.525 ns, for 6.7% more rotator area. Neither was taken: after routing the
 rotator was within the period by 0.19 ns in run 59 and by 0.33 ns in run
 60, once the other changes had freed the repairs.
+
+Record run 61
+-------------
+
+Run 61 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+1a24449 with an empty build folder. It rebuilt run 60's layout byte for byte
+(final DEF SHA-256 99f626d8...), and sign-off gave SIGNOFF PASS for
+``tethys_demux_140`` with 29 checks, the lock included, and wrote its figures
+to ``runs/signoff.csv``:
+
+=================================== ==================================
+Figure at 140 MHz                   Run 61
+=================================== ==================================
+Setup, slow, func and shift         +0.128 ns, +0.636 ns
+Hold, fast                          +0.149 ns
+Power at the workload               27.948 mW (clock network 5.70 mW)
+Static IR drop                      0.086%
+Clock skew, port registers          0.231 ns, 0.094 ns
+Mutants, control, lines, branches   26 of 30 (86.7%), 20 of 20, 99.91%, 99.65%
+DRC, LVS                            0 markers with the extra rules, clean
+=================================== ==================================
+
+Every project check passed but the views' read-back: the scan shift
+through all eight chains, the four-state reset check, the clock report, the
+power ratios at 140 MHz (idle 11.7%, two receivers 57.1%), the floorplan
+check and ``make lef-compare`` against release 2.0's LEF, built from its
+commit (outline and 137 pins the same). ``make views-readback`` failed on
+every port of ``clk``, by 37 to 48 ps between the views and flat timing:
+
+.. code-block:: text
+
+   smp       setup   2.136   2.094   0.000  +0.043    2.094  +0.010
+   stream    setup   0.430   0.481   0.000  -0.052    0.488  -0.028
+
+The SRAM branch's two roots hung on the ``clk`` pin's net beside the tree's
+first buffer, which slowed the pin's edge under the chip's driver, while the
+views are written without it. Sign-off's DRC with the kit's extra rules took
+89 minutes, so the 120 MHz half, which would have run it again on the same
+GDS, was stopped at its start to fit the session. It was run again with
+``--record --only`` every group but DRC, LVS and antenna, with its own
+output folder. Mutant 28 of the draw (``u_polyphase.index_phase[2]`` stuck
+at 1 in the FFT's completion select) survives: it only starts a transform
+early, which no streamed word shows, and the locked testbench has no case
+that can tell.
+
+The SRAM branch below the first buffer (run 62)
+-----------------------------------------------
+
+Run 62 hangs the two roots on the first buffer's output (``flow/cts.tcl``).
+The views then read within 3 ps of flat timing on every port, and the clock's
+mean arrival at the slow corner fell from 2.47 to 2.25 ns. One port is left
+over the read-back's bar against sign-off, ``m_axis_tdata[26]``'s hold at the
+slow corner (views 0.739 ns, sign-off 0.712 ns, 27 ps against the 25 ps
+allowed), in func and shift alike. Sign-off at 140 MHz, by groups: setup
++0.138 ns, hold +0.148 ns, 27.808 mW. ``make clock-report`` passed, with
+the macros 1.37 to 1.52 ns ahead of their capture registers at the slow
+corner and 0.54 to 0.63 ns at the fast one, and a skew of 0.212 ns (slow)
+over the registers. Run 62 is main's layout, and the
+record and release runs of release 3.0 are still to be made on it.
 

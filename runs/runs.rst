@@ -170,6 +170,12 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              -0.29/-4.80 (s)                                  +0.15 (s)
 59  12-22 ad69423 final     n/a    n/a       3,603,025 n/a   +0.01/0         n/a       n/a         n/a        +0.15     n/a      0
                                                              +0.01/0 (s)                                      +0.15 (s)
+60  12-22 e05ced5 final     72,494 1,230,176 3,603,025 60.6% +0.12/0         +0.97/0   +0.63/0     +3.18/0    +0.13     2        0
+                                                             +0.13/0 (s)                                      +0.15 (s)
+61  12-22 1a24449 signoff   72,494 1,230,176 3,603,025 60.6% +0.12/0         +0.97/0   +0.63/0     +3.18/0    +0.13     2        0
+                                                             +0.13/0 (s)               +0.64/0 (s)            +0.15 (s)
+62  12-22 8849809 final     n/a    n/a       3,603,025 n/a   +0.13/0         +0.98/0   +0.67/0     +3.22/0    +0.12     2        0
+                                                             +0.14/0 (s)                                      +0.15 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and

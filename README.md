@@ -67,35 +67,55 @@ table above gives its figures. It is release 2.0's layout with the
 IQ_SWAP register (0x0009, STATUS bits 11:8, ID 0x54440003) added as a
 metal-only change on release 2.0's spare cells.
 
-Main now holds the work towards release 3.0, a 140 MHz grade of the same
-block (35 Msps complex per receiver), laid out once and signed off at
-140 MHz (`signoff/tethys_demux_140.toml`) and at the specification's 120 MHz
+Main holds release 3.0, a 140 MHz grade of the same block (35 Msps complex
+per receiver), laid out once at 140 MHz and signed off at 140 MHz
+(`signoff/tethys_demux_140.toml`) and at the specification's 120 MHz
 (`signoff/tethys_demux.toml`). Release 2.1's register is folded into the
-sources (commit bbce075), the testbench equals the locked one, and the
-ECO's patch, scripts and targets left main with the fold. Nothing on main
-is signed off yet, and no figure of the table above comes from main. What
-the first runs at 140 MHz found is in [runs/grade_140.rst](runs/grade_140.rst).
+sources, the testbench equals the locked one, and the ECO's patch, scripts
+and targets left main with the fold. The RTL is frozen at e05ced5
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Release 3.0 is not released
+yet:
 
-Release 2.1.1's open items stay open until release 3.0's layout settles
-them:
+* Record run 61 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+  of 1a24449) gave SIGNOFF PASS for `tethys_demux_140` with 29 checks: setup
+  +0.128 ns, hold +0.149 ns, 27.948 mW against 29.1 mW, DRC and LVS clean.
+  Every project check passed except `make views-readback`, whose models read
+  the clock's ports up to 48 ps off flat timing.
+* Its 120 MHz half was run with `--only` every group but DRC, LVS and
+  antenna, to fit the session (see [runs/grade_140.rst](runs/grade_140.rst)
+  for what it gave). A whole sign-off at 120 MHz is still to be made.
+* Run 62 (commit 8849809, main's layout) mends the read-back's cause: views
+  and flat timing now agree within 3 ps. One port, `m_axis_tdata[26]`'s hold at
+  the slow corner, still reads 27 ps above sign-off against the 25 ps allowed.
+  Sign-off at 140 MHz by groups read +0.138 ns setup, +0.148 ns hold and
+  27.808 mW. Its record and release runs are still to be made.
+* `runs/signoff.csv` holds record run 61's figures for both grades.
 
-* The project's proof of the change's reference against the patched RTL is
-  made unit by unit, each unit with the synthesis it came from, and rests
-  on synthesis letting only constants, buffers and equal bits cross a kept
-  unit's border; no flat proof of the reference decided
-  ([tools/README.rst](tools/README.rst) of release 2.1.1).
-* The worst hold slack fell from +0.144 to +0.092 ns, on the scan input of
-  the new `s_swap` flop, whose clock leaf is 211 um away.
-* The west strip's spares near the input are used up, and the first change
-  showed what the next base should change in the spare plan
-  (doc/floorplan.rst, Spare cells).
-* Three lost-reset mutants survive, and no run within the specification can
-  show them.
+These items are open on main:
+
+* The views' read-back against sign-off on `m_axis_tdata[26]`'s hold at the
+  slow corner (run 62, above).
+* Mutant 28 of the draw (`u_polyphase.index_phase[2]` stuck at 1) survives,
+  with three lost-reset mutants, 26 of 30 against the bar of 26. It only starts
+  a transform early, which no streamed word shows, and the locked testbench
+  has no case that can tell.
+* The synchronizers' resolution time at 140 MHz was not computed, and the
+  spare reach of 212 um assumes 0.5 ns of slack, which the tightest paths at
+  140 MHz lack (design review I8 and I10).
+* Sign-off's rtl check decides 539 of its 30,606 compare points, the
+  canceller's outputs, by 20,000 random cycles. The flow's own proofs of the
+  placed and clock-plan netlists are complete (EQUIVALENT).
 * Only the coupling flag is held to the visibility bound without slack.
 * The FFT's clamp code repeats about 17 lines between its even and odd bins.
 * The typical corner is not read back through the views.
 
-Their figures and causes are in [doc/release_notes.rst](doc/release_notes.rst).
+Release 2.1.1's other open items are settled by release 3.0's layout, as far
+as run 61 shows: the worst hold slack is +0.149 ns (fast corner), against
++0.092 ns on `s_swap`'s scan input in release 2.1.1; the west strip has 27
+spare groups, full within 400 um of the input, with four mux2 each; and the
+ECO's equivalence reference, whose unit proof rested on a rule of synthesis,
+left with the ECO, since sign-off's equiv now proves the routed netlist
+against the folded RTL's own synthesis (all 6 items, run 61).
 
 ## Releases
 
