@@ -231,7 +231,9 @@ views are written without it. Sign-off's DRC with the kit's extra rules took
 89 minutes, so the 120 MHz half, which would have run it again on the same
 GDS, was stopped at its start to fit the session. It was run again with
 ``--record --only`` every group but DRC, LVS and antenna, with its own
-output folder. Mutant 28 of the draw (``u_polyphase.index_phase[2]`` stuck
+output folder, and all 26 groups run passed: setup +0.845 ns, hold
++0.149 ns, and 24.867 mW at the 120 MHz workload against the 25.0 mW goal,
+which leaves 0.13 mW. Mutant 28 of the draw (``u_polyphase.index_phase[2]`` stuck
 at 1 in the FFT's completion select) survives: it only starts a transform
 early, which no streamed word shows, and the locked testbench has no case
 that can tell.

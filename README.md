@@ -82,8 +82,10 @@ yet:
   Every project check passed except `make views-readback`, whose models read
   the clock's ports up to 48 ps off flat timing.
 * Its 120 MHz half was run with `--only` every group but DRC, LVS and
-  antenna, to fit the session (see [runs/grade_140.rst](runs/grade_140.rst)
-  for what it gave). A whole sign-off at 120 MHz is still to be made.
+  antenna, to fit the session, and its 26 groups passed: setup +0.845 ns,
+  hold +0.149 ns, and 24.867 mW against the 25.0 mW goal, 0.13 mW to spare
+  ([runs/grade_140.rst](runs/grade_140.rst)). A whole sign-off at 120 MHz
+  is still to be made.
 * Run 62 (commit 8849809, main's layout) mends the read-back's cause: views
   and flat timing now agree within 3 ps. One port, `m_axis_tdata[26]`'s hold at
   the slow corner, still reads 27 ps above sign-off against the 25 ps allowed.
