@@ -555,10 +555,16 @@ Canceller products         four 16x10 or 16x9 products and a five-way sum  produ
                                                                            the weights registered twice
 Ring address into the read one core period over the register file's read   the layout bounds the
 multiplexer                multiplexer, long wires after routing           crossings 0.5 ns tighter
+History into the bank      the tap's branch decoded ahead of the products  the branch registered one-hot
+Polyphase into the FFT     the first stage's operand select decoded from   the completion flag and its
+                           the bank's index                                receiver registered a cycle
+                                                                           ahead
+Stream ready               ready through the load logic of 66 flops        ready makes only the last
+                                                                           choices
 ========================== =============================================== ==============================
 
-The clock reaches the registers about 1.9 to 2.0 ns after the clock pin, as
-at 120 MHz. Port budgets count from the mean arrival at the port registers,
+The clock reaches the registers about 2.1 to 2.3 ns after the clock pin at
+the slow corner (run 62), against 1.9 to 2.1 ns in release 2.1.1. Port budgets count from the mean arrival at the port registers,
 so that latency costs the ports nothing, and the tree keeps every port
 register within 300 ps of its clock's mean arrival.
 
