@@ -30,6 +30,10 @@ module tethys_ring #(
     // Crossings from the core
     // The core-ready copy is cleared by the core reset pin itself, so the node
     // refuses frames from the moment rst_n falls and not two cycles later.
+    // The request and the acknowledge copy belong to the handshake with the
+    // core, so only the core reset clears them: a ring reset never cuts an
+    // access that the core may have performed, and its read result still
+    // reaches the read buffer.
     wire ready_copy;
     wire ack_sync;
 
@@ -42,7 +46,7 @@ module tethys_ring #(
 
     tethys_sync u_ack_sync (
         .clk     (ring_clk),
-        .reset_n (reset_n),
+        .reset_n (core_reset_n),
         .d       (ring_ack),
         .q       (ack_sync)
     );
@@ -98,8 +102,11 @@ module tethys_ring #(
     end
 
     // Request to the core
-    always @(posedge ring_clk or negedge reset_n) begin
-        if (!reset_n)
+    // A frame whose end is seen at the edge at which the ring reset acts
+    // still raises the request, and the request is held until the core
+    // acknowledges it.
+    always @(posedge ring_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
             ring_request <= 1'b0;
         else
             ring_request <= ready_copy & ~ack_sync & (ring_request | frame_end);

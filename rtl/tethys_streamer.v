@@ -3,9 +3,13 @@
 // When idle, the streamer takes the older full bank and reads the records of
 // the bank's enabled receivers in channel order, 64 words each. Read data
 // comes three cycles after a request, so reads are issued against credits for
-// a five-entry FIFO, which is enough for a word every cycle. The FIFO feeds an
-// output register and a skid register. m_axis_tready only selects what those
-// two load, and the FIFO is popped from the registered skid state.
+// an eight-entry FIFO. Five entries are enough for a word every cycle; the
+// other three let the streamer issue a bank's last read, and free the bank,
+// while the consumer still has up to ten of its words to take, so that a
+// consumer lagging a few words behind a word every four cycles loses no
+// chirp. The FIFO feeds an output register and a skid register.
+// m_axis_tready only selects what those two load, and the FIFO is popped from
+// the registered skid state.
 module tethys_streamer (
     input  wire         clk,
     input  wire         reset_n,
@@ -26,7 +30,8 @@ module tethys_streamer (
     input  wire         m_axis_tready
 );
 
-    localparam DEPTH = 5;
+    localparam DEPTH = 8;
+    localparam COUNT = 4;
 
     // Bank take and release
     reg holding;
@@ -68,11 +73,11 @@ module tethys_streamer (
     wire issue_last = (&issue_word) & (&issue_channel[1:0]) & (issue_channel[3:2] == last_receiver);
 
     // Credits for the FIFO
-    reg [2:0] outstanding;
-    reg [2:0] entries;
+    reg [COUNT-1:0] outstanding;
+    reg [COUNT-1:0] entries;
     reg skid_valid;
 
-    wire pop = (entries != 3'd0) & ~skid_valid;
+    wire pop = (entries != {COUNT{1'b0}}) & ~skid_valid;
     wire issue = reading & ((outstanding != DEPTH) | pop);
 
     always @(posedge clk or negedge reset_n) begin
@@ -84,12 +89,12 @@ module tethys_streamer (
             st_release <= 1'b0;
             st_bank <= 1'b0;
             st_read <= 1'b0;
-            outstanding <= 3'd0;
+            outstanding <= {COUNT{1'b0}};
         end else begin
             st_take <= take;
             st_release <= release_bank;
             st_read <= issue;
-            outstanding <= outstanding + {2'b00, issue} - {2'b00, pop};
+            outstanding <= outstanding + {{COUNT-1{1'b0}}, issue} - {{COUNT-1{1'b0}}, pop};
 
             if (take) begin
                 holding <= 1'b1;
@@ -189,9 +194,9 @@ module tethys_streamer (
         if (!reset_n) begin
             write_slot <= 1;
             read_slot <= 1;
-            entries <= 3'd0;
+            entries <= {COUNT{1'b0}};
         end else begin
-            entries <= entries + {2'b00, fifo_write} - {2'b00, pop};
+            entries <= entries + {{COUNT-1{1'b0}}, fifo_write} - {{COUNT-1{1'b0}}, pop};
             if (fifo_write)
                 write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
             if (pop)
