@@ -38,7 +38,7 @@ reason = "read result and its identifier and saturation part held while the ackn
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both reset pins are synchronized on both edges in their own domain, and rst_n also clears the ring's core-ready copy"
+reason = "both reset pins are synchronized on both edges in their own domain, and rst_n also clears the ring's core-ready copy, its request and its acknowledge copy, whose inputs are 0 when rst_n rises"
 
 [[crossing]]
 scheme = "other"
