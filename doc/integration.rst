@@ -593,16 +593,20 @@ Reset alone     What the chip sees
 =============== ==================================================================
 ``rst_n``       Within three ``clk`` cycles the datapath stops, ``m_axis_tvalid``
                 falls, both record banks are freed and the registers return to
-                their reset values. No sample or strobe is taken until two cycles
-                after ``rst_n`` rises. From the moment ``rst_n`` falls the node
-                refuses every frame for itself until the core is ready again,
-                three ``clk`` cycles after the release plus two ``ring_clk``
-                cycles. Frames for other nodes are still forwarded.
+                their reset values. No sample and no strobe is taken while the
+                core is in reset, or at the first two ``clk`` edges that see
+                ``rst_n`` high. From the moment ``rst_n`` falls the node refuses
+                every frame for itself. A frame whose byte 0 comes within two
+                ``clk`` cycles plus two ``ring_clk`` cycles after ``rst_n`` rises
+                is refused, and one that comes four ``clk`` cycles plus four
+                ``ring_clk`` cycles after it or later is accepted. Frames for
+                other nodes are still forwarded.
 ``ring_rst_n``  ``ring_out_frame`` and ``ring_out_data`` are 0 from the third
                 ``ring_clk`` edge, so the ring is cut at this node. The datapath
-                and the registers keep running. After the release nothing is
-                forwarded or decoded until ``ring_in_frame`` has been low for one
-                byte.
+                and the registers keep running. After the release the node
+                forwards and decodes nothing until it sees ``ring_in_frame`` low
+                at a ``ring_clk`` edge, the third edge that sees ``ring_rst_n``
+                high or a later one.
 =============== ==================================================================
 
 The profile SRAMs keep their contents through a core reset and are unknown
@@ -654,12 +658,14 @@ second instance on the same ring, or another node number, needs a macro
 built again with another value. Byte 0 of a frame carries the node number in
 bits 5 to 0, and bytes 1 and 2 the register address (:doc:`interface`).
 
-The node forwards every byte one ``ring_clk`` cycle later, so it adds one
-cycle to the ring. Frames are seven bytes with at least one idle byte
-between them. A master should start frames to this node at least 17 bytes
-apart and resend any frame that comes back without the accept bit. At
-25 MHz, 17 bytes take 680 ns, so a master can reach this node's registers
-at most about 1.47 million times a second.
+The node forwards every byte, idle bytes included, one ``ring_clk`` cycle
+later, so it adds one cycle to the ring. Frames are seven bytes with at
+least one idle byte between them. A frame to this node that starts at least
+17 bytes after the previous accepted one, or 23 after a profile access, is
+accepted while the core is ready. One that starts sooner may be refused,
+which costs time but no data, and the master resends any frame that comes
+back without the accept bit. At 25 MHz, 17 bytes take 680 ns, so a master
+can reach this node's registers at most about 1.47 million times a second.
 
 Pin order
 ---------

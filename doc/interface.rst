@@ -10,7 +10,7 @@ Parameters
 ========= ======= ====================================================
 Name      Default Meaning
 ========= ======= ====================================================
-TAPS      4       taps per polyphase branch, 3 to 5
+TAPS      3       taps per polyphase branch, 3 to 5
 NODE      1       the block's node number on the register ring, 0 to 63
 ========= ======= ====================================================
 
@@ -53,8 +53,8 @@ cycle, at least one cycle ahead of the chirp's first sample. A sample in the
 strobe's own cycle belongs to the chirp that the strobe ends. At full load all
 four receivers deliver 1024 samples each, in 4096 cycles.
 
-No sample and no strobe is taken while the core is in reset, or in the two
-cycles after ``rst_n`` rises.
+No sample and no strobe is taken while the core is in reset, or at the first
+two ``clk`` edges that see ``rst_n`` high.
 
 Stream
 ------
@@ -106,7 +106,8 @@ Byte Content
 6    data, bits 7 to 0
 ==== ===========================================================
 
-The node forwards every byte and its frame bit one ``ring_clk`` cycle later.
+The node forwards every byte, idle bytes included, and its frame bit one
+``ring_clk`` cycle later.
 For a frame addressed to its node number, with the accept bit clear, the node
 sets the accept bit in the forwarded byte 0 if the core is ready and no
 access of this node is pending. The master sends frames with the accept bit
@@ -120,8 +121,9 @@ The access starts when ``ring_in_frame`` falls after exactly seven bytes. A
 frame with fewer or more bytes is dropped, even if the accept bit went out.
 From the frame's last byte an access takes about nine ``ring_clk`` cycles,
 and a profile access can wait 24 more core cycles, about five ring cycles. A
-frame to this node that starts less than 17 bytes after the previous accepted
-one may be refused, which costs time but no data.
+frame to this node that starts at least 17 bytes after the previous accepted
+one, or 23 after a profile access, is accepted while the core is ready. One
+that starts sooner may be refused, which costs time but no data.
 
 What meets on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,15 +134,16 @@ What meets on one resource
 * A profile that is rewritten during a chirp gives each sample whichever word
   is in the macro when that sample reads it. Software should write profiles
   between chirps.
-* A coefficient, weight or step written during a chirp takes effect at once,
-  for every sample that reaches the unit afterwards. Software should write them
-  between chirps.
+* A coefficient, weight, offset step or coupling enable written during a
+  chirp takes effect at once, for every sample that reaches the unit
+  afterwards. Software should write them between chirps.
 * Receiver enables written during a chirp take effect at the next strobe. The
   stream of a chirp always uses the enables that were active for that chirp.
 * I/Q swaps written during a chirp take effect at the next strobe too, so
   every sample of a chirp is taken with the swaps that were in force for that
-  chirp. A write of RX_ENABLE or IQ_SWAP in the strobe's own cycle is applied
-  at the strobe after it.
+  chirp.
+* A write of RX_ENABLE, IQ_SWAP, CHIRP_CONTROL, CHIRP_STEP or START_PHASE in
+  the strobe's own cycle is applied at the strobe after it.
 * A chirp strobe while the streamer sends a bank changes nothing in that bank's
   stream.
 * A read frame or a write frame that arrives while an access is pending is
@@ -154,26 +157,29 @@ Resets
 
 * ``rst_n`` alone: the datapath stops within three ``clk`` cycles,
   ``m_axis_tvalid`` falls, both banks are freed, the register file takes its
-  reset values, the counters, the saturation flags, IQ_SWAP and the swaps in
-  force clear. From the moment ``rst_n`` falls the
-  node refuses every frame for itself until the core is ready again, three
-  ``clk`` cycles after ``rst_n`` rises plus two ``ring_clk`` cycles. The ring
-  keeps forwarding frames for other nodes. An access that the core had
-  already started is performed once or not at all, and a read cut by the
-  reset leaves the read buffer unchanged.
+  reset values, and the counters, the saturation flags, IQ_SWAP and the swaps
+  in force clear. From the moment ``rst_n`` falls the node refuses every frame
+  for itself. A frame whose byte 0 comes within two ``clk`` cycles plus two
+  ``ring_clk`` cycles after ``rst_n`` rises is refused, and one that comes four
+  ``clk`` cycles plus four ``ring_clk`` cycles after it or later is accepted.
+  The ring keeps forwarding frames for other nodes. An access that the core
+  had already started is performed once or not at all. A frame accepted
+  before ``rst_n`` falls whose bytes end after the fall is not performed.
 * ``ring_rst_n`` alone: ``ring_out_frame`` and ``ring_out_data`` are 0 from
   the third ``ring_clk`` edge after ``ring_rst_n`` falls, because the reset is
   synchronized, and the datapath and the register file keep
   running. The saturation flags keep their values and go on collecting, and
-  IQ_SWAP and the swaps in force keep theirs. After the release the node forwards and decodes nothing until
-  ``ring_in_frame`` has been low for one byte, so a frame cut by the reset is
-  neither forwarded nor performed. An access that the core had already started
-  is performed once.
+  IQ_SWAP and the swaps in force keep theirs. After the release the node
+  forwards and decodes nothing until it sees ``ring_in_frame`` low at a
+  ``ring_clk`` edge, the third edge that sees ``ring_rst_n`` high or a later
+  one, so a frame cut by the reset is neither forwarded nor performed. An
+  access that the core had already started is performed once.
 
 Registers
 ---------
 
-Addresses are register numbers; every register is 32 bits. Reads of an
+Addresses are register numbers, and every register is 32 bits. Bits outside
+a register's fields read 0, and writes to them are ignored. Reads of an
 unmapped address return 0, and writes to it are ignored. Writes to read-only
 registers are ignored, except where a write clears a counter.
 
@@ -206,13 +212,13 @@ that is written in the same cycle as it would count is cleared.
 SATURATION came with release 1.2. Its 16 flags are set by the pipeline as
 the specification's saturation flags describe, with stage 0 the front end
 (polyphase bank, phase offsets, FFT and sign correction), 1 the canceller, 2
-the rotator and 3 the coupling subtraction. Bits 31 to 16 read 0. A write
-clears the flags whose data bits are 1 and leaves the others, and a read
-clears nothing. A flag whose clamp arrives in the same cycle as a write that
-clears it stays set, so a clamp is never lost to the write that meets it. A
-flag is set no later than the cycle in which the band sample that it
-concerns is written to its bank, so a read that starts after a chirp's
-records are full shows every saturation of that chirp.
+the rotator and 3 the coupling subtraction. A write clears the flags whose
+data bits are 1 and leaves the others, and a read clears nothing. A flag
+whose clamp arrives in the same cycle as a write that clears it stays set, so
+a clamp is never lost to the write that meets it. A flag is set no later than
+the cycle in which the band sample that it concerns is written to its bank,
+so a read that starts after a chirp's records are full shows every
+saturation of that chirp.
 
 IQ_SWAP came with release 2.1, for boards that route a receiver's I and Q
 lines the other way round. Such a receiver sees a mirrored spectrum, and its
@@ -224,8 +230,8 @@ against the model. A write is applied at the next strobe, as RX_ENABLE's is,
 so that no chirp is processed half swapped, and STATUS bits 11:8 show the
 swaps in force as bits 3:0 show the enables in force. A read of IQ_SWAP
 returns the value written, which can differ from the swaps in force until
-the next strobe. Bits 31 to 4 read 0. A block that reads ID as 0x54440003
-has the register, and earlier blocks read 0 at its address.
+the next strobe. A block that reads ID as 0x54440003 has the register, and
+earlier blocks read 0 at its address.
 
 The flags are not kept per chirp. A ring access takes about nine ring
 cycles, by which time the next chirp's first samples can already have set

@@ -117,10 +117,12 @@ gives the band samples::
     Y_k[m] = X_k[m]               for even m
     Y_k[m] = sat(-X_k[m], 18)     for odd m
 
-Band k is centred at ``(k + 1/2) * fs / 8`` with fs = 30 MHz. Band k of this
-formula equals the output of the prototype filter shifted to band k and
-decimated by 8, times a fixed phase ``e^(-j*pi*(2k+1)*7/8)`` of the band, which
-the canceller weights and the start phases absorb. A chirp of 1024 samples per
+Band k is centred at ``(k + 1/2) * fs / 8`` with fs = 30 MHz. Apart from the
+fixed-point scale, ``Y_k[m]`` is half the prototype filter's output for the
+input mixed down by the centre of band k, taken at input sample ``8*m + 7``,
+times a fixed phase ``e^(+j*pi*(2k+1)*7/8)`` of the band, which the canceller
+weights and the start phases absorb. A tone at the centre of band 1, for
+example, comes out turned by -0.3827 + 0.9239j. A chirp of 1024 samples per
 receiver gives 128 band samples per band, m = 0 to 127.
 
 The transmitters sit in the odd bands 1, 3, 5 and 7. Band index b = 0 to 3
@@ -221,7 +223,8 @@ For stages 1 to 3 a clamp on any of the receiver's four channels sets its
 flag. A channel with its coupling enable clear calls no ``sat()`` in stage 3
 and so never sets a stage 3 flag. Samples that are dropped at the input set
 nothing, while band samples of a chirp that takes no bank (an overrun) still
-pass every stage and can set flags.
+pass every stage and can set flags. A sample of a vector that never completes
+still sets the flags of its branch's polyphase sum and phase offset.
 
 The flags follow the samples through the pipeline. Each stage registers a
 clamp bit beside its output, and the register file sets the flag one cycle
@@ -277,7 +280,8 @@ states.
 #. The streamer takes a full bank as soon as it is idle, the older one first
    if both are full, and marks it streaming. It sends the records of the
    bank's latched receivers in channel order and frees the bank after the last
-   word is read.
+   word is read. An idle streamer puts a full bank's first word on the stream
+   8 cycles after its last band sample is written.
 
 Because a bank is given at the chirp's first band sample and not at the
 strobe, a consumer that keeps up with the average rate loses no chirp. A
@@ -430,8 +434,9 @@ cycles, and ``ring_rst_n`` for three ``ring_clk`` cycles.
   the core is either performed once or not at all, and never with other data.
 * A ring reset alone leaves the datapath running on its current registers.
   The ring output registers are cleared at a ``ring_clk`` edge. After the
-  release the node decodes and forwards nothing until ``ring_in_frame`` has
-  been low for one byte (review R7).
+  release the node decodes and forwards nothing until it sees
+  ``ring_in_frame`` low at a ``ring_clk`` edge (review R7).
+  :doc:`interface` gives the edges.
 
 The modes are func (``test_mode`` = 0, ``scan_en`` = 0) and shift
 (``test_mode`` = 1, ``scan_en`` = 1). In test mode the reset synchronizers
