@@ -613,8 +613,8 @@ The profile SRAMs keep their contents through a core reset and are unknown
 at power-up, which is why the coupling enables reset to 0. In the four-state
 simulation of run 22's routed netlist (``make reset-xcheck``) no control
 output was unknown after the release, while ``m_axis_tdata`` stays unknown
-until the first word. :doc:`interface` gives the details of accesses cut by
-a reset.
+until the first word. :doc:`interface` gives what each reset does to a ring
+access in flight.
 
 Test
 ----

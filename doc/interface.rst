@@ -172,8 +172,11 @@ Resets
   IQ_SWAP and the swaps in force keep theirs. After the release the node
   forwards and decodes nothing until it sees ``ring_in_frame`` low at a
   ``ring_clk`` edge, the third edge that sees ``ring_rst_n`` high or a later
-  one, so a frame cut by the reset is neither forwarded nor performed. An
-  access that the core had already started is performed once.
+  one, so a frame cut by the reset is neither forwarded nor performed. A
+  frame for this node whose end the node sees before the ring reset acts,
+  that is at the first two ``ring_clk`` edges after ``ring_rst_n`` falls or
+  earlier, is performed once, and the result of a performed read is returned
+  by the next read.
 
 Registers
 ---------

@@ -279,13 +279,23 @@ states.
    sample with ``last`` is written, the bank becomes full.
 #. The streamer takes a full bank as soon as it is idle, the older one first
    if both are full, and marks it streaming. It sends the records of the
-   bank's latched receivers in channel order and frees the bank after the last
-   word is read. An idle streamer puts a full bank's first word on the stream
-   8 cycles after its last band sample is written.
+   bank's latched receivers in channel order and frees the bank once it has
+   issued the bank's last read. An idle streamer puts a full bank's first
+   word on the stream 8 cycles after its last band sample is written.
 
 Because a bank is given at the chirp's first band sample and not at the
-strobe, a consumer that keeps up with the average rate loses no chirp. A
-short chirp's tail is written into its own bank, which no other chirp owns
+strobe, a consumer that lags at most six words behind one word every four
+cycles loses no chirp. Such a consumer holds ``m_axis_tready`` high in at
+least n/4 - 6 of any n consecutive cycles. One whose ready repeats a pattern
+of eight high cycles in every 32, at any phase, is an example. The
+streamer's FIFO holds eight words, so when it frees a bank up to ten of the
+bank's words can still wait in the FIFO and in the output and skid
+registers. With ready high in eight cycles of every 32, at the tightest
+strobe spacing and at each of the 32 phases, a bank is freed at least 22
+cycles before the first band sample that needs it (testbench run
+back_to_back, ``FIGURE release_margin_cycles``).
+
+A short chirp's tail is written into its own bank, which no other chirp owns
 until the next chirp's first band sample arrives, so the tail never reaches a
 bank that a later chirp or the streamer uses (second review, cases 1 and 4).
 A chirp that delivers no vector takes no bank (second review, case 3).
@@ -433,10 +443,12 @@ cycles, and ``ring_rst_n`` for three ``ring_clk`` cycles.
   ready again after its release (review R8). An access already started in
   the core is either performed once or not at all, and never with other data.
 * A ring reset alone leaves the datapath running on its current registers.
-  The ring output registers are cleared at a ``ring_clk`` edge. After the
+  The ring output registers are cleared at a ``ring_clk`` edge, and after the
   release the node decodes and forwards nothing until it sees
-  ``ring_in_frame`` low at a ``ring_clk`` edge (review R7).
-  :doc:`interface` gives the edges.
+  ``ring_in_frame`` low at a ``ring_clk`` edge (review R7). The ring's request
+  to the core and its copy of the acknowledge are cleared only by ``rst_n``,
+  so a ring reset never cuts an access that the ring has passed to the core.
+  :doc:`interface` gives the edges at which each of these happens.
 
 The modes are func (``test_mode`` = 0, ``scan_en`` = 0) and shift
 (``test_mode`` = 1, ``scan_en`` = 1). In test mode the reset synchronizers
