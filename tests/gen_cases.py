@@ -29,12 +29,14 @@ OP_ACTION = 5
 OP_JOIN = 6
 OP_DRAIN = 7
 OP_MARK = 8
+OP_STREAM = 9
 
 PATTERN_IDLE = 0
 PATTERN_ROUND = 1
 PATTERN_SPACED = 2
 PATTERN_BURST = 3
 PATTERN_STROBES = 4
+PATTERN_LEAD = 5
 
 RING_WRITE = 0
 RING_READ = 1
@@ -43,6 +45,8 @@ MARK_WINDOW_START = 0
 MARK_WINDOW_END = 1
 MARK_SPAN_START = 2
 MARK_SPAN_END = 3
+MARK_WATCHDOG = 4
+MARK_POOL_START = 5
 
 # Actions coded in the testbench. The core-reset ones reset the model too.
 ACTION_CORE_TRAFFIC = 1
@@ -55,9 +59,11 @@ ACTION_RING_RESET_READ = 13
 ACTION_STREAM_READ = 14
 ACTION_WRITE_AT_STROBE = 15
 ACTION_WRITE_BEFORE_STROBE = 16
+ACTION_RING_RESET_END = 17
 ACTION_RING_PROTOCOL = 20
 CORE_RESET_ACTIONS = (ACTION_CORE_TRAFFIC, ACTION_CORE_PROFILE, ACTION_CORE_FIRST, ACTION_TEST_MODE)
 
+STREAM_CHIRP_START = 0x2
 STREAM_MARKER = 0x8
 STREAM_END = 0xF
 
@@ -242,6 +248,15 @@ def slot(pattern, mask, cycle):
         if step < 32:
             return step % 4
         return 2 * half + (step - 32) // 8
+    if pattern == PATTERN_LEAD:
+        # Receiver 0's first vector in the first eight cycles, then round
+        # robin from receiver 1 until receiver 0 has its 1024 samples, and
+        # the others deliver their last 8 in the 24 cycles left of a full chirp.
+        if cycle < 8:
+            return 0
+        if cycle < 4072:
+            return (cycle - 7) % 4
+        return 1 + (cycle - 4072) % 3
     return None
 
 
@@ -258,10 +273,17 @@ class Case:
         self.index = [0] * RECEIVERS
         self.cycle = 0
         self.ready_period = 1
+        self.ready_high = 1
+        self.ready_phase = 0
         self.ready_start = 0
         self.events = []
         self.exempt = []
         self.own_pool = False
+        self.chirp_starts = None
+        self.block = None
+        self.block_line = 0
+        self.fold_from = None
+        self.folded = []
 
     # Ring entries
 
@@ -336,12 +358,15 @@ class Case:
     def _ready(self):
         if self.ready_period == 0:
             return False
-        return (self.cycle - self.ready_start) % self.ready_period == 0
+        return (self.cycle - self.ready_start + self.ready_phase) % self.ready_period < self.ready_high
 
     def _watch(self, call, *arguments):
         before = list(self.model.bank_state)
         deciding = self.model.first_pending
+        words = len(self.model.stream)
         result = call(*arguments)
+        if self.chirp_starts is not None and len(self.model.stream) > words:
+            self.chirp_starts.add(words)
         if deciding and not self.model.first_pending:
             self.events.append((self.cycle, "take" if self.model.recording else "overrun"))
         for bank in (0, 1):
@@ -379,14 +404,21 @@ class Case:
     def chirp(self, count, mask, pattern=PATTERN_ROUND, strobe_last=False):
         self.cycles(count, pattern, mask, strobe_last)
 
-    def ready(self, period):
+    def ready(self, period, high=1, phase=0):
+        """Ready high in the cycles with (cycle + phase) mod period < high,
+        counted from the next cycle, or low for period 0."""
+        assert 1 <= high <= min(period, 256) and 0 <= phase < 256 or period == 0
         self.ready_period = period
+        self.ready_high = high
+        self.ready_phase = phase
         self.ready_start = self.cycle
-        self.ops.append(OP_READY << 60 | period)
+        self.ops.append(OP_READY << 60 | (high - 1) << 40 | phase << 32 | period)
 
     def drain(self):
         """Ready high until every word so far has been taken."""
         self.ready_period = 1
+        self.ready_high = 1
+        self.ready_phase = 0
         self.ready_start = self.cycle
         if self.limited:
             # The block frees the bank before the drain ends, so this free
@@ -433,6 +465,41 @@ class Case:
         number = ACTION_WRITE_BEFORE_STROBE if before else ACTION_WRITE_AT_STROBE
         self.ops.append(OP_ACTION << 60 | first << 16 | number)
 
+    def restart_pool(self):
+        """Every receiver's next sample is the first of its pool."""
+        self.index = [0] * RECEIVERS
+        self.mark(MARK_POOL_START)
+
+    def repeat_stream(self):
+        """Marks stretches of the stream that must be equal: the words from
+        the first call to the second go into the case files, and from each
+        later call on the testbench checks the words against them again.
+        Call it where the stream is drained."""
+        words = len(self.model.stream)
+        assert not self.markers and not self.limited
+        if self.block is None:
+            self.block = [words, None]
+            self.block_line = self._lines()
+            return
+        if self.block[1] is None:
+            self.block[1] = words
+        else:
+            self._fold(words)
+        self.fold_from = words
+        self.ops.append(OP_STREAM << 60 | self.block_line)
+
+    def end_repeats(self):
+        if self.fold_from is not None:
+            self._fold(len(self.model.stream))
+        self.fold_from = None
+
+    def _fold(self, words):
+        start, end = self.block
+        if self.model.stream[self.fold_from:words] != self.model.stream[start:end]:
+            sys.exit(f"gen_cases: {self.name}: the stream from word {self.fold_from} does not repeat"
+                     f" words {start} to {end}")
+        self.folded.append((self.fold_from, words))
+
     def join(self):
         self.ops.append(OP_JOIN << 60)
 
@@ -446,7 +513,9 @@ class Case:
     # Output
 
     def _lines(self):
-        return len(self.model.stream) + len(self.markers)
+        if self.fold_from is not None:
+            return self.block_line + len(self.model.stream) - self.fold_from
+        return len(self.model.stream) + len(self.markers) - sum(end - start for start, end in self.folded)
 
     def check_margins(self):
         if not self.limited:
@@ -477,13 +546,17 @@ class Case:
         lines = []
         markers = list(self.markers)
         words = self.model.stream
+        kept = [True] * len(words)
+        for start, end in self.folded:
+            kept[start:end] = [False] * (end - start)
         for position in range(len(words) + 1):
             while markers and markers[0] == position:
                 lines.append(f"{STREAM_MARKER:x}{0:016x}")
                 markers.pop(0)
-            if position < len(words):
+            if position < len(words) and kept[position]:
                 data, last = words[position]
-                lines.append(f"{int(last):x}{data:016x}")
+                first = self.chirp_starts is not None and position in self.chirp_starts
+                lines.append(f"{int(last) | STREAM_CHIRP_START * first:x}{data:016x}")
         lines.append(f"{STREAM_END:x}{0:016x}")
         return lines
 
@@ -567,7 +640,35 @@ def back_to_back(case):
     case.strobe()
     case.drain()
     case.ring_reads([tm.CHIRP_CONTROL])
+    consumer_lag(case)
     case.counter_reads()
+
+
+def consumer_lag(case):
+    """Four chirps at full load per phase of a consumer that takes eight
+    words in 32 cycles, at each of its 32 phases. The first chirp is round
+    robin, and in the others the first vector completes in the eighth cycle,
+    which gives the streamer the least time to free a bank."""
+    start(case, 0xF)
+    case.ring_writes([(tm.CHIRP_CONTROL, 1)])
+    case.chirp_starts = set()
+
+    # Every phase runs the same four chirps from the start phases and the
+    # start of the pool, so the case files hold one phase's words, and the
+    # testbench checks each phase against them.
+    for phase in range(32):
+        case.repeat_stream()
+        case.mark(MARK_WATCHDOG)
+        case.restart_pool()
+        case.strobe()
+        case.ready(32, 8, phase)
+        for number in range(4):
+            case.chirp(4096, 0xF, PATTERN_ROUND if number == 0 else PATTERN_LEAD, strobe_last=number < 3)
+        case.idle(5000)
+        case.ring_reads([tm.OVERRUN_COUNT, tm.STATUS])
+        case.drain()
+        case.ring_writes([(tm.OVERRUN_COUNT, 0), (tm.CHIRP_CONTROL, 1)])
+    case.end_repeats()
 
 
 def chirp_errors(case):
@@ -1470,6 +1571,11 @@ def ring_reset(case):
     case.drain()
     case.action(ACTION_RING_VERIFY)
     case.ring_reads([tm.RX_ENABLE, tm.COEFFICIENT + 3, tm.IQ_SWAP])
+
+    # ring_rst_n falling around the end of a read or write frame, with the
+    # datapath idle. The action writes and reads COEFFICIENT 0 and 1 and
+    # PROFILE 0 and 1 itself.
+    case.action(ACTION_RING_RESET_END)
     case.counter_reads()
 
 

@@ -23,15 +23,18 @@ module tethys_demux_tb;
     localparam logic [3:0] OP_JOIN = 4'd6;
     localparam logic [3:0] OP_DRAIN = 4'd7;
     localparam logic [3:0] OP_MARK = 4'd8;
+    localparam logic [3:0] OP_STREAM = 4'd9;
 
     localparam logic [3:0] PATTERN_ROUND = 4'd1;
     localparam logic [3:0] PATTERN_SPACED = 4'd2;
     localparam logic [3:0] PATTERN_BURST = 4'd3;
     localparam logic [3:0] PATTERN_STROBES = 4'd4;
+    localparam logic [3:0] PATTERN_LEAD = 4'd5;
 
     localparam logic [3:0] RING_WRITE = 4'd0;
     localparam logic [3:0] RING_READ = 4'd1;
 
+    localparam int STREAM_CHIRP_START = 65;
     localparam logic [3:0] STREAM_MARKER = 4'h8;
     localparam logic [3:0] STREAM_END = 4'hF;
 
@@ -110,11 +113,14 @@ module tethys_demux_tb;
     longint cycle = 0;
     longint drive_cycle = 0;
     int     ready_period = 1;
+    int     ready_high = 1;
+    int     ready_phase = 0;
     longint ready_count = 0;
     int     pool_index [4] = '{0, 0, 0, 0};
     logic [15:0] lfsr = 16'hACE1;
     longint span_start = -1;
     longint span_end = -1;
+    real    watchdog_at = WATCHDOG_NS;
 
     logic   checking = 1'b0;
     int     stream_index = 0;
@@ -152,12 +158,37 @@ module tethys_demux_tb;
         cycle <= cycle + 1;
 
     // Stream checker
+    // The first word of a later chirp in the segment, for a chirp that the
+    // block did not record
+    function automatic int later_chirp(input logic [63:0] data);
+        for (int index = stream_index + 1; index < STREAM_LINES; index++) begin
+            if (expected[index][67:64] == STREAM_END || expected[index][67:64] == STREAM_MARKER)
+                return -1;
+            if (expected[index][STREAM_CHIRP_START] && expected[index][63:0] === data)
+                return index;
+        end
+        return -1;
+    endfunction
+
     task automatic take_word();
         logic [67:0] entry;
+        int skip;
         entry = expected[stream_index];
         if (entry[67:64] == STREAM_END || entry[67:64] == STREAM_MARKER) begin
             fail($sformatf("unexpected word %s after %0d words", hex64(m_axis_tdata), words_received));
             return;
+        end
+
+        // Where a chirp should start, a lost chirp shows as the first word of
+        // a later one, and the words are checked from there on.
+        if (entry[STREAM_CHIRP_START] && entry[63:0] !== m_axis_tdata) begin
+            skip = later_chirp(m_axis_tdata);
+            if (skip >= 0) begin
+                fail($sformatf("chirp lost: stream word %0d is the first word of the chirp %0d words later (ready high %0d in %0d, phase %0d)",
+                               words_received, skip - stream_index, ready_high, ready_period, ready_phase));
+                stream_index = skip;
+                entry = expected[stream_index];
+            end
         end
         if (entry[63:0] !== m_axis_tdata || entry[64] !== m_axis_tlast)
             fail($sformatf("stream word %0d (record %0d, word %0d): got %s last %0b, expected %s last %0b",
@@ -236,6 +267,24 @@ module tethys_demux_tb;
                 else if (macro_requested[index] === 1'b1 && macro_enabled[index] !== 1'b1)
                     fail($sformatf("%s not enabled in cycle %0d after a request at the falling edge before: A_MEN %b",
                                    macro_name(index), cycle, macro_enabled[index]));
+
+    // Bank release to the next chirp's first band sample
+    // Cycles from the streamer's release of a bank to the first band sample of
+    // a chirp at the record writer, for chirps that open after a release. The
+    // writer sees the bank free one cycle after the release.
+    longint release_cycle = -1;
+    longint release_margin = -1;
+
+    always @(negedge clk)
+        if (checking) begin
+            if (dut.u_record_writer.st_release === 1'b1)
+                release_cycle = cycle;
+            if (dut.u_record_writer.p_valid === 1'b1 && dut.u_record_writer.p_first === 1'b1) begin
+                if (release_cycle >= 0 && (release_margin < 0 || cycle - release_cycle < release_margin))
+                    release_margin = cycle - release_cycle;
+                release_cycle = -1;
+            end
+        end
 `endif
 
     task automatic skip_segment();
@@ -254,7 +303,7 @@ module tethys_demux_tb;
     function automatic logic ready_now();
         if (ready_period == 0)
             return 1'b0;
-        return ready_count % ready_period == 0;
+        return (ready_count + ready_phase) % ready_period < ready_high;
     endfunction
 
     task automatic next_cycle(input logic valid, input logic [1:0] receiver, input logic [23:0] value,
@@ -301,6 +350,13 @@ module tethys_demux_tb;
                 if (step < 32)
                     return step % 4;
                 return 2 * int'((position % 96) / 48) + (step - 32) / 8;
+            end
+            PATTERN_LEAD: begin
+                if (position < 8)
+                    return 0;
+                if (position < 4072)
+                    return int'((position - 7) % 4);
+                return 1 + int'((position - 4072) % 3);
             end
             default:
                 return -1;
@@ -376,6 +432,8 @@ module tethys_demux_tb;
             4'd1: $display("FIGURE window_end_ns %0.3f", $realtime);
             4'd2: span_start = drive_cycle;
             4'd3: span_end = drive_cycle;
+            4'd4: watchdog_at = $realtime + WATCHDOG_NS;
+            4'd5: pool_index = '{0, 0, 0, 0};
             default: fail("unknown mark");
         endcase
     endtask
@@ -395,6 +453,8 @@ module tethys_demux_tb;
                 end
                 OP_READY: begin
                     ready_period = int'(op[31:0]);
+                    ready_high = int'(op[47:40]) + 1;
+                    ready_phase = int'(op[39:32]);
                     ready_count = 0;
                 end
                 OP_RING: begin
@@ -439,6 +499,10 @@ module tethys_demux_tb;
                     drain(int'(op[31:0]));
                 OP_MARK:
                     mark(op[3:0]);
+                // Placed where the stream is drained: the next words repeat
+                // the expected stream from the given line.
+                OP_STREAM:
+                    stream_index = int'(op[31:0]);
                 default:
                     fail($sformatf("unknown op %016h", op));
             endcase
@@ -450,6 +514,10 @@ module tethys_demux_tb;
     task automatic finish_run();
         real per_word;
         $display("FIGURE cycles %0d", cycle);
+`ifdef BENCH_RTL_PROBES
+        if (release_margin >= 0)
+            $display("FIGURE release_margin_cycles %0d", release_margin);
+`endif
         if (span_start >= 0 && span_end > span_start) begin
             per_word = words_received == 0 ? 1.0e9 : real'(span_end - span_start) / real'(words_received);
             $display("FIGURE cycles_per_word %0.4f", per_word);
@@ -544,8 +612,10 @@ module tethys_demux_tb;
         finish_run();
     end
 
+    // A long run restarts the watchdog at each of its steps (mark 4)
     initial begin
-        #(WATCHDOG_NS);
+        while ($realtime < watchdog_at)
+            #(watchdog_at - $realtime);
         fail("watchdog: the run did not finish");
         finish_run();
     end

@@ -10,6 +10,7 @@
     localparam int ACTION_STREAM_READ = 14;
     localparam int ACTION_WRITE_AT_STROBE = 15;
     localparam int ACTION_WRITE_BEFORE_STROBE = 16;
+    localparam int ACTION_RING_RESET_END = 17;
     localparam int ACTION_RING_PROTOCOL = 20;
 
     logic action_traffic = 1'b0;
@@ -630,6 +631,171 @@
 `endif
     endtask
 
+    // A frame for this node whose end comes near a ring reset. ring_rst_n
+    // falls `offset` ring cycles after the edge that takes the first idle
+    // byte after the frame (before it where negative) and stays low for
+    // `low` cycles. The frame must be performed when that edge is at most the
+    // second edge after the fall, because the reset acts at the second edge.
+    // Only the bytes taken up to that edge are forwarded, the data bytes of a
+    // read with the previous read's result.
+    task automatic frame_at_ring_reset(input logic read, input logic [15:0] address, input logic [31:0] data,
+                                       input real offset, input int low, input logic [31:0] buffer,
+                                       output logic performed, output string label);
+        logic [63:0] returned;
+        logic [7:0] forwarded;
+        logic [7:0] expect_forwarded;
+        logic [31:0] expect_data;
+        longint frame;
+        longint frame_end;
+        longint first_after;
+        longint release_edge;
+        longint start;
+        real fall_at;
+        string kind;
+
+        frame = later(later(ring_next_any, ring_next_node), ring_edges + 3);
+        frame_end = frame + 7;
+        fall_at = edge_time(frame_end) + offset * RING_PERIOD;
+        first_after = ring_edges;
+        while (edge_time(first_after) <= fall_at)
+            first_after++;
+        release_edge = first_after;
+        while (edge_time(release_edge) <= fall_at + low * RING_PERIOD)
+            release_edge++;
+        performed = frame_end <= first_after + 1;
+        expect_forwarded = 8'd0;
+        for (int position = 0; position < 7; position++)
+            expect_forwarded[position] = frame + position <= first_after + 1;
+        expect_data = read ? buffer : data;
+        kind = "write";
+        if (read)
+            kind = "read";
+        if (offset < 0.0)
+            label = $sformatf("%0.3f ring cycles before", -offset);
+        else
+            label = $sformatf("%0.3f ring cycles after", offset);
+        label = $sformatf("%s of %04h with ring_rst_n falling %s the frame's end (clk %0.3f ns)",
+                          kind, address, label, clk_period);
+
+        fork
+            begin
+                wait_until(fall_at);
+                ring_reset_fall();
+                wait_until(fall_at + low * RING_PERIOD);
+                ring_reset_rise();
+            end
+        join_none
+        ring_send(frame_bytes(read, 1'b0, NODE, address, data), 7, frame, start, returned, forwarded);
+        note($sformatf("%s: forwarded %02h, %s", label, forwarded, performed ? "performed" : "cut"));
+        if (start != frame || !(forwarded[0] && returned[62])) begin
+            fail($sformatf("%s: frame not taken at ring edge %0d", label, frame));
+            performed = 1'b0;
+        end
+        if (forwarded[6:0] !== expect_forwarded[6:0])
+            fail($sformatf("%s: bytes forwarded %02h, expected %02h", label, forwarded[6:0], expect_forwarded[6:0]));
+        for (int position = 3; position < 7; position++)
+            if (forwarded[position] && returned[63 - 8 * position -: 8] !== expect_data[55 - 8 * position -: 8])
+                fail($sformatf("%s: data byte %0d forwarded as %02h, expected %02h", label, position,
+                               returned[63 - 8 * position -: 8], expect_data[55 - 8 * position -: 8]));
+
+        // The node takes frames again once ring_in_frame has been low for a byte
+        ring_next_node = start + 17;
+        ring_next_any = later(ring_next_any, release_edge + 3);
+    endtask
+
+    // Reads and writes of one word pair, each with a ring reset near the
+    // frame's end, from 3.9 ring cycles before it to 2.1 after, in eighths of
+    // a ring cycle. A frame performed by the rule must show in the next read,
+    // and a cut one must leave the read buffer or the register as it was.
+    task automatic ring_reset_sweep(input logic [15:0] first, input logic [31:0] mask, output int performed_count,
+                                    output int cut_count);
+        logic [15:0] second;
+        logic [31:0] first_value;
+        logic [31:0] second_value;
+        logic [31:0] value;
+        logic [31:0] result;
+        logic performed;
+        string label;
+        real offset;
+        int point;
+
+        second = first + 16'd1;
+        first_value = 32'h0000_1234;
+        second_value = 32'h0000_5678;
+        performed_count = 0;
+        cut_count = 0;
+        ring_write(first, first_value, 1'b0);
+        ring_write(second, second_value, 1'b0);
+        ring_flush();
+
+        // Reads: the read of `second` returns its result in the next read, or
+        // `first`'s result where it was cut.
+        for (int step = -32; step <= 16; step++) begin
+            offset = 0.1 + step / 8.0;
+            point = step + 32;
+            ring_read_check(first, first_value, 32'hFFFF_FFFF);
+            frame_at_ring_reset(1'b1, second, 32'hC3C3_C3C3, offset, 3 + point % 3, first_value, performed, label);
+            ring_access(1'b1, 16'h0000, 32'd0, 1'b0, result);
+            value = performed ? second_value : first_value;
+            if (result !== value)
+                fail($sformatf("%s: the next read returned %08h, expected %08h", label, result, value));
+            read_pending = 1'b1;
+            read_known = 1'b1;
+            read_address = 16'h0000;
+            read_expect = ID_VALUE;
+            read_mask = 32'hFFFF_FFFF;
+            if (performed)
+                performed_count++;
+            else
+                cut_count++;
+        end
+
+        // Writes: a value of its own for each point, read back afterwards
+        for (int step = -32; step <= 16; step++) begin
+            offset = 0.1 + step / 8.0;
+            point = step + 32;
+            value = (32'h9A00_0000 | 32'(point) << 8 | 32'(point)) & mask;
+            frame_at_ring_reset(1'b0, second, value, offset, 3 + point % 3, 32'd0, performed, label);
+            if (performed)
+                second_value = value;
+            ring_read_check(second, 32'd0, 32'd0);
+            ring_access(1'b1, 16'h0000, 32'd0, 1'b0, result);
+            if (result !== second_value)
+                fail($sformatf("%s: %04h reads back %08h, expected %08h", label, second, result, second_value));
+            read_address = 16'h0000;
+            read_expect = ID_VALUE;
+            read_mask = 32'hFFFF_FFFF;
+            if (performed)
+                performed_count++;
+            else
+                cut_count++;
+        end
+        ring_flush();
+    endtask
+
+    // Both word kinds at both core clock periods, with the datapath idle.
+    // The period changes at a clk edge.
+    task automatic action_ring_reset_end();
+        real periods [2] = '{8.333, 7.143};
+        real original;
+        int performed;
+        int cut;
+
+        original = clk_period;
+        foreach (periods[index]) begin
+            @(posedge clk);
+            clk_period = periods[index];
+            ring_reset_sweep(16'h0100, 32'h0000_FFFF, performed, cut);
+            $display("ring_reset_end: coefficients at clk %0.3f ns, %0d frames performed and %0d cut", clk_period,
+                     performed, cut);
+            ring_reset_sweep(PROFILE, 32'hFFFF_FFFF, performed, cut);
+            $display("ring_reset_end: profiles at clk %0.3f ns, %0d frames performed and %0d cut", clk_period,
+                     performed, cut);
+        end
+        @(posedge clk);
+        clk_period = original;
+    endtask
+
     // Frames that a ring entry cannot express
     task automatic action_ring_protocol();
         logic [63:0] returned;
@@ -737,6 +903,8 @@
                 action_strobe_write(entry, 0);
             ACTION_WRITE_BEFORE_STROBE:
                 action_strobe_write(entry, 1);
+            ACTION_RING_RESET_END:
+                action_ring_reset_end();
             default:
                 fail($sformatf("unknown action %0d", number));
         endcase
