@@ -120,6 +120,14 @@ top:
   the stream's outputs leave the top 1.49 ns of the cycle.
 * The stream's latency in cycles is unchanged, and the register map is
   release 2.1's (ID 0x54440003).
+* The stream's consumer may lag at most six words behind one word every four
+  cycles at full load, for example with ``m_axis_tready`` high in eight
+  cycles of every 32 (:doc:`specification`, Banks). Release 2.1.1 loses
+  chirps with such a consumer, and main's streamer FIFO holds eight words
+  instead of five for it.
+* A ring reset no longer cuts an access that the core may have performed, so
+  a read's result is returned by the next read (:doc:`interface`, Resets).
+  Release 2.1.1 can return the result of the read before.
 * The insertion delay grew. The slow corner's reference register for ``clk``
   is ``u_fft.d0_i_held[3]`` at 2.354 ns early and 2.602 ns late, and the fast
   corner's ``u_history.g_line[2].g_entry[3].value[2]`` at 0.949 and 1.049 ns,

@@ -15,9 +15,11 @@ closed at 140 MHz and signed off on that one layout at 140 MHz
 pins are release 2.1's.
 
 * Fold: ``eco/iq_swap.patch`` applied to ``rtl/``, ``model/`` and
-  ``tests/``, with the cases written again. ``tests/`` equals the locked
-  testbench. Release 2.1's ECO (patch, configuration, reference, scripts and
-  make targets) left main, and release 2.1.1 is rebuilt from its commit.
+  ``tests/``, with the cases written again. Release 2.1's ECO
+  configuration, reference and make targets left main. Its patch and
+  scripts stay in ``eco/`` and ``tools/eco_cones.tcl``, outside the build
+  and CI, and run at release 2.1.1's commit, from which that release is
+  rebuilt.
 * Grades: the constraints take the core period from ``CORE_PERIOD_NS``, the
   flow builds at 7.143 ns, and each sign-off configuration gives its period
   as a mode variable. The views hold the SDC of each mode at both grades.
@@ -33,6 +35,12 @@ pins are release 2.1's.
   reset leaves of at most seven sinks.
 * The plan was reviewed from the specification alone (design review I1 to
   I11).
+* Repairs of two defects of release 2.1.1's RTL (afda242,
+  ``runs/defect_repairs.rst``): a ring reset no longer cuts an access
+  that the core may have performed, so a read's result is returned by the
+  next read, and the streamer's FIFO holds eight words, so a consumer
+  lagging at most six words behind one word every four cycles loses no
+  chirp. The testbench's ring_reset and back_to_back runs test both.
 * Status: record run 61 gave SIGNOFF PASS at 140 MHz on the layout of
   1a24449, with every project check passing but the views' read-back, and
   its 120 MHz half ran without DRC, LVS and antenna. Run 62 mended the
@@ -55,6 +63,11 @@ Release 2.1.1 is release 2.1 signed off. Its RTL, patch, testbench, layouts
 and limits are release 2.1's: ``make`` rebuilds release 2.0's DEF (SHA-256
 529f4937...) and the ECO's DEF (SHA-256 218ce0fe...) byte for byte. Only the
 reference netlist that sign-off's equiv proves the ECO against changed.
+
+* Known defects, found after the release and repaired on main (release
+  3.0's notes): a ring reset that acts while the core performs a read
+  loses the read's result, and at full load a consumer with ready high
+  eight cycles in every 32 loses chirps.
 
 * Design review H1: release 2.1 gave equiv a fresh synthesis of the whole
   patched RTL, whose multipliers differ from release 2.0's cells, which the
