@@ -34,11 +34,20 @@ from = ["u_regs.ring_rdata", "u_regs.read_change"]
 to = ["u_ring.read_buffer"]
 reason = "read result and its identifier and saturation part held while the acknowledge is high; the ring loads them only after its synchronized acknowledge rises"
 
+# rst_n clears the ring's request flop directly, so a ring reset never cuts
+# an access that the core may perform
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ring.ring_request"]
+modes = ["func"]
+reason = "the request's input is the ring's core-ready copy, which rst_n clears as well and which stays 0 until two ring_clk edges after the core is ready again, so the flop's input is 0 whenever rst_n rises and its release cannot change it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both reset pins are synchronized on both edges in their own domain, and rst_n also clears the ring's core-ready copy, its request and its acknowledge copy, whose inputs are 0 when rst_n rises"
+reason = "both reset pins are synchronized on both edges in their own domain, and rst_n also clears the ring's core-ready copy and its acknowledge copy, two-flop chains whose inputs are 0 when rst_n rises"
 
 [[crossing]]
 scheme = "other"
