@@ -129,19 +129,19 @@ top:
   a read's result is returned by the next read (:doc:`interface`, Resets).
   Release 2.1.1 can return the result of the read before.
 * The insertion delay grew. The slow corner's reference register for ``clk``
-  is ``u_fft.d0_i_held[3]`` at 2.354 ns early and 2.602 ns late, and the fast
-  corner's ``u_history.g_line[2].g_entry[3].value[2]`` at 0.949 and 1.049 ns,
-  against 1.894 and 2.094 ns and 0.807 and 0.892 ns in release 2.1. The budget files
-  state them, and a top that balances its neighbours to these arrivals keeps
-  the budgets as before. ``ring_clk``'s reference register arrives at 0.741
-  and 0.819 ns (slow).
-* A new netlist and new scan chains: chains 0 to 6 hold 1,357 to 1,359
+  is ``u_streamer.g_slot[7].word[60]`` at 2.128 ns early and 2.352 ns late,
+  and the fast corner's ``u_history.g_line[1].g_entry[0].value[7]`` at 0.922
+  and 1.019 ns, against 1.894 and 2.094 ns and 0.807 and 0.892 ns in release
+  2.1. The budget files state them, and a top that balances its neighbours
+  to these arrivals keeps the budgets as before. ``ring_clk``'s reference
+  register arrives at 0.658 and 0.727 ns (slow).
+* A new netlist and new scan chains: chains 0 to 6 hold 1,386 to 1,388
   flops and chain 7 holds 102, so a tester's patterns must be generated
   again. A scan test writes the profile macros (:doc:`interface`).
 * The SRAMs are clocked ahead of the registers inside the block
   (:doc:`floorplan`, Clock structure), which the top doesn't see.
 
-The figures are those of record run 61 (``runs/grade_140.rst``).
+The figures are those of record run 67 (``runs/defect_repairs.rst``).
 
 Release 2.1.1
 -------------

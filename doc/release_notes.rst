@@ -41,18 +41,19 @@ pins are release 2.1's.
   next read, and the streamer's FIFO holds eight words, so a consumer
   lagging at most six words behind one word every four cycles loses no
   chirp. The testbench's ring_reset and back_to_back runs test both.
-* Status: record run 61 gave SIGNOFF PASS at 140 MHz on the layout of
-  1a24449, with every project check passing but the views' read-back, and
-  its 120 MHz half ran without DRC, LVS and antenna. Run 62 mended the
-  read-back's cause on main's layout, but for one port's slow-corner hold
-  against sign-off (27 ps against 25). The record and release runs of the
-  release are still to be made (``runs/grade_140.rst``).
-* Open: that port, the new polyphase survivor with the three lost-reset
-  mutants (26 of 30 caught, bar 26), the synchronizers' MTBF at 140 MHz,
-  the spare reach at 140 MHz's slack, the canceller's outputs in sign-off's
-  rtl check (random cycles), the coupling flag's visibility bound, the FFT's
-  repeated clamp code and the typical corner's read-back.
-* Closed from release 2.1.1, on run 61's layout: hold (+0.149 ns worst,
+* Status: record run 67 gave SIGNOFF PASS at 140 MHz and at 120 MHz on the
+  layout of bc1efc3, 29 checks each, with every project check passing and
+  ``make signoff`` exiting 0 (``runs/defect_repairs.rst``). Record run 61,
+  before the repairs, had failed the views' read-back, which run 62 mended.
+  The release run of release 3.0 is still to be made.
+* Open: power at 120 MHz 0.136 mW under its goal while layouts of one
+  function vary by up to 0.64 mW, two windows in which the testbench is
+  stricter than the interface, the polyphase survivor with the three
+  lost-reset mutants (26 of 30 caught, bar 26), the synchronizers' MTBF at
+  140 MHz, the spare reach at 140 MHz's slack, the canceller's outputs in
+  sign-off's rtl check (random cycles), the coupling flag's visibility
+  bound, the FFT's repeated clamp code and the typical corner's read-back.
+* Closed from release 2.1.1, on run 67's layout: hold (+0.128 ns worst,
   against +0.092 ns on ``s_swap``), the west strip's spares, and the ECO
   reference's unit proof, which left with the ECO.
 

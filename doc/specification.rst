@@ -581,7 +581,8 @@ Stream ready               ready through the load logic of 66 flops        ready
 ========================== =============================================== ==============================
 
 The clock reaches the registers about 2.1 to 2.3 ns after the clock pin at
-the slow corner (run 62), against 1.9 to 2.1 ns in release 2.1.1. Port budgets count from the mean arrival at the port registers,
+the slow corner (run 67), against 1.9 to 2.1 ns in release 2.1.1. Port
+budgets count from the mean arrival at the port registers,
 so that latency costs the ports nothing, and the tree keeps every port
 register within 300 ps of its clock's mean arrival.
 

@@ -58,8 +58,15 @@ commit 756a495; both gave runs 49 and 50's layouts byte for byte. The ECO's
 rows give its layout's figures, and their overflow is that of its
 incremental global route, which stored no new congestion marker. From run
 41 on,
-Runs 54 on are release 3.0 at 140 MHz, and their slacks are against
-7.143 ns (``runs/grade_140.rst``).
+Runs 54 on are at 140 MHz, and their slacks are against 7.143 ns
+(``runs/grade_140.rst``). Runs 63 to 65 take the repairs of two RTL
+defects from synthesis in copies of the work tree of commit afda242: run 63
+with the streamer's FIFO at ten entries, run 64 at five with the ring repair
+alone, and run 65 at eight, as committed. Run 66 is ``make signoff`` with
+``--record`` from a clean checkout of commit 9d5044c with an empty build
+folder, stopped in DRC once sign-off's crossings check had failed, and run
+67 the same from a clean checkout of commit bc1efc3
+(``runs/defect_repairs.rst``).
 Util. counts the spare cells too. The die is 2400.96 by 1500.66 um (3,603,025 um²) in every run.
 Cells count every instance but the macros and the filler cells, and Cells
 um2 is their area. Utilization counts cells and macros over the core. Cell areas were
@@ -176,6 +183,15 @@ Run Date  Commit  Reached   Cells  Cells um2 Die um2   Util. func slow       fun
                                                              +0.13/0 (s)               +0.64/0 (s)            +0.15 (s)
 62  12-22 8849809 final     n/a    n/a       3,603,025 n/a   +0.13/0         +0.98/0   +0.67/0     +3.22/0    +0.12     2        0
                                                              +0.14/0 (s)                                      +0.15 (s)
+63  12-23 afda242 final     n/a    n/a       3,603,025 n/a   +0.17/0         +0.97/0   +0.70/0     +3.15/0    +0.09     n/a      0
+                                                             +0.18/0 (s)                                      +0.09 (s)
+64  12-23 afda242 final     n/a    n/a       3,603,025 n/a   +0.26/0         +1.00/0   +0.89/0     +3.16/0    +0.13     6        0
+65  12-23 afda242 final     n/a    n/a       3,603,025 n/a   +0.14/0         +0.97/0   +0.96/0     +3.12/0    +0.13     5        0
+                                                             +0.15/0 (s)                                      +0.13 (s)
+66  12-23 9d5044c signoff   n/a    n/a       3,603,025 n/a   +0.14/0         +0.97/0   +0.96/0     +3.12/0    +0.13     5        0
+                                                             +0.15/0 (s)                                      +0.13 (s)
+67  12-23 bc1efc3 signoff   72,862 1,243,227 3,603,025 60.9% +0.14/0         +0.97/0   +0.96/0     +3.12/0    +0.13     5        0
+                                                             +0.15/0 (s)               +1.02/0 (s)            +0.13 (s)
 === ===== ======= ========= ====== ========= ========= ===== =============== ========= =========== ========== ========= ======== ===
 
 The runs at global route give the slack before the repair at that stage, and
@@ -211,6 +227,8 @@ Record                       Runs
                              ECO on release 2.0's spare cells, its record and
                              release runs, and release 2.1.1's equivalence
                              reference with its record and release runs
-``grade_140.rst``            54 on: release 3.0, the 140 MHz grade with
+``grade_140.rst``            54 to 62: release 3.0, the 140 MHz grade with
                              release 2.1's register folded in
+``defect_repairs.rst``       63 to 67: the ring reset and consumer lag repairs,
+                             laid out again and signed off at both grades
 ============================ ==================================================

@@ -10,14 +10,13 @@ profile and streams 128-sample records of the sixteen virtual channels on a
 2400.96 by 1500.66 um with six 512x64 SRAMs, configured over an 8-bit
 register ring.
 
-![Placed cells by unit, SRAMs, spare cells and pins of release 2.1](doc/layout.png)
+![Placed cells by unit, SRAMs, spare cells and pins of main's layout](doc/layout.png)
 
-The picture shows the placed cells of release 2.1 by unit, the six SRAMs in
-three strips, the 93 groups of spare cells in black with the 111 spares that
-release 2.1's change took in red, and the pins as black marks: samples on
-the west edge, the stream on the east edge, clocks, resets and ring on the
-north edge west of the SRAMs, and the scan pins on the south edge (`make
-eco-picture` at release 2.1.1's commit).
+The picture shows main's layout (runs 65 to 67, laid out at 140 MHz) by
+unit, the six SRAMs in three strips, the spare cells in black, and the pins
+as black marks: samples on the west edge, the stream on the east edge,
+clocks, resets and ring on the north edge west of the SRAMs, and the scan
+pins on the south edge (`make picture`).
 
 ## Targets and results
 
@@ -67,57 +66,89 @@ table above gives its figures. It is release 2.0's layout with the
 IQ_SWAP register (0x0009, STATUS bits 11:8, ID 0x54440003) added as a
 metal-only change on release 2.0's spare cells.
 
-Main holds release 3.0, a 140 MHz grade of the same block (35 Msps complex
-per receiver), laid out once at 140 MHz and signed off at 140 MHz
-(`signoff/tethys_demux_140.toml`) and at the specification's 120 MHz
-(`signoff/tethys_demux.toml`). Release 2.1's register is folded into the
-sources, the testbench equals the locked one, and the ECO's patch, scripts
-and targets left main with the fold. The RTL is frozen at e05ced5
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Release 3.0 is not released
-yet:
+Release 2.1.1 has two RTL defects that lose data with legal input, and
+main mends both in its RTL (afda242):
 
-* Record run 61 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-  of 1a24449) gave SIGNOFF PASS for `tethys_demux_140` with 29 checks: setup
-  +0.128 ns, hold +0.149 ns, 27.948 mW against 29.1 mW, DRC and LVS clean.
-  Every project check passed except `make views-readback`, whose models read
-  the clock's ports up to 48 ps off flat timing.
-* Its 120 MHz half was run with `--only` every group but DRC, LVS and
-  antenna, to fit the session, and its 26 groups passed: setup +0.845 ns,
-  hold +0.149 ns, and 24.867 mW against the 25.0 mW goal, 0.13 mW to spare
-  ([runs/grade_140.rst](runs/grade_140.rst)). A whole sign-off at 120 MHz
-  is still to be made.
-* Run 62 (commit 8849809, main's layout) mends the read-back's cause: views
-  and flat timing now agree within 3 ps. One port, `m_axis_tdata[26]`'s hold at
-  the slow corner, still reads 27 ps above sign-off against the 25 ps allowed.
-  Sign-off at 140 MHz by groups read +0.138 ns setup, +0.148 ns hold and
-  27.808 mW. Its record and release runs are still to be made.
-* `runs/signoff.csv` holds record run 61's figures for both grades.
+* A ring reset that acts while the core performs a read loses the read's
+  result: the ring node's request and its copy of the acknowledge were
+  cleared by the ring reset, so the read buffer kept the result of the read
+  before. A frame whose end the node sees at the edge at which the ring
+  reset acts could also raise a request too short for the core to see. Only
+  `rst_n` clears them now, and a frame whose end the node sees at the
+  first two `ring_clk` edges after `ring_rst_n` falls, or earlier, is
+  performed once, with a read's result returned by the next read.
+* At full load a consumer that takes a word every four cycles on average,
+  but in bursts, loses chirps: with ready high eight cycles in every 32 the
+  streamer freed a bank too late for the next-but-one chirp. The
+  streamer's FIFO holds eight words instead of five, and the specification
+  now promises that a consumer lagging at most six words behind one word
+  every four cycles loses no chirp.
+
+The testbench's ring_reset and back_to_back runs fail on release 2.1.1's
+RTL and pass on main's ([runs/defect_repairs.rst](runs/defect_repairs.rst)).
+The repaired block is laid out once at 140 MHz (run 65), with the flow of
+release 3.0's work, and signed off at 140 MHz
+(`signoff/tethys_demux_140.toml`) and at the specification's 120 MHz
+(`signoff/tethys_demux.toml`):
+
+* Record run 67 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout of bc1efc3 with an empty build folder) gave SIGNOFF PASS for
+  `tethys_demux_140` and for `tethys_demux`, 29 checks each, and every
+  project check passed: the scan shift through all eight chains, the
+  four-state reset check, the clock report, the power ratios (idle 12.0%,
+  two receivers 57.2%), the floorplan check, the views' read-back (at most
+  19 ps above sign-off) and `make lef-compare` against release 2.0's LEF.
+  `make signoff` exited 0.
+* At 140 MHz: setup +0.147 ns (func) and +1.022 ns (shift), hold
+  +0.128 ns, 27.954 mW against 29.1 mW. At 120 MHz: setup +0.832 ns,
+  24.864 mW against the 25.0 mW goal. DRC with the kit's extra rules found
+  no marker, LVS is clean, and mutants stay at 26 of 30 and 20 of 20.
+* Sign-off's crossings check takes every flop that `rst_n` clears for a
+  synchronizer stage, so the ring's request flop is listed as a crossing of
+  its own, with the reason that its input is 0 whenever `rst_n` rises.
+  Sign-off takes that reason without verifying it.
+* `runs/signoff.csv` holds run 67's figures for both grades. Commit 4497769
+  later removed two case folders that no bench run reads.
+
+Main also holds the work of release 3.0, a 140 MHz grade of the same block
+(35 Msps complex per receiver): release 2.1's register folded into the
+sources, the SRAMs on a clock branch of their own, and the RTL changes that
+140 MHz asked for ([runs/grade_140.rst](runs/grade_140.rst)). Release 3.0
+is not released. Its release run and the README's table for both grades
+are still to be made.
 
 These items are open on main:
 
-* The views' read-back against sign-off on `m_axis_tdata[26]`'s hold at the
-  slow corner (run 62, above).
+* Power at 120 MHz is 0.136 mW under the 25.0 mW goal in runs 65 and 67, while
+  layouts of the same function varied by up to 0.64 mW with the number of
+  buffers that the tree builder puts ahead of the clock gates (runs 62 to
+  64). No run has brought that number under control.
+* The testbench holds the block to tighter windows than the interface
+  promises in two places: it requires a frame to be taken three `clk` plus
+  three `ring_clk` cycles after `rst_n` rises, where the interface promises
+  four plus four, and every frame 17 bytes apart during profile writes,
+  where it promises 23 bytes after a profile access.
 * Mutant 28 of the draw (`u_polyphase.index_phase[2]` stuck at 1) survives,
-  with three lost-reset mutants, 26 of 30 against the bar of 26. It only starts
-  a transform early, which no streamed word shows, and the locked testbench
-  has no case that can tell.
+  with three lost-reset mutants, 26 of 30 against the bar of 26. It only
+  starts a transform early, which no streamed word shows, and no run of the
+  testbench catches it yet.
 * The synchronizers' resolution time at 140 MHz was not computed, and the
   spare reach of 212 um assumes 0.5 ns of slack, which the tightest paths at
   140 MHz lack (design review I8 and I10).
-* Sign-off's rtl check decides 539 of its 30,606 compare points, the
-  canceller's outputs, by 20,000 random cycles. The flow's own proofs of the
+* Sign-off's rtl check decides 470 of its 31,215 compare points, the
+  canceller's outputs, by 20,000 random cycles (run 67). The flow's own proofs of the
   placed and clock-plan netlists are complete (EQUIVALENT).
 * Only the coupling flag is held to the visibility bound without slack.
 * The FFT's clamp code repeats about 17 lines between its even and odd bins.
 * The typical corner is not read back through the views.
 
-Release 2.1.1's other open items are settled by release 3.0's layout, as far
-as run 61 shows: the worst hold slack is +0.149 ns (fast corner), against
-+0.092 ns on `s_swap`'s scan input in release 2.1.1; the west strip has 27
-spare groups, full within 400 um of the input, with four mux2 each; and the
-ECO's equivalence reference, whose unit proof rested on a rule of synthesis,
-left with the ECO, since sign-off's equiv now proves the routed netlist
-against the folded RTL's own synthesis (all 6 items, run 61).
+Release 2.1.1's other open items are settled by main's layout in run 67:
+the worst hold slack is +0.128 ns (fast corner), against +0.092 ns on
+`s_swap`'s scan input in release 2.1.1, the west strip has its spare groups
+in full within 400 um of the input, with four mux2 each (`make
+check-floorplan`), and the ECO's equivalence reference, whose unit proof
+rested on a rule of synthesis, is no longer used, since sign-off's equiv
+proves the routed netlist against the folded RTL's own synthesis.
 
 ## Releases
 
@@ -131,7 +162,7 @@ every release, with what it closed and what it left open, are in
 
 | Release | Commit | Record and release runs | How it is rebuilt |
 |---|---|---|---|
-| 2.1.1 | 756a495 | record run 52 from commit ef151bc, release run 53 from 756a495 | `make signoff` from a clean checkout of 756a495, as run 53 was, which builds release 2.0 and then the ECO; `make eco-signoff` for the ECO's half alone. Main no longer holds the ECO, so release 2.1.1 is rebuilt only from its commit |
+| 2.1.1 | 756a495 | record run 52 from commit ef151bc, release run 53 from 756a495 | `make signoff` from a clean checkout of 756a495, as run 53 was, which builds release 2.0 and then the ECO; `make eco-signoff` for the ECO's half alone. The ECO's patch and scripts stay in `eco/` and `tools/eco_cones.tcl`, outside main's build and CI, and run at 756a495 |
 | 2.1 | 3a8230e | record run 49 from commit 6797d7b, release run 50 from 3a8230e | `make signoff` from a clean checkout of 3a8230e, as run 50 was; its equiv of the ECO stayed open, and its layouts are release 2.1.1's |
 | 2.0 | 2a5d71d | record run 45 from commit 830b0b4, release run 46 from 2a5d71d | `make signoff` from a clean checkout of 2a5d71d, as run 46 was; its layout is also the first half of release 2.1's |
 | 1.3 | e8194b0 | record run 39 from commit 01fcf8d, release run 40 from e8194b0 | `make signoff` from a clean checkout of e8194b0, as run 40 was |
